@@ -17,7 +17,8 @@ REPORT := flow/report.tcl
 
 export BUILD_DIR THREADS
 
-.PHONY: all synth floorplan scan pdn gpl place ci-flow check-floorplan clean-flow ci bench cases picture
+.PHONY: all synth floorplan scan pdn gpl place cts grt route final gds signoff ci-flow check-floorplan clean-flow ci bench \
+	cases picture
 
 all: place
 
@@ -67,15 +68,54 @@ place: gpl
 	$(call run_stage,place,$(BUILD_DIR)/gpl/gpl.odb $(SETTINGS) flow/detail_place.tcl $(SDC) $(REPORT),,\
 		$(OPENROAD) flow/detail_place.tcl && $(call reports,place))
 
+# routed_reports(stage, spef): timing in every mode at both corners with extracted parasitics
+routed_reports = for mode in $(MODES); do for corner in SS FF; do REPORT_STAGE=$(1) REPORT_MODE=$$mode \
+		REPORT_CORNER=$$corner REPORT_SPEF=$(2) $(OPENROAD) $(REPORT) || exit 1; done; done
+
 # clock_reports: insertion, skew and slack in each mode and corner, from the project's clock report
 clock_reports = for mode in n30 n15; do for corner in SS FF; do \
 		CLOCK_DB=$(BUILD_DIR)/cts/cts.odb CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
 		> $(BUILD_DIR)/cts/clock_$${mode}_$${corner}.rpt || exit 1; done; done
 
-.PHONY: cts
 cts: place
 	$(call run_stage,cts,$(BUILD_DIR)/place/place.odb $(SETTINGS) flow/clock_tree.tcl scripts/clock_report.tcl $(SDC),,\
 		$(OPENROAD) flow/clock_tree.tcl && $(clock_reports))
+
+grt: cts
+	$(call run_stage,grt,$(BUILD_DIR)/cts/cts.odb $(SETTINGS) flow/global_route.tcl $(SDC) $(REPORT),,\
+		$(OPENROAD) flow/global_route.tcl && $(call reports,grt))
+
+route: grt
+	$(call run_stage,route,$(BUILD_DIR)/grt/grt.odb $(SETTINGS) flow/detail_route.tcl,,\
+		$(OPENROAD) flow/detail_route.tcl)
+
+final: route
+	$(call run_stage,final,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/finish.tcl $(SDC) $(REPORT),,\
+		$(OPENROAD) flow/finish.tcl && $(call routed_reports,final,$(BUILD_DIR)/final/final.spef))
+
+# GDS: the final DEF with the kit's cell layouts; the SRAMs have no layout and stay as their abstracts
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_128x64.lef \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: final
+	$(call run_stage,gds,$(BUILD_DIR)/final/final.def scripts/stream_gds.py,$(GDS_LEFS) $(GDS_CELLS),\
+		klayout -b -r scripts/stream_gds.py -rd def_file=$(BUILD_DIR)/final/final.def \
+		-rd out=$(BUILD_DIR)/gds/wetzlar_otas.gds -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd top=wetzlar_otas \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)")
+
+# The IR analysis's feed points, regenerated from the power grid and compared with the committed file
+.PHONY: feed-points
+feed-points: pdn
+	FEED_DB=$(BUILD_DIR)/pdn/pdn.odb FEED_FILE=$(BUILD_DIR)/pdn/feed_points.toml $(OPENROAD) scripts/feed_points.tcl
+	diff -u signoff/feed_points.toml $(BUILD_DIR)/pdn/feed_points.toml
+
+# Sign-off: the layout from a clean checkout, the sign-off command, then the project's own checks
+signoff: gds feed-points
+	signoff run signoff/wetzlar_otas.toml --out $(BUILD_DIR)/signoff/full -j $(THREADS) || true
+	bash scripts/project_checks.sh
 
 # CI: the flow through global placement, then its constraint, macro and supply checks and the floorplan check
 ci-flow: gpl
@@ -94,7 +134,7 @@ check-floorplan: place
 	@FLOORPLAN_DB=$(BUILD_DIR)/scan/scan.odb PLACED_DB=$(BUILD_DIR)/place/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan pdn gpl place)
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan pdn gpl place cts grt route final gds)
 
 # The test command: cases, bench and mutants, the flow through global placement, early sign-off
 ci:

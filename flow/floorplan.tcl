@@ -81,7 +81,10 @@ proc require {insts count what} {
     }
 }
 
+# The SRAM pins sit at multiples of 48 nm from the macro's origin, offset like the M4 tracks, so the origin is
+# raised onto the 48 nm grid. Off that grid no M4 track passes through a pin and detailed routing fails on them.
 proc place_at {inst x y orient} {
+    set y [expr {ceil(round($y * 1000) / 48.0) * 0.048}]
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM

@@ -1,12 +1,20 @@
-# Stage reports: timing at SS for one mode, and area, utilization and cell counts
+# Stage reports: timing for one mode and corner, and area, utilization and cell counts
 source [file join [file dirname [info script]] settings.tcl]
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "SS"}]
 set out [stage_dir $stage]
+set suffix [expr {$corner eq "SS" ? "" : "_$corner"}]
 
-read_libs
+suppress_message STA 1212
+foreach lib $slow_libs {
+    read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
 read_db $out/$stage.odb
 set block [ord::get_db_block]
+if {$stage in {cts grt route final}} {
+    set ::clock_tree_built 1
+}
 read_constraints $mode
 set_wire_parasitics
 
@@ -17,23 +25,28 @@ foreach inst [$block getInsts] {
         break
     }
 }
-if {$placed} {
+set parasitics none
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+    set parasitics extracted
+} elseif {$placed} {
     estimate_parasitics -placement
+    set parasitics placement
 }
 
 # Timing
-set handle [open $out/timing_$mode.rpt w]
-puts $handle "stage $stage mode $mode corner SS parasitics [expr {$placed ? {placement} : {none}}]"
+set handle [open $out/timing_$mode$suffix.rpt w]
+puts $handle "stage $stage mode $mode corner $corner parasitics $parasitics"
 puts $handle [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $handle
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $out/timing_$mode.rpt
-report_checks -path_delay min -group_path_count 1 -digits 1 >> $out/timing_$mode.rpt
-check_setup -verbose >> $out/timing_$mode.rpt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $out/timing_$mode$suffix.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 >> $out/timing_$mode$suffix.rpt
+check_setup -verbose >> $out/timing_$mode$suffix.rpt
 
-if {$mode ne "n30"} {
+if {$mode ne "n30" || $corner ne "SS"} {
     exit
 }
 

@@ -28,8 +28,8 @@ record() {
 python3 model/gen_cases.py --check > "$logs/cases.log" 2>&1
 record cases $?
 
-# Function checks and the flow through global placement side by side
-signoff run signoff/wetzlar_otas.toml --only lock,design,bench,mutants --out "$build/signoff/ci_function" \
+# Function checks with coverage and the flow through global placement side by side
+signoff run signoff/wetzlar_otas.toml --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_function" \
     -j $((threads > 6 ? 6 : threads)) > "$logs/function.log" 2>&1 &
 function_job=$!
 make ci-flow BUILD_DIR="$build" THREADS=4 > "$logs/flow.log" 2>&1

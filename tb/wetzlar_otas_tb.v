@@ -897,6 +897,7 @@ module wetzlar_otas_tb;
     reg  [31:0] expect_field [0:MAX_RECORDS*11-1];
     integer expect_count = 0;
 
+    integer hf_timeout_setting = -1;     // replaces the case's HF_TIMEOUT when set
     integer case_spacing = 16;
     reg [31:0] case_threshold = 32'h0001_0000;
     integer case_lead = 2;
@@ -994,6 +995,9 @@ module wetzlar_otas_tb;
                         config_address[config_count] = address[7:0];
                         config_data[config_count] = data;
                         config_sample[config_count] = pending_sample;
+                        if (address == REG_HF_TIMEOUT && hf_timeout_setting >= 0) begin
+                            config_data[config_count] = hf_timeout_setting;
+                        end
                         config_count = config_count + 1;
                         pending_sample = -1;
                     end
@@ -1830,6 +1834,7 @@ module wetzlar_otas_tb;
             "freq_offsets": run_freq_offsets;
             "wrap_phase":   run_wrap_phase;
             "rate_switch":  run_rate_switch;
+            "hf_timeout":   run_hf_timeout;
             default: begin
                 $display("BENCH FAIL unknown test %0s", test_name);
                 $finish;
@@ -2338,6 +2343,78 @@ module wetzlar_otas_tb;
                 $display("  %0d rate switches", rate_switches);
                 fail("the case did not switch the rate down and up again");
             end
+        end
+    endtask
+
+    // Lmax 8 records left without a HALF_FRAME answer. With HF_TIMEOUT 1 the record of burst 1 is discarded as the
+    // tables of window 2 come out, about 65 samples after sample 3,888, while the record of burst 2 is still
+    // waiting when the samples end. A late answer for burst 1 then releases nothing, and the answer for burst 2
+    // releases its record, which asks for the model's correction.
+    localparam integer HF_BEFORE_DISCARD = 3800;
+    localparam integer HF_AFTER_DISCARD = 4150;
+    task run_hf_timeout;
+        integer e;
+        integer tries;
+        reg [7:0] bit_written;
+        reg [31:0] data;
+        begin
+            hf_timeout_setting = 1;
+            start_case("lmax8");
+            bit_written = answer_half_frame[7:0];
+            answer_half_frame = -1;
+            fork
+                play_samples(0, sample_total);
+                begin
+                    wait (dfe_next >= HF_BEFORE_DISCARD);
+                    if (pbch_done != 1) begin
+                        fail("PBCH report of burst 1 missing before its record can time out");
+                    end
+                    ring_expect(REG_HF_TIMEOUT, 32'd1, 32'hFFFF_FFFF);
+                    ring_expect(REG_HF_DISCARDS, 32'd0, 32'hFFFF_FFFF);
+                    ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+                    wait (dfe_next >= HF_AFTER_DISCARD);
+                    ring_expect(REG_HF_DISCARDS, 32'd1, 32'hFFFF_FFFF);
+                    ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+                end
+            join
+            wait_samples_processed(sample_total, 200);
+            drain_reports(5000.0);
+            if (pbch_done != 2 || corr_reported != 0) begin
+                $display("  %0d PBCH reports, %0d corrections", pbch_done, corr_reported);
+                fail("Lmax 8 case without HALF_FRAME answers gave the wrong reports");
+            end
+            ring_expect(REG_HF_DISCARDS, 32'd1, 32'hFFFF_FFFF);
+            ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+
+            // Burst 1 is gone, burst 2 still waits
+            ring_write(REG_HALF_FRAME, {16'd0, 8'd1, 7'd0, bit_written[0]});
+            repeat (20) @(posedge clk_ring);
+            ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+            ring_expect(REG_HF_DISCARDS, 32'd1, 32'hFFFF_FFFF);
+            ring_write(REG_HALF_FRAME, {16'd0, 8'd2, 7'd0, bit_written[0]});
+            data = 32'd0;
+            tries = 0;
+            while (data == 32'd0 && tries < 40) begin
+                ring_read(REG_RECORD_COUNT, data);
+                tries = tries + 1;
+            end
+            if (data != 32'd1) begin
+                $display("  RECORD_COUNT %0d", data);
+                fail("HALF_FRAME answer for the waiting record did not release exactly one record");
+            end
+            drain_reports(5000.0);
+            throughput_figure(sample_total);
+            check_reports;
+
+            // The model's registers at the end, except the record counts that the missing answers change
+            for (e = 0; e < expect_count; e = e + 1) begin
+                if (expect_type[e] == 4'h4 && field_of(e, 0) == AT_END && field_of(e, 1) != REG_RECORD_COUNT &&
+                    field_of(e, 1) != REG_HF_DISCARDS) begin
+                    check_register_record(e);
+                end
+            end
+            ring_expect(REG_HF_DISCARDS, 32'd1, 32'hFFFF_FFFF);
+            check_corrections_applied;
         end
     endtask
 

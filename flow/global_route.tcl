@@ -1,0 +1,51 @@
+# Global routing, then setup and hold repair on routed estimates at both corners
+source [file join [file dirname [info script]] settings.tcl]
+set out [stage_dir grt]
+set_thread_count $threads
+
+define_corners slow fast
+suppress_message STA 1212
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $build_dir/cts/cts.odb
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints func
+set_wire_parasitics
+set_dont_use $dont_use_cells
+
+# A buffer at every port
+# buffer_ports leaves out clock inputs and inputs held by case analysis, which get theirs below.
+buffer_ports -inputs -outputs
+foreach port {scan_mode} {
+    insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_L
+}
+detailed_placement
+
+# Routing resources
+# M2 and M3 carry most pin access, so they give up more of their tracks to the estimate.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+
+# Repair on routed estimates
+estimate_parasitics -global_routing
+puts [format "global_route: before repair setup_wns_ps %.1f hold_wns_ps %.1f" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
+
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+puts [format "global_route: after repair setup_wns_ps %.1f hold_wns_ps %.1f" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $out/grt.odb
