@@ -6,8 +6,9 @@
 // reset, or sees the source closed, it absorbs the request toggle without acting
 // on it. A source reset that finds its toggle high closes the link, waits until
 // the destination has seen it closed and has caught up, returns the toggle to
-// zero and opens again, so a lone reset never replays, repeats or invents a
-// transfer. The transfer in flight at a reset completes or is dropped whole.
+// zero and opens again once out of reset, so a lone reset never replays,
+// repeats or invents a transfer. The transfer in flight at a reset completes or
+// is dropped whole.
 module toggle_handshake #(
     parameter REQUEST_WIDTH  = 32,
     parameter RESPONSE_WIDTH = 32
@@ -90,25 +91,24 @@ module toggle_handshake #(
     assign src_ready = src_link & src_rst_n & ~request_pending & ~src_waiting;
 
     // Source link state
-    // The condition is written so that a reset with an unknown toggle takes the
-    // closing branch; in silicon it closes only when the toggle is high.
+    // Every source reset closes the link. The toggle and the link flag have no
+    // reset of their own, and closing on the reset alone brings both to known
+    // values from power-up, in four-state simulation too.
     always @(posedge src_clk) begin
-        if (src_rst_n || !request_toggle) begin
-            if (!src_alive && !echo_sync && !open_sync && !request_pending && !request_toggle) begin
-                src_alive <= 1'b1;
-            end
-        end else begin
+        if (!src_rst_n) begin
             src_alive <= 1'b0;
+        end else if (!src_alive && !echo_sync && !open_sync && !request_pending && !request_toggle) begin
+            src_alive <= 1'b1;
         end
     end
 
     // Request toggle
     // While closed the toggle returns to zero only after the destination has
-    // seen the link closed and has taken the current value, so the change is
-    // absorbed there and never read as a request.
+    // seen the link closed, so the change is absorbed there and never read as a
+    // request. The link opens again only once the acknowledge has caught up.
     always @(posedge src_clk) begin
         if (!src_alive) begin
-            if (echo_sync || open_sync || request_pending) begin
+            if (echo_sync || open_sync) begin
                 request_toggle <= request_toggle;
             end else begin
                 request_toggle <= 1'b0;
