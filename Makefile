@@ -114,8 +114,10 @@ feed-points: pdn
 
 # Sign-off: the layout from a clean checkout, the sign-off command, then the project's own checks
 signoff: gds feed-points
-	signoff run signoff/wetzlar_otas.toml --out $(BUILD_DIR)/signoff/full -j $(THREADS) || true
-	bash scripts/project_checks.sh
+	@status=0; \
+	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(THREADS) || status=1; \
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \
+	exit $$status
 
 # CI: the flow through global placement, then its constraint, macro and supply checks and the floorplan check
 ci-flow: gpl

@@ -17,11 +17,30 @@ set_wire_parasitics
 set_dont_use $dont_use_cells
 
 # A buffer at every port
-# buffer_ports leaves out clock inputs and inputs held by case analysis, which get theirs below.
+# buffer_ports leaves out clock inputs and inputs held by case analysis, so clk_dfe and scan_mode get theirs by
+# hand. insert_buffer crashes on this flat database, hence the plain database edits.
 buffer_ports -inputs -outputs
-foreach port {scan_mode} {
-    insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_L
+proc buffer_input {name master_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set outer [$bterm getNet]
+    set loads [$outer getITerms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${name}_port_buffer"]
+    set inner [odb::dbNet_create $block "${name}_buffered"]
+    $inner setSigType [$outer getSigType]
+    foreach load $loads {
+        $load disconnect
+        $load connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
 }
+buffer_input clk_dfe BUFx4_ASAP7_75t_SL
+buffer_input scan_mode BUFx2_ASAP7_75t_L
+global_connect
 detailed_placement
 
 # Routing resources
