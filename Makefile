@@ -72,14 +72,14 @@ place: gpl
 routed_reports = for mode in $(MODES); do for corner in SS FF; do REPORT_STAGE=$(1) REPORT_MODE=$$mode \
 		REPORT_CORNER=$$corner REPORT_SPEF=$(2) $(OPENROAD) $(REPORT) || exit 1; done; done
 
-# clock_reports: insertion, skew and slack in each mode and corner, from the project's clock report
-clock_reports = for mode in n30 n15; do for corner in SS FF; do \
-		CLOCK_DB=$(BUILD_DIR)/cts/cts.odb CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
-		> $(BUILD_DIR)/cts/clock_$${mode}_$${corner}.rpt || exit 1; done; done
+# clock_reports(stage, spef): insertion, skew and slack in each mode and corner, from the project's clock report
+clock_reports = for mode in $(MODES); do for corner in SS FF; do \
+		CLOCK_DB=$(BUILD_DIR)/$(1)/$(1).odb CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(2) $(OPENROAD) scripts/clock_report.tcl \
+		> $(BUILD_DIR)/$(1)/clock_$${mode}_$${corner}.rpt || exit 1; done; done
 
 cts: place
 	$(call run_stage,cts,$(BUILD_DIR)/place/place.odb $(SETTINGS) flow/clock_tree.tcl scripts/clock_report.tcl $(SDC),,\
-		$(OPENROAD) flow/clock_tree.tcl && $(clock_reports))
+		$(OPENROAD) flow/clock_tree.tcl && $(call clock_reports,cts,))
 
 grt: cts
 	$(call run_stage,grt,$(BUILD_DIR)/cts/cts.odb $(SETTINGS) flow/global_route.tcl $(SDC) $(REPORT),,\
@@ -90,8 +90,10 @@ route: grt
 		$(OPENROAD) flow/detail_route.tcl)
 
 final: route
-	$(call run_stage,final,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/finish.tcl $(SDC) $(REPORT),,\
-		$(OPENROAD) flow/finish.tcl && $(call routed_reports,final,$(BUILD_DIR)/final/final.spef))
+	$(call run_stage,final,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/finish.tcl $(SDC) $(REPORT) \
+		scripts/clock_report.tcl,,\
+		$(OPENROAD) flow/finish.tcl && $(call routed_reports,final,$(BUILD_DIR)/final/final.spef) && \
+		$(call clock_reports,final,CLOCK_SPEF=$(BUILD_DIR)/final/final.spef))
 
 # GDS: the final DEF with the kit's cell layouts; the SRAMs have no layout and stay as their abstracts
 PLATFORM := $(FLOW_HOME)/platforms/asap7

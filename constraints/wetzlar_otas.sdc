@@ -183,21 +183,48 @@ if {$mode eq "shift"} {
 }
 
 # Scan ports
+# Placement stitches the largest domain first, so chains 14 and 15 are the clk_dfe and clk_ring chains and the
+# others clk_core. Each chain port counts from the mean arrival of its own chain's tree, as the functional ports do.
+set chain_inputs [dict create clk_core {} clk_dfe {} clk_ring {}]
+set chain_outputs [dict create clk_core {} clk_dfe {} clk_ring {}]
+foreach port [get_ports {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    regexp {\[([0-9]+)\]$} $name -> index
+    set clock [expr {$index == 14 ? "clk_dfe" : ($index == 15 ? "clk_ring" : "clk_core")}]
+    if {[string match scan_in* $name]} {
+        dict lappend chain_inputs $clock $port
+    } else {
+        dict lappend chain_outputs $clock $port
+    }
+}
 if {$mode eq "shift"} {
-    set_input_delay -clock clk_scan -max 5000 [get_ports {scan_in* scan_en}]
-    set_input_delay -clock clk_scan -min 0 [get_ports {scan_in* scan_en}]
-    set_output_delay -clock clk_scan -max 5000 [get_ports {scan_out*}]
-    set_output_delay -clock clk_scan -min 0 [get_ports {scan_out*}]
+    foreach clock {clk_core clk_dfe clk_ring} {
+        set outside [at_mean_arrival $clock]
+        set_input_delay {*}$outside -max 5000 [dict get $chain_inputs $clock]
+        set_input_delay {*}$outside -min 0 [dict get $chain_inputs $clock]
+        set_output_delay {*}$outside -max 5000 [dict get $chain_outputs $clock]
+        set_output_delay {*}$outside -min 0 [dict get $chain_outputs $clock]
+    }
+    set core_outside [at_mean_arrival clk_core]
+    set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 } else {
     # Chain ports carry data only while scan_en shifts. In functional modes scan_in reaches only the first SI pins
     # and scan_out follows the last flop of each chain, so both are bounded like static pins, by one scan period.
     set_max_delay $scan_period -ignore_clock_latency -from [get_ports {scan_in*}]
     # Same reason, for the chain outputs.
     set_max_delay $scan_period -ignore_clock_latency -to [get_ports {scan_out*}]
-    # Same reason, no hold relation at the chain inputs.
-    set_false_path -hold -from [get_ports {scan_in*}]
-    # Same reason, none at the chain outputs.
+    # Same reason, no hold relation at the chain outputs.
     set_false_path -hold -to [get_ports {scan_out*}]
+    if {$mode eq "func"} {
+        # The flow repairs hold in func alone, so there the chain inputs keep their hold budget from shift.
+        foreach clock {clk_core clk_dfe clk_ring} {
+            set_input_delay {*}[at_mean_arrival $clock] -min 0 [dict get $chain_inputs $clock]
+        }
+    } else {
+        # Same reason, none at the chain inputs.
+        set_false_path -hold -from [get_ports {scan_in*}]
+    }
 }
 
 # Asynchronous resets
@@ -221,27 +248,27 @@ if {$mode eq "shift"} {
 
 # clk_core, clk_dfe and clk_ring are asynchronous outside shift. Every crossing is a synchronizer, a Gray pointer
 # or held data, so each path is bounded by the faster clock's period to keep pointer bits within one cycle.
-if {$mode ne "shift"} {
-    set core_clocks [get_clocks clk_core]
-    if {$mode eq "func" && $tree_built} {
-        set core_clocks [get_clocks {clk_core clk_core_n15}]
-    }
-    set bound_dfe [expr {min($core_period, $dfe_period)}]
-    set bound_ring [expr {min($core_period, $ring_period)}]
-    # Samples and reset-done from the radio domain into the core.
-    set_max_delay $bound_dfe -ignore_clock_latency -from [get_clocks clk_dfe] -to $core_clocks
-    # Corrections and reset-done from the core into the frame timer.
-    set_max_delay $bound_dfe -ignore_clock_latency -from $core_clocks -to [get_clocks clk_dfe]
-    # Ring accesses into the register file.
-    set_max_delay $bound_ring -ignore_clock_latency -from [get_clocks clk_ring] -to $core_clocks
-    # Register read data and reset-done back to the ring node.
-    set_max_delay $bound_ring -ignore_clock_latency -from $core_clocks -to [get_clocks clk_ring]
-    # The synchronizers absorb any hold relation between asynchronous clocks.
-    set_false_path -hold -from [get_clocks clk_dfe] -to $core_clocks
-    # Same reason, core to radio.
-    set_false_path -hold -from $core_clocks -to [get_clocks clk_dfe]
-    # Same reason, ring to core.
-    set_false_path -hold -from [get_clocks clk_ring] -to $core_clocks
-    # Same reason, core to ring.
-    set_false_path -hold -from $core_clocks -to [get_clocks clk_ring]
+# In shift all three come from clk_scan, but each tree stays a domain of its own with the same bounds, since
+# scan_en keeps D out of every flop and the crossings carry nothing.
+set core_clocks [get_clocks clk_core]
+if {$mode eq "func" && $tree_built} {
+    set core_clocks [get_clocks {clk_core clk_core_n15}]
 }
+set bound_dfe [expr {$mode eq "shift" ? $scan_period : min($core_period, $dfe_period)}]
+set bound_ring [expr {$mode eq "shift" ? $scan_period : min($core_period, $ring_period)}]
+# Samples and reset-done from the radio domain into the core.
+set_max_delay $bound_dfe -ignore_clock_latency -from [get_clocks clk_dfe] -to $core_clocks
+# Corrections and reset-done from the core into the frame timer.
+set_max_delay $bound_dfe -ignore_clock_latency -from $core_clocks -to [get_clocks clk_dfe]
+# Ring accesses into the register file.
+set_max_delay $bound_ring -ignore_clock_latency -from [get_clocks clk_ring] -to $core_clocks
+# Register read data and reset-done back to the ring node.
+set_max_delay $bound_ring -ignore_clock_latency -from $core_clocks -to [get_clocks clk_ring]
+# The synchronizers absorb any hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_dfe] -to $core_clocks
+# Same reason, core to radio.
+set_false_path -hold -from $core_clocks -to [get_clocks clk_dfe]
+# Same reason, ring to core.
+set_false_path -hold -from [get_clocks clk_ring] -to $core_clocks
+# Same reason, core to ring.
+set_false_path -hold -from $core_clocks -to [get_clocks clk_ring]

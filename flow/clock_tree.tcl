@@ -1,4 +1,4 @@
-# Clock trees, SRAM clock pins on the register tree, timing repair at both corners
+# Clock trees, SRAM clock pins on leaves of their own, timing repair at both corners
 source [file join [file dirname [info script]] settings.tcl]
 set out [stage_dir cts]
 set_thread_count $threads
@@ -35,10 +35,171 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: [expr {[llength $sram_pins] / 2}] SRAM clock pins taken off"
 
+# Root buffer beside the rate mux
+# The mux's NAND3x1 drove the first tree buffers 20 um away, 7 fF in all, and gave them 100 ps of slew at SS.
+# One small buffer next to it keeps that gate's load close to the n30 leg gate's, which the duty cycle needs too.
+set db [ord::get_db]
+set mux [$block findInst u_clock_gen.u_mux_out_nand]
+set core_net [[$mux findITerm Y] getNet]
+set root_net [odb::dbNet_create $block clk_core_root]
+$root_net setSigType CLOCK
+foreach load [$core_net getITerms] {
+    if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $root_net
+    }
+}
+set root_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] clkroot_clk_core]
+[$root_buffer findITerm A] connect $core_net
+[$root_buffer findITerm Y] connect $root_net
+set mux_box [$mux getBBox]
+$root_buffer setLocation [$mux_box xMax] [$mux_box yMin]
+$root_buffer setPlacementStatus PLACED
+
 # Trees
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Clusters of 20 registers within 40 um and a buffer every 80 um gave the fewest levels at the same skew. The
+# clock gates count as macros here, and clusters of two within 40 um keep their leaves off 40 fF of wire.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
+    -distance_between_buffers 80 -macro_clustering_size 2 -macro_clustering_max_diameter 40 -balance_levels \
+    -repair_clock_nets -apply_ndr none
+
+# First buffers beside the root buffer
+# The builder puts the first buffer of the clock-gate branch at that branch's centre, 55 um from the mux, and the
+# small root buffer then drove 14 fF. Moved next to it, each first buffer drives its own long wire.
+set root_box [$root_buffer getBBox]
+set offset 0
+foreach load [$root_net getITerms] {
+    if {![$load isInputSignal]} {
+        continue
+    }
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setLocation [expr {[$root_box xMax] + $offset}] [$root_box yMin]
+        incr offset [[$inst getMaster] getWidth]
+    }
+}
+
+# Delay buffers ahead of the register tree
+# The builder pads the register branch until it matches its estimate for the clock-gate branch, and overshoots:
+# with the pad the gated registers were 30 ps earlier than the rest. The pad and the register tree's own root
+# buffer, which sits next to the tree's first buffer and only adds a stage, are taken out.
+proc bypass_buffer {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach load [$output_net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+        $load disconnect
+        $load connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+}
+
+set pads 0
+foreach load [$root_net getITerms] {
+    if {![$load isInputSignal]} {
+        continue
+    }
+    set chain {}
+    set inst [$load getInst]
+    while {[string match delaybuf_* [$inst getName]]} {
+        lappend chain $inst
+        set next {}
+        foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend next [$sink getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            break
+        }
+        set inst [lindex $next 0]
+    }
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+        lappend chain $inst
+    }
+    if {[llength $chain] && [string match clkbuf_regs_* [$inst getName]]} {
+        foreach pad $chain {
+            bypass_buffer $pad
+            incr pads
+        }
+    }
+}
+puts "clock_tree: $pads delay buffers taken off the register branch"
+
+# clk_pll unbuffered
+# The builder gives clk_pll's eleven synchronizer and divider flops a register tree, and its first two buffers
+# then also lie ahead of the rate mux and the divider, 46 ps of every clk_core path. The pin drives them directly.
+set pll_net [$block findNet clk_pll]
+set pll_buffers 0
+while 1 {
+    set buffer ""
+    foreach load [$pll_net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && \
+                [string match clk* [$inst getName]]} {
+            set buffer $inst
+            break
+        }
+    }
+    if {$buffer eq ""} {
+        break
+    }
+    set output_net [[$buffer findITerm Y] getNet]
+    if {[regexp {^INV} [[$buffer getMaster] getName]] && $output_net ne "NULL"} {
+        error "clock_tree: inverter [$buffer getName] on clk_pll"
+    }
+    set moved {}
+    if {$output_net ne "NULL"} {
+        foreach load [$output_net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend moved $load
+            }
+        }
+    }
+    odb::dbInst_destroy $buffer
+    foreach load $moved {
+        $load disconnect
+        $load connect $pll_net
+    }
+    if {$output_net ne "NULL"} {
+        odb::dbNet_destroy $output_net
+    }
+    incr pll_buffers
+}
+puts "clock_tree: $pll_buffers buffers taken off clk_pll"
+
+# The pin drives only the divider and the n30 leg, and one buffer drives the synchronizers and leg enables.
+set pll_sync_net [odb::dbNet_create $block clk_pll_sync]
+$pll_sync_net setSigType CLOCK
+set pll_sync_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] clkbuf_pll_sync]
+set direct {u_clock_gen.u_div_flop/CLK u_clock_gen.u_mux_n30_nand/A}
+set found {}
+foreach load [$pll_net getITerms] {
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    if {$name in $direct} {
+        lappend found $name
+    } elseif {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $pll_sync_net
+    }
+}
+if {[llength $found] != 2} {
+    error "clock_tree: clk_pll reaches only $found of $direct"
+}
+[$pll_sync_buffer findITerm A] connect $pll_net
+[$pll_sync_buffer findITerm Y] connect $pll_sync_net
+set pll_pin [lindex [[$block findBTerm clk_pll] getBPins] 0]
+$pll_sync_buffer setLocation [[$pll_pin getBBox] xMin] [[$pll_pin getBBox] yMax]
+$pll_sync_buffer setPlacementStatus PLACED
+puts "clock_tree: clk_pll drives $found and clkbuf_pll_sync, which drives [llength [$pll_sync_net getITerms]] pins"
 
 # Leaf buffers of each register tree, by the root net reached through buffers only
 proc buffer_root {inst} {
@@ -78,41 +239,194 @@ foreach inst [$block getInsts] {
     if {!$drives_register} {
         continue
     }
-    set root [[buffer_root $inst] getName]
-    lassign [$output getAvgXY] found x y
-    if {!$found} {
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    dict lappend leaves $root [list $net $x $y]
+    lassign [$inst getLocation] x y
+    dict lappend leaves [[buffer_root $inst] getName] [list $inst $x $y]
 }
 
-# SRAM clock pins joined to the nearest leaf of their own register tree
+# SRAM clock pins on leaves of their own
+# An SRAM clock pin is 25 fF, as much as 50 flops, and two of them on one register leaf gave the latest arrival of
+# the tree. Each pin gets a BUFx12 at the macro edge, fed from the net that feeds the nearest leaf, so that it
+# arrives with the leaves.
+set sram_leaf 0
 foreach {pin root} $sram_pins {
     if {![dict exists $leaves $root]} {
         error "no leaf buffer on the tree of $root for [[$pin getInst] getName]"
     }
     lassign [$pin getAvgXY] found px py
+    set macro_box [[$pin getInst] getBBox]
     if {!$found} {
-        set box [[$pin getInst] getBBox]
-        set px [$box xMin]
-        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set px [$macro_box xMin]
+        set py [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
     }
     set best ""
     set best_distance 1e30
     foreach leaf [dict get $leaves $root] {
-        lassign $leaf net x y
+        lassign $leaf inst x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $inst
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "clock_tree: %s on %s, %.1f um" [[$pin getInst] getName] [$best getName] \
+    set feed [[$best findITerm A] getNet]
+    set name clkbuf_sram_[incr sram_leaf]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    set width [[$buffer getMaster] getWidth]
+    set clearance [expr {3 * [$block getDbUnitsPerMicron]}]
+    if {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set bx [expr {[$macro_box xMin] - $clearance - $width}]
+    } else {
+        set bx [expr {[$macro_box xMax] + $clearance}]
+    }
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_tree: %s on %s beside %s, %.1f um" [[$pin getInst] getName] $name [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Divider output on the n15 leg alone
+# QN also fed the divider's own feedback and the n15 enable logic, 3.7 fF in all, and 65 ps at SS. One small buffer
+# takes those two loads, which saves about 15 ps of every n15 arrival.
+set divider_net [[[$block findInst u_clock_gen.u_div_flop] findITerm QN] getNet]
+set divider_copy [odb::dbNet_create $block divider_qn_logic]
+set divider_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] u_clock_gen.divider_qn_buf]
+foreach load [$divider_net getITerms] {
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    if {[$load isInputSignal] && $name ne "u_clock_gen.u_mux_n15_nand/A"} {
+        $load disconnect
+        $load connect $divider_copy
+    }
+}
+[$divider_buffer findITerm A] connect $divider_net
+[$divider_buffer findITerm Y] connect $divider_copy
+set divider_box [[$block findInst u_clock_gen.u_div_flop] getBBox]
+$divider_buffer setLocation [$divider_box xMax] [$divider_box yMin]
+$divider_buffer setPlacementStatus PLACED
+
+# Late gated trees
+# The builder places each gated tree's first buffer at that tree's centre, so an ICGx1 drives up to 7 fF of wire
+# (50 ps at SS). Where a gated tree's latest register arrives after the register tree's latest, that buffer is
+# moved next to the clock gate, which takes about 25 ps off. Earlier gated trees are left as built.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+proc clock_gate_above {pin} {
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $gate
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$gate findITerm A] getNet]
+    }
+    return ""
+}
+set core_clock [get_clocks clk_core]
+set core_edge [sta::time_sta_ui [lindex [sta::Clock_waveform $core_clock] 0]]
+set latest [dict create]
+foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$db_pin getInst] getMaster] getName]]} {
+        continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+        continue
+    }
+    set arrival [expr {[sta::time_sta_ui [$path arrival]] - $core_edge}]
+    set gate [clock_gate_above $db_pin]
+    set key [expr {$gate eq "" ? "" : [$gate getName]}]
+    if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} {
+        dict set latest $key $arrival
+    }
+}
+if {![dict exists $latest ""]} {
+    error "clock_tree: no arrival on the clk_core register tree"
+}
+set tree_latest [dict get $latest ""]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![dict exists $latest [$gate getName]]} {
+        continue
+    }
+    set gate_latest [dict get $latest [$gate getName]]
+    if {$gate_latest <= $tree_latest} {
+        continue
+    }
+    set gate_box [$gate getBBox]
+    set offset 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setLocation [expr {[$gate_box xMax] + $offset}] [$gate_box yMin]
+            incr offset [[$inst getMaster] getWidth]
+        }
+    }
+    puts [format "clock_tree: %s first buffer moved, latest %.1f ps against %.1f" [$gate getName] $gate_latest \
+        $tree_latest]
+}
+
+# Early leaves held back
+# The register tree alone spreads over about 70 ps. A leaf whose registers all arrive more than 60 ps before the
+# latest sink gets a BUFx4 ahead of it, about 18 ps at SS, which keeps the skew inside 80 ps.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set sink_latest -1e30
+set leaf_earliest [dict create]
+set leaf_insts [dict create]
+foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$db_pin getInst] getMaster] getName]]} {
+        continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+        continue
+    }
+    set arrival [expr {[sta::time_sta_ui [$path arrival]] - $core_edge}]
+    set sink_latest [expr {max($sink_latest, $arrival)}]
+    set driver [[$db_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set leaf [[$driver getInst] getName]
+    dict set leaf_insts $leaf [$driver getInst]
+    if {![dict exists $leaf_earliest $leaf] || $arrival < [dict get $leaf_earliest $leaf]} {
+        dict set leaf_earliest $leaf $arrival
+    }
+}
+set held 0
+dict for {leaf arrival} $leaf_earliest {
+    if {$arrival >= $sink_latest - 60} {
+        continue
+    }
+    set inst [dict get $leaf_insts $leaf]
+    set feed [[$inst findITerm A] getNet]
+    set hold_net [odb::dbNet_create $block ${leaf}_held]
+    $hold_net setSigType CLOCK
+    set hold_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] ${leaf}_hold]
+    [$hold_buffer findITerm A] connect $feed
+    [$hold_buffer findITerm Y] connect $hold_net
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $hold_net
+    set leaf_box [$inst getBBox]
+    $hold_buffer setLocation [$leaf_box xMin] [$leaf_box yMax]
+    $hold_buffer setPlacementStatus PLACED
+    incr held
+}
+puts [format "clock_tree: %d leaves held back, latest sink %.1f ps" $held $sink_latest]
 
 # Constraints after the tree
 # The leg enables were held by case analysis for the tree builder. After the tree both legs are timed as two clocks.

@@ -36,7 +36,8 @@ foreach file $::env(RTL_FILES) {
     read_verilog -defer $file
 }
 hierarchy -check -top $top
-synth -top $top -booth -noabc
+# State machines keep the RTL's encoding, so that every register of the netlist has its partner in the RTL.
+synth -top $top -booth -noabc -nofsm
 
 # Registers keep the names of their outputs, for equivalence and for the scan stitcher
 splitnets

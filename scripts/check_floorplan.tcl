@@ -1,5 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] utilization.tcl]
 
 set failures 0
 proc fail {message} {
@@ -43,15 +44,7 @@ lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 set mid_x [expr {($core_x1 + $core_x2) / 2}]
 set mid_y [expr {($core_y1 + $core_y2) / 2}]
-set l_area [expr {0.75 * ($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE"} {
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-}
-set floorplan_utilization [expr {$area / $l_area}]
+set floorplan_utilization [core_utilization $block]
 if {abs($floorplan_utilization - $utilization) > 0.005} {
     fail [format "utilization at the floorplan is %.4f, target %.2f" $floorplan_utilization $utilization]
 }

@@ -8,8 +8,8 @@ foreach name {CLOCK_DB CLOCK_MODE CLOCK_CORNER} {
 }
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
-if {$mode ni {n30 n15}} {
-    error "clock_report: mode $mode has no insertion target"
+if {$mode ni {n30 n15 shift}} {
+    error "clock_report: unknown mode $mode"
 }
 if {$corner ni {SS FF}} {
     error "clock_report: unknown corner $corner"
@@ -22,18 +22,19 @@ foreach lib $slow_libs {
 }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
+# A clock gate whose test enable is held at 1 passes no rising edge in the timer, which would drop the gated
+# registers from the shift figures. Arrivals are therefore taken with scan_en free, and slack with it held.
+set ::scan_enable_free 1
 read_constraints $mode
 set_wire_parasitics
 set_wire_rc -clock -layer M5
 if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
+    puts "parasitics $mode $corner spef"
 } else {
     estimate_parasitics -placement
+    puts "parasitics $mode $corner placement"
 }
-
-# Slack after the tree, which also brings arrivals up to date for the path queries below
-set setup_wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] / 1000.0}]
-set hold_wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] / 1000.0}]
 
 # Late arrival of the rising clock edge at a sink, less the edge time
 proc sink_latency {pin clock} {
@@ -69,8 +70,11 @@ proc clock_sinks {name} {
     return [list $clock $sinks]
 }
 
-# clk_core from the clk_pll pin, through divider and mux, and clk_dfe from its pin
-foreach name {clk_core clk_dfe} {
+# Each clock from its pin: clk_core through divider and rate mux, and in shift every tree from clk_scan
+# The slack query brings every arrival up to date first.
+sta::worst_slack_cmd max
+set lines {}
+foreach name {clk_core clk_dfe clk_ring} {
     lassign [clock_sinks $name] clock sinks
     set low 1e30
     set high -1e30
@@ -87,12 +91,23 @@ foreach name {clk_core clk_dfe} {
             set high_pin [get_full_name $pin]
         }
     }
-    puts [format "sinks %s %s %s %d" $name $mode $corner [llength $sinks]]
-    puts [format "insertion %s %s %s min %.3f %s" $name $mode $corner [expr {$low / 1000.0}] $low_pin]
-    puts [format "insertion %s %s %s max %.3f %s" $name $mode $corner [expr {$high / 1000.0}] $high_pin]
-    puts [format "skew %s %s %s %.3f" $name $mode $corner [expr {($high - $low) / 1000.0}]]
+    lappend lines [format "sinks %s %s %s %d" $name $mode $corner [llength $sinks]]
+    lappend lines [format "insertion %s %s %s min %.3f %s" $name $mode $corner [expr {$low / 1000.0}] $low_pin]
+    lappend lines [format "insertion %s %s %s max %.3f %s" $name $mode $corner [expr {$high / 1000.0}] $high_pin]
+    lappend lines [format "skew %s %s %s %.3f" $name $mode $corner [expr {($high - $low) / 1000.0}]]
 }
 
-puts [format "slack %s %s setup_wns %.3f" $mode $corner $setup_wns]
-puts [format "slack %s %s hold_wns %.3f" $mode $corner $hold_wns]
-report_clock_latency -clocks {clk_core clk_dfe} -digits 1
+# Slack with the mode's own scan_en
+set ::scan_enable_free 0
+read_constraints $mode
+set setup_wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] / 1000.0}]
+set hold_wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] / 1000.0}]
+lappend lines [format "slack %s %s setup_wns %.3f" $mode $corner $setup_wns]
+lappend lines [format "slack %s %s hold_wns %.3f" $mode $corner $hold_wns]
+
+foreach line $lines {
+    puts $line
+}
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+puts "end $mode $corner"

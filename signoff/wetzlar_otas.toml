@@ -1,9 +1,16 @@
 # Sign-off of the flat wetzlar_otas block
-include = "signoff/wetzlar_otas.limits.toml"
+# The feed points are generated from the power grid by scripts/feed_points.tcl
+include = ["signoff/wetzlar_otas.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
+# The flow's build folder; another one is given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/synth.v"
+synth = "$build/synth/synth.v"
+odb = "$build/final/final.odb"
+gds = "$build/gds/wetzlar_otas.gds"
 
 # One SDC serves every mode; it reads SIGNOFF_MODE
 [[mode]]
@@ -25,6 +32,115 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Scan stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan stage swaps every flop on a muxed clock for SDFHx1 and global placement stitches 16 chains by location, so SI, SE, scan_in and scan_out are wired only in the layout. With scan_en low every scan flop takes D, as in the RTL."
+
+# Reset pins in function
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.clear_stage1", "u_core_reset_sync.clear_stage2", "u_clock_gen.u_pll_reset_sync.clear_stage1", "u_clock_gen.u_pll_reset_sync.clear_stage2"]
+modes = ["n30", "n15"]
+reason = "rst_core_n clears the first pair of the clk_core reset_sync and of the generator's own reset_sync on the free-running clk_pll. Two plain flops follow each pair."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfe_n"]
+to = ["u_dfe_reset_sync.clear_stage1", "u_dfe_reset_sync.clear_stage2"]
+modes = ["n30", "n15"]
+reason = "rst_dfe_n clears the first pair of the reset_sync on the clk_dfe tree."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.clear_stage1", "u_ring_reset_sync.clear_stage2"]
+modes = ["n30", "n15"]
+reason = "rst_ring_n clears the first pair of the reset_sync on the clk_ring tree."
+
+# Reset pins in shift
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_dfe_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "The tester holds every reset pin released while the chains shift. The cleared pairs are DFFASRHQNx1 cells, which have no scan twin and stay off the chains, and every other flop takes its reset synchronously."
+
+# Sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray", "u_ingress.read_gray"]
+reason = "Gray write and read pointers of the 8-entry sample FIFO, each bit through a sync_2ff into the other side."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.writer_alive", "u_ingress.reader_up"]
+reason = "Reset-done of each side of the sample FIFO, through a sync_2ff into the partner, so that the crossing is reset as a unit."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.storage"]
+to = ["u_ingress.head"]
+reason = "FIFO words are written on clk_dfe and loaded into the head register only once the synchronized write pointer shows the entry written."
+
+# Toggle handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_corr_handshake.request_toggle", "u_corr_handshake.src_alive", "u_corr_handshake.ack_toggle", "u_corr_handshake.dst_open", "u_corr_handshake.dst_echo"]
+reason = "Request and acknowledge toggles of the correction handshake (clk_core to clk_dfe) and the link state of both sides, each through a sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_corr_handshake.request_held"]
+to = ["u_corr_handshake.dst_request"]
+reason = "Frame and oscillator correction, held on clk_core until acknowledged and taken on clk_dfe when the synchronized request toggle changes."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_cycles_handshake.request_toggle", "u_frame_cycles_handshake.src_alive", "u_frame_cycles_handshake.ack_toggle", "u_frame_cycles_handshake.dst_open", "u_frame_cycles_handshake.dst_echo"]
+reason = "Toggles and link state of the FRAME_CYCLES handshake (clk_core to clk_dfe), each through a sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_cycles_handshake.request_held"]
+to = ["u_frame_cycles_handshake.dst_request"]
+reason = "FRAME_CYCLES value, held on clk_core and taken on clk_dfe when the synchronized request toggle changes."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_drop_handshake.request_toggle", "u_ingress.u_drop_handshake.src_alive", "u_ingress.u_drop_handshake.ack_toggle", "u_ingress.u_drop_handshake.dst_open", "u_ingress.u_drop_handshake.dst_echo"]
+reason = "Toggles and link state of the drop count handshake (clk_dfe to clk_core), each through a sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_drop_handshake.request_held"]
+to = ["u_ingress.u_drop_handshake.dst_request"]
+reason = "Drop total and overflow flag, held on clk_dfe and taken on clk_core when the synchronized request toggle changes."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_access.request_toggle", "u_ring_access.src_alive", "u_ring_access.ack_toggle", "u_ring_access.dst_open", "u_ring_access.dst_echo"]
+reason = "Toggles and link state of the register access handshake (clk_ring to clk_core and back), each through a sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_access.request_held"]
+to = ["u_ring_access.dst_request"]
+reason = "Write flag, address and write data of a ring access, held on clk_ring and taken on clk_core when the synchronized request toggle changes."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_access.response_held", "u_ring_access.response_tag"]
+to = ["u_ring_access.src_response", "u_ring_access.src_done"]
+reason = "Read data and its tag, held on clk_core with the acknowledge and taken on clk_ring only once the synchronized acknowledge toggle matches the request."
+
+# Registers that synthesis removes
+[[retimed]]
+registers = ["u_timing_loop.intake_span[0]", "u_fft.extract_jump[3]", "u_fft.extract_jump[1]", "u_fft.extract_jump[0]", "u_fft.symbol_address[3]", "u_fft.u_butterfly.parts[1].sum_s3[1]", "u_fft.u_butterfly.parts[1].sum_s3[0]"]
+reason = "Synthesis folds these bits into equal registers or constants, so the netlist keeps no register of their names."
+
 # SRAM macros: the kit's views, with the project's behavioural models
 [[macro]]
 name = "fakeram7_128x64"
@@ -43,3 +159,9 @@ model = ["models/fakeram_256x128.v"]
 workload = "test=workload_n30"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Directed runs of the top-level testbench beyond the twelve that design.json holds
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=hf_timeout"]

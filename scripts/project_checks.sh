@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# The project's own checks on the finished layout; each is counted, and one that cannot run counts as failed
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build}
+threads=${THREADS:-4}
+logs=$build/checks
+mkdir -p "$logs"
+passed=0
+failed=0
+
+run_check() {
+    local name=$1
+    shift
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "checks: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "checks: $name FAILED (log in $logs/$name.log)"
+        tail -n 15 "$logs/$name.log"
+    fi
+}
+
+
+# Clock trees in every mode and corner
+run_check clock_cts python3 scripts/check_clock.py "$build/cts"
+run_check clock_final python3 scripts/check_clock.py "$build/final"
+
+# SLVT share and starting utilization
+run_check layout env LAYOUT_DB="$build/final/final.odb" FLOORPLAN_DB="$build/scan/scan.odb" \
+    openroad -no_init -exit scripts/check_layout.tcl
+
+# Scan shift through every chain of the final netlist
+run_check scan_shift bash scripts/scan_shift_sim.sh "$build/final/final.v" "$build/gpl/scan_chains.rpt"
+
+# No unknown control output after reset: RTL, synthesized and final netlists
+run_check reset_rtl bash scripts/reset_x_sim.sh rtl
+run_check reset_synth bash scripts/reset_x_sim.sh "$build/synth/synth.v"
+run_check reset_final bash scripts/reset_x_sim.sh "$build/final/final.v"
+
+# Rate switch on the routed netlist with its extracted delays
+run_check rate_switch_sdf env SDF_DB="$build/final/final.odb" SDF_SPEF="$build/final/final.spef" \
+    SDF_DIR="$build/ratesim" THREADS="$threads" openroad -no_init -exit scripts/write_sdf.tcl
+run_check rate_switch bash scripts/rate_switch_sim.sh "$build/ratesim/netlist.v" "$build/ratesim/delays.sdf"
+
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
