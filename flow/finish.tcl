@@ -7,9 +7,14 @@ read_libs
 read_db $build_dir/route/route.odb
 set block [ord::get_db_block]
 
-# Every free site filled, decaps first
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every free site filled, decaps first, in both threshold flavours so that each implant has its own fill
+set fillers {}
+foreach vt {L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${master}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
