@@ -40,10 +40,14 @@ run_check reset_rtl bash scripts/reset_x_sim.sh rtl
 run_check reset_synth bash scripts/reset_x_sim.sh "$build/synth/synth.v"
 run_check reset_final bash scripts/reset_x_sim.sh "$build/final/final.v"
 
-# Rate switch on the routed netlist with its extracted delays
-run_check rate_switch_sdf env SDF_DB="$build/final/final.odb" SDF_SPEF="$build/final/final.spef" \
-    SDF_DIR="$build/ratesim" THREADS="$threads" openroad -no_init -exit scripts/write_sdf.tcl
-run_check rate_switch bash scripts/rate_switch_sim.sh "$build/ratesim/netlist.v" "$build/ratesim/delays.sdf"
+# Rate switch on the routed netlist with its extracted delays, at SS and FF
+for corner in ss ff; do
+    column=$([ "$corner" = ss ] && echo max || echo min)
+    run_check "rate_switch_sdf_$corner" env SDF_DB="$build/final/final.odb" SDF_SPEF="$build/final/final.spef" \
+        SDF_CORNER=$corner SDF_DIR="$build/ratesim/$corner" THREADS=2 openroad -no_init -exit scripts/write_sdf.tcl
+    run_check "rate_switch_$corner" env RATESIM_DIR="$build/ratesim/$corner/run" bash scripts/rate_switch_sim.sh \
+        "$build/ratesim/$corner/netlist.v" "$build/ratesim/$corner/delays.sdf" $column
+done
 
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
