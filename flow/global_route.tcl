@@ -54,9 +54,13 @@ global_route -congestion_iterations 100 -congestion_report_file $out/congestion.
 estimate_parasitics -global_routing
 puts [format "global_route: before repair setup_wns_ps %.1f hold_wns_ps %.1f" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_design
+# Margins for the extracted layout
+# Run r2's extracted slews came out up to twice the global-route estimate on long nets of 75 loads, and its SRAM
+# data pins missed hold by 6 ps. The flow alone caps fanout at 20 and repairs with margins on slew, load and hold.
+set_max_fanout 20 [current_design]
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
