@@ -95,7 +95,7 @@ final: route
 		$(OPENROAD) flow/finish.tcl && $(call routed_reports,final,$(BUILD_DIR)/final/final.spef) && \
 		$(call clock_reports,final,CLOCK_SPEF=$(BUILD_DIR)/final/final.spef))
 
-# GDS: the final DEF with the kit's cell layouts; the SRAMs have no layout and stay as their abstracts
+# GDS: the final DEF with the kit's cell layouts; the SRAMs have no layout and stay empty, as the kit ships them
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_128x64.lef \
@@ -106,7 +106,7 @@ gds: final
 	$(call run_stage,gds,$(BUILD_DIR)/final/final.def scripts/stream_gds.py,$(GDS_LEFS) $(GDS_CELLS),\
 		klayout -b -r scripts/stream_gds.py -rd def_file=$(BUILD_DIR)/final/final.def \
 		-rd out=$(BUILD_DIR)/gds/wetzlar_otas.gds -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd top=wetzlar_otas \
-		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)")
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd black_boxes="fakeram7_128x64 fakeram_256x64 fakeram_256x128")
 
 # The IR analysis's feed points, regenerated from the power grid and compared with the committed file
 .PHONY: feed-points

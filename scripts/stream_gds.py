@@ -1,6 +1,6 @@
 # Streams the final DEF to GDS with the kit's cell layouts in place of their LEF abstracts.
 # Run: klayout -b -r scripts/stream_gds.py -rd def_file=... -rd out=... -rd lefs="a.lef b.lef" -rd gds="a.gds b.gds"
-#      -rd lyt=... -rd top=wetzlar_otas
+#      -rd lyt=... -rd top=wetzlar_otas -rd black_boxes="NAME ..."
 import sys
 
 import pya
@@ -11,7 +11,7 @@ def fail(message):
     sys.exit(1)
 
 
-names = ["def_file", "out", "lefs", "gds", "lyt", "top"]
+names = ["def_file", "out", "lefs", "gds", "lyt", "top", "black_boxes"]
 for name in names:
     if name not in globals():
         fail("missing -rd " + name)
@@ -28,6 +28,16 @@ layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
     fail("top cell %s not found in %s" % (top, def_file))
+
+# Macros without a layout stay empty, as the kit ships them. Their abstracts put signal pins 24 nm from their own
+# M4 rails, which the deck's M4 spacing rule would flag inside every macro.
+empty = 0
+for name in black_boxes.split():
+    cell = layout.cell(name)
+    if cell is None:
+        fail("black box %s not in the layout" % name)
+    cell.clear()
+    empty += 1
 
 # Cell layouts replace the abstracts by name
 library = pya.Layout()
@@ -50,4 +60,4 @@ if missing:
     fail("no layout for %d cells: %s" % (len(missing), " ".join(sorted(missing)[:20])))
 
 layout.write(out)
-print("stream_gds: %d cell layouts, written %s" % (replaced, out))
+print("stream_gds: %d cell layouts, %d black boxes, written %s" % (replaced, empty, out))
