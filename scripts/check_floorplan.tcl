@@ -139,14 +139,15 @@ foreach inst $macros {
             fail "$name overlaps [$other getName]"
         }
     }
+    # A macro's origin is raised onto the 48 nm M4 track grid, so it may stand up to one grid step above its edge
     switch -glob $name {
         *u_window1* {
-            if {abs($y1 - $core_y1) > 0.001 || $x2 > $mid_x} {
+            if {$y1 < $core_y1 - 0.001 || $y1 > $core_y1 + 0.048 || $x2 > $mid_x} {
                 fail "$name is not on the bottom edge of the SW arm"
             }
         }
         *u_window0* {
-            if {abs($y1 - $mid_y) > 0.001 || $x1 < $mid_x} {
+            if {$y1 < $mid_y - 0.001 || $y1 > $mid_y + 0.048 || $x1 < $mid_x} {
                 fail "$name is not on the notch's horizontal edge in the NE arm"
             }
         }
