@@ -7,9 +7,9 @@ Every finding below has a failing case, and the architecture was fixed before th
 architecture gave DR-14 to DR-19. Bench runs, unit testbenches and project scripts are named as in the WETZLAR-OTAS
 design specification (section Verification), and flow stages as in its section Implementation flow.
 
-A case is closed by test when the bench runs or unit testbenches named under Covered by check its fix. It is open
-while a check that it needs is still planned, and the planned project scripts do not exist yet. Where a case is
-closed at RTL only, the same check on the routed netlist is the planned part.
+A case is closed by test when the bench runs, unit testbenches or project scripts named under Covered by check its
+fix. It is open while a check that it needs has not passed. Where a case is closed at RTL only, the same check on the
+routed netlist is the part still open.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,9 @@ closed at RTL only, the same check on the routed netlist is the planned part.
      - The generator has its own reset synchronizer on clk_pll, released first. Reset steers to the n30 leg through
        the glitch-free path and never clears a live enable asynchronously, so clk_core runs through a core reset.
      - clock_gen_tb (rst_core_n at 100 ps steps across a clk_div2 period in n15, zero-delay cell models), reset_core.
-       Planned: scripts/rate_switch_sim, the same sweep on the routed netlist with layout delays
-     - closed by test at RTL, open for layout delays
+       scripts/rate_switch_sim.sh on r2's routed netlist with the generator's extracted delays: core resets at 0.0
+       and 0.1 ns (SS) and 0.9 and 1.0 ns (FF) release in order; the other points of the sweep were not run
+     - closed by test at RTL, 4 of 19 points with layout delays
    * - DR-2
      - high
      - A lone reset cleared only its own half of a crossing. With both FIFO pointers at 5, a lone rst_dfe_n made the
@@ -47,8 +48,9 @@ closed at RTL only, the same check on the routed netlist is the planned part.
        before a tree of about 300 ps, some 520 ps against 420 ps.
      - Scan leg folded into the NAND rate mux, divider QN straight into the n15 leg, SLVT generator and clock
        buffers, a tree budget of about 275 ps reported at the clock-tree stage.
-     - planned: scripts/clock_insertion at the clock-tree stage and after routing, every mode and corner
-     - open
+     - scripts/check_clock.py at the clock-tree stage and after routing, every mode and corner. r3 at SS: 382 ps
+       (n30), 446 ps (n15), 403 ps (shift); the tree after the mux takes about 330 ps
+     - open in n15
    * - DR-4
      - high
      - The frame-start flag told which sample followed the wrap but not where the wrap fell. A rate switch moved the
@@ -102,16 +104,18 @@ closed at RTL only, the same check on the routed netlist is the planned part.
        against the 80 ps skew target.
      - SRAM clock pins are left off the builder's nets and joined afterwards to the nearest leaf buffer of the
        register tree.
-     - planned: scripts/clock_skew over every sink, SRAM pins included, at the clock-tree stage and after routing
-     - open
+     - scripts/check_clock.py over every sink, SRAM pins included. r3 at the clock-tree stage: 64 ps (clk_core),
+       SRAM pins on leaves of their own
+     - closed at the clock-tree stage, open after routing
    * - DR-11
      - medium
      - A clk_pll half period is 470.59 ps against the 470 ps phase limit, so only 0.59 ps of duty distortion is
        allowed, and one AND2 stage at SS takes 2.4 ps.
      - Two matched inverting stages with equal loads in the n30 path, phases read at the mux output with layout
        delays, and the clk_pll duty cycle stated in the integration notes.
-     - rate_switch and clock_gen_tb check every phase against 470 ps with zero-delay cell models. Planned:
-       scripts/rate_switch_sim at SS and FF with layout delays
+     - rate_switch and clock_gen_tb check every phase against 470 ps with zero-delay cell models.
+       scripts/rate_switch_sim.sh with extracted generator delays: 465.95 ps at SS on r2, where two clock buffers
+       still sat on clk_pll ahead of the mux; r3's tree leaves clk_pll unbuffered and is not yet measured
      - open
    * - DR-12
      - medium
@@ -119,15 +123,15 @@ closed at RTL only, the same check on the routed netlist is the planned part.
      - No change to the limit. The 3% is the block's own static drop, and the block has no inner levels to share it
        with. Feed points sit where the SoC's M8 straps cross the M7 pins, and the integration notes give the model
        so that the integrator budgets the grid above.
-     - power grid stage. Planned: the ir check of sign-off with those feed points, after routing
-     - open
+     - The ir check of sign-off with 893 feed points (signoff/feed_points.toml): 1.17% on r2
+     - closed by sign-off on r2
    * - DR-13
      - low
      - In shift, clk_scan reached the clk_dfe and clk_ring trees as one clock with about 140 ps of skew between them.
      - The shift SDC defines a generated clock at each scan-mux output (clk_core, clk_dfe, clk_ring), so each tree
        stays its own domain.
-     - shift SDC. Planned: scripts/clock_skew in shift
-     - fix in the constraints, skew check open
+     - shift SDC, and scripts/check_clock.py in shift. r3 at SS: clk_core 64 ps, clk_dfe 20 ps, clk_ring 69 ps
+     - closed at the clock-tree stage
    * - DR-14
      - high
      - The drift fit saw positions on the steered oscillator. Once a -100 ppb correction took hold, the fit found
@@ -167,13 +171,16 @@ closed at RTL only, the same check on the routed netlist is the planned part.
        so a toggle could be cleared while its held data changed and the frame timer took a corrupted correction.
      - The reset synchronizer passes the assertion through two more plain flops, so every flop of a domain sees it
        at the same edge and a lone reset gives the whole transfer or none.
-     - reset_core, reset_dfe, toggle_handshake_tb, sample_ingress_tb. Planned: scripts/reset_xprop_sim
-     - closed by test, four-state run open
+     - reset_core, reset_dfe, toggle_handshake_tb, sample_ingress_tb, and scripts/reset_x_sim.sh (four-state) on the
+       RTL and the synthesized netlist. The netlist run first failed on the handshakes' reset-free link state, which
+       the RTL now closes on every source reset
+     - closed by test
    * - DR-19
      - medium
      - Switching clk_core to n15 while the DFE still sent 7.68 Msps left 69 cycles per sample against a 128-cycle
        pass, and the FIFO dropped samples within about 17 samples. The opposite order on the way back did the same.
      - The DFE slows first and speeds up last, CONTROL.RATE is written in between and STATUS.RATE_ACTIVE confirms the
        leg. The correlator picks its replica table from each sample's measured spacing.
-     - rate_switch, clock_gen_tb (n30 to n15 to n30). Planned: scripts/rate_switch_sim on the routed netlist
-     - closed by test at RTL
+     - rate_switch, clock_gen_tb (n30 to n15 to n30), and scripts/rate_switch_sim.sh on r2's routed netlist: no
+       sample lost and every frame 64 clk_dfe cycles, at SS and FF
+     - closed by test, phases open under DR-11

@@ -80,3 +80,53 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      -
      - 18,074
      - clock_tree_c1.rst; clk_core insertion 477 ps (n30) and 570 ps (n15) at SS, skew 75 ps
+   * - rt1
+     - c1's database, 5172666
+     - detailed routing, stopped
+     - -1.2 at global route
+     -
+     - +5.1 at global route
+     - 0
+     -
+     -
+     - routing_rt1.rst; DRT-0255 at SRAM pins off the M4 tracks
+   * - dev
+     - r1 and r2 placements, clock-tree versions
+     - clock tree
+     - +2 (shift +40 to +57)
+     -
+     - +8 at FF (shift -50 in run P)
+     -
+     -
+     -
+     - clock_tree_dev.rst; clk_core 358 to 374 ps (n30), 420 to 439 ps (n15) at SS
+   * - r2
+     - 999b035, 6a52d28 with c1's clock-tree script
+     - full sign-off
+     - -64.3 extracted
+     -
+     - -11.7 extracted
+     - 0
+     - 0 router, 90 drc
+     - 18,147
+     - signoff_rt2.rst; SIGNOFF FAIL, 23 checks passed
+   * - r2bb
+     - r2's layout, GDS with empty SRAM cells (43f7738)
+     - drc and lvs
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - signoff --only drc,lvs: both pass
+   * - r3
+     - 999b035, a65664d
+     - global routing (in progress)
+     - +2 after the tree (n15 +326, shift +54)
+     -
+     - +8 at FF after the tree
+     - 0
+     -
+     -
+     - clock trees: clk_core 382 ps (n30), 446 ps (n15), 403 ps (shift) at SS, skew 64 ps

@@ -18,7 +18,7 @@ The full ``signoff run`` (6 jobs, 82 minutes) ended::
    * - Figure
      - Value
    * - Cells after synthesis
-     - 111,430
+     - 111,427
    * - Standard-cell area
      - 18,147 um2
    * - Signal wire length
@@ -29,6 +29,14 @@ The full ``signoff run`` (6 jobs, 82 minutes) ended::
      - -64.3 ps (n30, SS)
    * - Hold slack, worst mode and corner
      - -11.7 ps (shift, SS)
+   * - Static IR drop, worst rail, from the 893 feed points
+     - 1.17% (8.2 mV)
+   * - Clock latency and skew, worst mode and corner
+     - 0.524 ns (clk_core, n15, SS) and 0.068 ns
+   * - Mutants caught, all and control logic
+     - 90% and 70%
+   * - Coverage, lines and branches
+     - 96.7% and 95.6%
 
 Passed: lock, size, placement, structure, grid, design, equiv, crossings, lvs, parasitics, corners, macros, power,
 bench, coverage, routing, ir, exceptions, clocks, sdc, constrained, mutants and goals. The failures and what was
