@@ -214,6 +214,15 @@ module wetzlar_otas_tb;
     real    dfe_assert_time = -1.0e9;
     real    dfe_release_time = -1.0e9;
 
+    // Monitor arming
+    // A netlist starts from arbitrary register and memory contents, so its outputs mean nothing until the power-up
+    // reset has reached the registers. Each domain's monitors are therefore armed at the first edge that sees the
+    // domain held in reset (assert + 3) and stay armed. Before that they neither judge nor count what the domain
+    // drives, and reset_all fails if a domain was not armed by its reset.
+    reg     ring_armed = 1'b0;
+    reg     dfe_armed = 1'b0;
+    reg     core_armed = 1'b0;
+
     always @(negedge rst_core_n) core_assert_time = $realtime;
     always @(posedge rst_core_n) core_release_time = $realtime;
 
@@ -283,6 +292,9 @@ module wetzlar_otas_tb;
             ring_release_edge = ring_cycle;
         end
         ring_pin_seen = !rst_ring_n;
+        if (ring_cycle >= ring_assert_edge + 3 && (ring_pin_seen || ring_cycle <= ring_release_edge + 3)) begin
+            ring_armed = 1'b1;
+        end
         if (rst_core_n && core_pin_ring) begin
             core_release_ring_edge = ring_cycle;
         end
@@ -291,7 +303,7 @@ module wetzlar_otas_tb;
         // Output check, one edge at a time
         in_edge = ring_cycle - RING_LATENCY;
         in_slot = in_edge % 4096;
-        if (in_edge > 8) begin
+        if (in_edge > 8 && ring_armed) begin
             if (ring_cycle >= ring_assert_edge + 3 && (ring_pin_seen || ring_cycle <= ring_release_edge + 23)) begin
                 if (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0) begin
                     fail("ring_out not zero while the ring node is in reset or refilling");
@@ -551,7 +563,8 @@ module wetzlar_otas_tb;
         if (core_last_edge > 0.0 && core_phase < core_min_phase) begin
             core_min_phase = core_phase;
         end
-        core_last_edge = $realtime;
+        // Only phases that start after the arming edge are judged
+        core_last_edge = core_armed ? $realtime : 0.0;
     end
 
 
@@ -602,6 +615,7 @@ module wetzlar_otas_tb;
     integer corr_lost_allowed = 0;
 
     always @(posedge clk_core_out) begin : report_side
+        reg core_held;
         core_cycle = core_cycle + 1;
         if (!rst_core_n && !core_pin_seen) begin
             core_assert_edge = core_cycle;
@@ -610,23 +624,29 @@ module wetzlar_otas_tb;
             core_release_edge = core_cycle;
         end
         core_pin_seen = !rst_core_n;
+        core_held = core_cycle >= core_assert_edge + 3 && (core_pin_seen || core_cycle <= core_release_edge + 3);
+        if (core_held) begin
+            core_armed = 1'b1;
+        end
 
         // Handshake rules
-        if (stall_seen && rst_core_n && core_cycle > core_release_edge + 4) begin
-            if (!report_valid) begin
-                fail("report_valid fell before the word was taken");
-            end else if (report_data !== stall_data) begin
-                fail("report_data changed while report_valid was held without report_ready");
+        if (core_armed) begin
+            if (stall_seen && rst_core_n && core_cycle > core_release_edge + 4) begin
+                if (!report_valid) begin
+                    fail("report_valid fell before the word was taken");
+                end else if (report_data !== stall_data) begin
+                    fail("report_data changed while report_valid was held without report_ready");
+                end
             end
-        end
-        if (report_valid && core_cycle >= core_assert_edge + 3 && (core_pin_seen || core_cycle <= core_release_edge + 3)) begin
-            fail("report_valid high while the core is in reset");
-        end
-        stall_seen = report_valid && !report_ready;
-        stall_data = report_data;
+            if (report_valid && core_held) begin
+                fail("report_valid high while the core is in reset");
+            end
+            stall_seen = report_valid && !report_ready;
+            stall_data = report_data;
 
-        if (report_valid && report_ready) begin
-            report_word(report_data);
+            if (report_valid && report_ready) begin
+                report_word(report_data);
+            end
         end
 
         // Ready pattern for the next edge
@@ -801,6 +821,12 @@ module wetzlar_otas_tb;
         dfe_pin_seen = !rst_dfe_n;
         in_reset = dfe_cycle >= dfe_assert_edge + 3 && (dfe_pin_seen || dfe_cycle <= dfe_release_edge + 3);
         if (in_reset) begin
+            dfe_armed = 1'b1;
+        end
+        if (!dfe_armed) begin
+            last_wrap = -1;
+            timing_outputs_known = 1'b0;
+        end else if (in_reset) begin
             if (timing_frame_start || timing_corr_valid) begin
                 fail("timing pulse while the DFE domain is in reset");
             end
@@ -1260,6 +1286,9 @@ module wetzlar_otas_tb;
             rst_core_n = 1'b1;
             repeat (6) @(posedge clk_ring);
             frame_cycles = 1228800;
+            if (!ring_armed || !dfe_armed || !core_armed) begin
+                fail("monitors not armed by the reset of their domain");
+            end
         end
     endtask
 
