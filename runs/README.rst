@@ -130,3 +130,13 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      -
      -
      - clock trees: clk_core 382 ps (n30), 446 ps (n15), 403 ps (shift) at SS, skew 64 ps
+   * - r2gs
+     - r2's netlists, testbench dd6efb3
+     - gatesim
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff --only gatesim: 24 of 24 items, 96 of 96 runs; the monitors now arm at reset
