@@ -56,6 +56,25 @@ done about each:
   the random start state before reset had acted.
 * record: no runs/signoff.csv yet.
 
+The worst setup path (n30, SS) and the worst hold path (n30, FF), as sign-off reported them::
+
+    Startpoint: u_correlator.rom_tap[2]$_DFF_P_
+    Endpoint: u_correlator.u_replica_rom.coefficients[16]$_DFF_P_
+    Fanout       Cap      Slew     Delay      Time   Description
+         2    5.7122    0.0807    0.0924    0.5642 ^ u_correlator.rom_tap[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         2    1.4431    0.0313    0.0238    0.5881 v _116253_/Y (INVx1_ASAP7_75t_L)
+        75   74.2944    0.1436    0.0491    0.6372 v place2419/Y (BUFx5_ASAP7_75t_L)
+        20   25.4581    0.3540    0.3230    0.9602 ^ _151982_/Y (NOR2x1_ASAP7_75t_L)
+        12   17.3006    0.2208    0.1514    1.1116 ^ _152191_/Y (AND3x1_ASAP7_75t_L)
+         1   18.8219    0.2423    0.1203    1.3577 ^ _152945_/Y (AO32x1_ASAP7_75t_L)
+                                           -0.0643   slack (VIOLATED)
+
+    Endpoint: u_fft.u_fft_store.u_macro (wd_in[94])
+         1   12.8583    0.0669    0.0302    0.3118 v _155676_/Y (AO21x1_ASAP7_75t_L)
+                        0.0551    0.0104    0.3222 v u_fft.u_fft_store.u_macro/wd_in[94] (fakeram_256x128)
+                                  0.0500    0.3283   library hold time
+                                           -0.0060   slack (VIOLATED)
+
 The rate-switch simulation with the generator's extracted delays at SS gave a shortest high phase of 465.95 ps at
 the mux output (limit 470 ps), with the two clock buffers that this clock-tree script still left on clk_pll. No
 sample was lost, every frame had 64 clk_dfe cycles, and the core reset released in order.
