@@ -122,14 +122,16 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - signoff --only drc,lvs: both pass
    * - r3
      - 999b035, a65664d
-     - global routing (in progress)
-     - +2 after the tree (n15 +326, shift +54)
-     -
-     - +8 at FF after the tree
+     - global routing; detailed routing in progress
+     - -3.8 at global route (+2 after the tree)
+     - -205.8 (placement estimate)
+     - +13.4 at global route
      - 0
      -
-     -
-     - clock trees: clk_core 382 ps (n30), 446 ps (n15), 403 ps (shift) at SS, skew 64 ps
+     - 18,558
+     - clock trees: clk_core 382 ps (n30), 446 ps (n15), 403 ps (shift) at SS, skew 64 ps. Global routing took
+       124 minutes, most of it in hold repair at a 15 ps margin (6,170 buffers); 3,449 buffers came from the
+       fanout cap. 127,420 cells
    * - r2gs
      - r2's netlists, testbench dd6efb3
      - gatesim
