@@ -122,7 +122,7 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - signoff --only drc,lvs: both pass
    * - r3
      - 999b035, a65664d
-     - global routing; detailed routing in progress
+     - detailed routing, 0 violations in 39 minutes at 8 threads
      - -3.8 at global route (+2 after the tree)
      - -205.8 (placement estimate)
      - +13.4 at global route
