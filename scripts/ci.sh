@@ -28,6 +28,10 @@ record() {
 python3 model/gen_cases.py --check > "$logs/cases.log" 2>&1
 record cases $?
 
+# The testbench's arming guard, silent on a good run and firing on a bad one
+BUILD_DIR="$build" bash scripts/arming_guard_check.sh > "$logs/arming_guard.log" 2>&1
+record arming_guard $?
+
 # Function checks with coverage and the flow through global placement side by side
 signoff run signoff/wetzlar_otas.toml --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_function" \
     -j $((threads > 6 ? 6 : threads)) > "$logs/function.log" 2>&1 &
