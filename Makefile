@@ -17,7 +17,7 @@ REPORT := flow/report.tcl
 
 export BUILD_DIR THREADS
 
-.PHONY: all synth floorplan scan pdn gpl place cts grt route final gds signoff ci-flow check-floorplan clean-flow ci bench \
+.PHONY: all synth floorplan scan pdn gpl place cts grt route eco final gds signoff ci-flow check-floorplan clean-flow ci bench \
 	cases picture
 
 all: place
@@ -89,8 +89,20 @@ route: grt
 	$(call run_stage,route,$(BUILD_DIR)/grt/grt.odb $(SETTINGS) flow/detail_route.tcl,,\
 		$(OPENROAD) flow/detail_route.tcl)
 
-final: route
-	$(call run_stage,final,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/finish.tcl $(SDC) $(REPORT) \
+# ECO on the routed database: threshold swaps for clock skew, then for setup and slew in each mode, then delay
+# buffers at the hold endpoints that every mode lists, with only their nets routed again
+ECO_RUN = ECO_INPUT=$(BUILD_DIR)/eco/eco.odb ECO_EXTRACT=0 $(OPENROAD) flow/eco.tcl
+eco: route
+	$(call run_stage,eco,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/eco.tcl $(SDC),,\
+		rm -f $(BUILD_DIR)/eco/hold_*.pins && \
+		ECO_STEP=skew ECO_MODE=n30 ECO_INPUT=$(BUILD_DIR)/route/route.odb ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && \
+		ECO_STEP=swap ECO_MODE=n30 $(ECO_RUN) && ECO_STEP=swap ECO_MODE=n15 $(ECO_RUN) && \
+		ECO_STEP=swap ECO_MODE=shift $(ECO_RUN) && \
+		ECO_STEP=hold ECO_MODE=n30 $(ECO_RUN) && ECO_STEP=hold ECO_MODE=n15 $(ECO_RUN) && \
+		ECO_STEP=hold ECO_MODE=shift $(ECO_RUN) && ECO_STEP=buffer ECO_MODE=n30 $(ECO_RUN))
+
+final: eco
+	$(call run_stage,final,$(BUILD_DIR)/eco/eco.odb $(SETTINGS) flow/finish.tcl $(SDC) $(REPORT) \
 		scripts/clock_report.tcl,,\
 		$(OPENROAD) flow/finish.tcl && $(call routed_reports,final,$(BUILD_DIR)/final/final.spef) && \
 		$(call clock_reports,final,CLOCK_SPEF=$(BUILD_DIR)/final/final.spef))
@@ -138,7 +150,7 @@ check-floorplan: place
 	@FLOORPLAN_DB=$(BUILD_DIR)/scan/scan.odb PLACED_DB=$(BUILD_DIR)/place/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan pdn gpl place cts grt route final gds)
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan pdn gpl place cts grt route eco final gds)
 
 # The test command: cases, bench and mutants, the flow through global placement, early sign-off
 ci:

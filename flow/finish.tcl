@@ -4,7 +4,7 @@ set out [stage_dir final]
 set_thread_count $threads
 
 read_libs
-read_db $build_dir/route/route.odb
+read_db $build_dir/eco/eco.odb
 set block [ord::get_db_block]
 
 # Every free site filled, decaps first, in both threshold flavours so that each implant has its own fill
