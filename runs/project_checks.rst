@@ -40,5 +40,14 @@ The bad inputs were made in scratch copies under build/, never in the repository
        steering phase
      - FAIL in both; without the steering phase the correction drifted from -1000 to -50 ppb
 
+   * - ``scripts/arming_guard_check.sh``
+     - the testbench's ring_errors run with clk_pll at a 100 ns period, so that clk_core gives too few edges in the
+       power-up reset
+     - the guard's message came first (``ERROR 210.000 ns: monitors not armed by the reset of their domain``) and the
+       script passed only because it did; a copy of the script that demanded a different first error failed
+   * - ``scripts/rate_switch_sweep.sh``
+     - r3's routed netlist, whose phase at the mux output is 468.2 ps against 470 ps
+     - every point reported ``rate_switch: FAIL`` and the sweep ended ``rate_switch_sweep: FAIL``
+
 The ``ci`` driver itself (``scripts/ci.sh``) counts a step that cannot run, such as the early sign-off after a
 failed flow, as failed.

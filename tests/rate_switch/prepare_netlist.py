@@ -83,7 +83,19 @@ def generator_cells(instances):
             if TREE_CELL.match(cell) and name not in tree and "Y" in pins:
                 tree.add(name)
                 nets.append(pins["Y"])
-    return kept | tree, len(tree)
+    # Clock paths of the kept flops: every buffer or inverter from a flop's clock pin back to the cell that makes
+    # the clock (the rate mux for clk_core), so that each flop sees its own tree insertion.
+    drivers = {pins["Y"]: name for name, (cell, pins) in instances.items() if "Y" in pins}
+    leaves = set()
+    for name in list(kept):
+        cell, pins = instances[name]
+        net = pins.get("CLK")
+        while net in drivers and TREE_CELL.match(instances[drivers[net]][0]):
+            leaves.add(drivers[net])
+            net = instances[drivers[net]][1].get("A")
+    print(f"prepare_netlist: {len(leaves - kept - tree)} clock tree cells added on the clock paths of kept flops: "
+          + " ".join(sorted(leaves - kept - tree)))
+    return kept | tree | leaves, len(tree)
 
 
 def read_senses(cells):
