@@ -29,9 +29,14 @@ routed netlist is the part still open.
      - The generator has its own reset synchronizer on clk_pll, released first. Reset steers to the n30 leg through
        the glitch-free path and never clears a live enable asynchronously, so clk_core runs through a core reset.
      - clock_gen_tb (rst_core_n at 100 ps steps across a clk_div2 period in n15, zero-delay cell models), reset_core.
-       scripts/rate_switch_sim.sh on r2's routed netlist with the generator's extracted delays: core resets at 0.0
-       and 0.1 ns (SS) and 0.9 and 1.0 ns (FF) release in order; the other points of the sweep were not run
-     - closed by test at RTL, 4 of 19 points with layout delays
+       scripts/rate_switch_sweep.sh on r3's routed netlist at SS, with the extracted delays of the generator, both
+       reset synchronizers and the clock-tree buffers ahead of them: the core releases before the generator when
+       the reset ends 0.3 or 0.4 ns into clk_div2 (the other points are listed in runs/signoff_r3.rst). Both
+       synchronizers have four stages on clk_pll-rate clocks and catch the same edge, so the order is a race
+       decided by the clk_core tree's insertion. Gating the core synchronizer's asynchronous input with the
+       generator's released reset would make the order certain; that is an RTL change after the freeze, not yet
+       made. A core released one cycle early sees a steady n30 clock, because CONTROL.RATE resets to n30
+     - open with layout delays: release order not held at every point
    * - DR-2
      - high
      - A lone reset cleared only its own half of a crossing. With both FIFO pointers at 5, a lone rst_dfe_n made the
@@ -48,8 +53,9 @@ routed netlist is the part still open.
        before a tree of about 300 ps, some 520 ps against 420 ps.
      - Scan leg folded into the NAND rate mux, divider QN straight into the n15 leg, SLVT generator and clock
        buffers, a tree budget of about 275 ps reported at the clock-tree stage.
-     - scripts/check_clock.py at the clock-tree stage and after routing, every mode and corner. r3 at SS: 382 ps
-       (n30), 446 ps (n15), 403 ps (shift); the tree after the mux takes about 330 ps
+     - scripts/check_clock.py at the clock-tree stage and after routing, every mode and corner. r3 routed, with
+       extracted parasitics at SS: 379 ps (n30), 443 ps (n15), 409 ps (shift); the tree after the mux takes about
+       330 ps
      - open in n15
    * - DR-4
      - high
@@ -104,9 +110,9 @@ routed netlist is the part still open.
        against the 80 ps skew target.
      - SRAM clock pins are left off the builder's nets and joined afterwards to the nearest leaf buffer of the
        register tree.
-     - scripts/check_clock.py over every sink, SRAM pins included. r3 at the clock-tree stage: 64 ps (clk_core),
-       SRAM pins on leaves of their own
-     - closed at the clock-tree stage, open after routing
+     - scripts/check_clock.py over every sink, SRAM pins included. r3 routed: 81.5 ps (clk_core, SS) before the ECO
+       stage delayed the 83 earliest leaves by a threshold swap, 76 ps after it, every mode
+     - closed by the routed layout
    * - DR-11
      - medium
      - A clk_pll half period is 470.59 ps against the 470 ps phase limit, so only 0.59 ps of duty distortion is
@@ -115,7 +121,8 @@ routed netlist is the part still open.
        delays, and the clk_pll duty cycle stated in the integration notes.
      - rate_switch and clock_gen_tb check every phase against 470 ps with zero-delay cell models.
        scripts/rate_switch_sim.sh with extracted generator delays: 465.95 ps at SS on r2, where two clock buffers
-       still sat on clk_pll ahead of the mux; r3's tree leaves clk_pll unbuffered and is not yet measured
+       still sat on clk_pll ahead of the mux, and 468.17 ps on r3 with clk_pll unbuffered. The two NAND stages
+       still differ by 2.4 ps between rise and fall
      - open
    * - DR-12
      - medium
@@ -130,8 +137,9 @@ routed netlist is the part still open.
      - In shift, clk_scan reached the clk_dfe and clk_ring trees as one clock with about 140 ps of skew between them.
      - The shift SDC defines a generated clock at each scan-mux output (clk_core, clk_dfe, clk_ring), so each tree
        stays its own domain.
-     - shift SDC, and scripts/check_clock.py in shift. r3 at SS: clk_core 64 ps, clk_dfe 20 ps, clk_ring 69 ps
-     - closed at the clock-tree stage
+     - shift SDC, and scripts/check_clock.py in shift. r3 routed, at SS: clk_core 76 ps, clk_dfe 24 ps, clk_ring
+       64 ps
+     - closed by the routed layout
    * - DR-14
      - high
      - The drift fit saw positions on the steered oscillator. Once a -100 ppb correction took hold, the fit found
@@ -181,6 +189,6 @@ routed netlist is the part still open.
        pass, and the FIFO dropped samples within about 17 samples. The opposite order on the way back did the same.
      - The DFE slows first and speeds up last, CONTROL.RATE is written in between and STATUS.RATE_ACTIVE confirms the
        leg. The correlator picks its replica table from each sample's measured spacing.
-     - rate_switch, clock_gen_tb (n30 to n15 to n30), and scripts/rate_switch_sim.sh on r2's routed netlist: no
-       sample lost and every frame 64 clk_dfe cycles, at SS and FF
+     - rate_switch, clock_gen_tb (n30 to n15 to n30), and scripts/rate_switch_sim.sh on the routed netlists of r2
+       and r3: no sample lost and every frame 64 clk_dfe cycles, at SS and FF
      - closed by test, phases open under DR-11

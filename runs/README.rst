@@ -132,6 +132,26 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - clock trees: clk_core 382 ps (n30), 446 ps (n15), 403 ps (shift) at SS, skew 64 ps. Global routing took
        124 minutes, most of it in hold repair at a 15 ps margin (6,170 buffers); 3,449 buffers came from the
        fanout cap. 127,420 cells
+   * - r3pre
+     - r3's filled layout
+     - slack and electrical
+     - -52.8 extracted
+     - -305.3
+     - -5.4 extracted (shift, FF)
+     -
+     -
+     -
+     - signoff_r3.rst; 11 setup endpoints and 18 slew pins over, all close to their limits
+   * - r3a
+     - r3 with the ECO stage of 67804f5
+     - full sign-off
+     - +2.2 extracted
+     - 0
+     - +5.2 extracted (FF)
+     - 0
+     - 0 router, 0 drc
+     - 18,561
+     - signoff_r3.rst; SIGNOFF FAIL, 24 checks passed, clock slew at TT (104.2 ps) the one real miss
    * - r2gs
      - r2's netlists, testbench dd6efb3
      - gatesim

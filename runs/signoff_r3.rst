@@ -1,0 +1,131 @@
+Run r3: the committed flow to GDS, an ECO stage, and sign-off
+=============================================================
+
+Run r3 is the first layout that the committed flow built stage by stage, from the RTL frozen at 999b035 to GDS. It
+carries the answers to r2's failures: port buffers, a fanout cap of 20 and repair margins at global routing, and
+the second clock-tree script (clk_pll unbuffered, SRAM clock pins on register-tree leaves). Detailed routing
+converged in 39 minutes at 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off on the routed layout
+-----------------------------
+
+``signoff run --only slack,electrical`` on the filled layout before any ECO (run r3pre, 6 jobs, 6 minutes) found
+setup and slew close to their limits, against r2's -64 ps and 763 pins::
+
+    fail setup/n30/SS: -0.052775 ns (at least 0), u_correlator.rom_tap[2]$_DFF_P_/QN to
+         u_correlator.u_replica_rom.coefficients[26]$_DFF_P_/D; 11 of 41733 endpoints miss, by 0.3053 ns in all
+    fail hold/n30/FF: -8.7e-05 ns (at least 0), u_capture.macro_hold0[181]$_DFF_P_/QN to u_capture.window_data0[53]$_DFF_P_/D
+    fail hold/shift/FF: -0.005412 ns (at least 0), scan_in[12] to u_fft.compare_metric[2]$_DFFE_PP_/SI
+    fail slew/n30/SS: 18 pins over; worst _116872_/C1 0.3299 ns (at most 0.32)
+
+The flow's own routed reports gave the same setup figure (-52.8 ps). The setup misses all end in the replica ROM's
+coefficient registers, decoded from rom_tap through two fanout buffers, with the capture clock 54 ps earlier than
+the launch. The two worst slew misses hang on one net of 21 loads behind a BUFx2.
+
+ECO stage
+---------
+
+The misses were small, so they were fixed on the routed database by a scripted stage, ``flow/eco.tcl``, that the
+Makefile runs between detailed routing and fill. Each session loads one corner and one mode, because with both
+corners loaded the fast corner takes the slow latency up to the clock divider. The parasitics are read before the
+SDC, as in sign-off, because the port budgets count from the mean clock arrival. Its steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Step
+     - Edit
+     - Result (flow's extraction, SS unless named)
+   * - skew
+     - the 83 earliest clk_core leaves swap from SLVT to LVT
+     - clk_core skew 81.5 to 75.8 ps
+   * - swap
+     - 241 cells on paths within 20 ps of setup, and the 6 drivers of nets with slew over 300 ps, swap from LVT to
+       SLVT (same footprint and metal, no wire changes)
+     - n30 setup -52.8 to +21.0 ps
+   * - split
+     - a second buffer on each clock leaf whose far sinks exceed 55 ps of slew, routed and extracted again
+     - added for r3b, see below
+   * - hold
+     - endpoints within 5 ps of hold at FF, listed in n30, n15 and shift
+     - 34 endpoints (33 in n30 and n15, 25 in shift)
+   * - buffer
+     - an HB4xp67 delay buffer ahead of each listed endpoint, only the changed nets routed again
+     - none left within 5 ps in n30; router 43 violations after its first pass, 0 after the second, 12 minutes
+
+Run r3a is r3 through the first ECO (skew, swap, hold and buffer). Its full ``signoff run`` (12 jobs, 70 minutes,
+with ``--record``) ended::
+
+    SIGNOFF FAIL wetzlar_otas (not signed off): 24 passed; failed: rtl, slack, clocks, electrical, record
+
+Four of the five failures were only the pending rows of r2's misses, which nothing failed under any more (``nothing
+fails under the pending row ...: remove the row``), and they were removed. Setup, hold, slew, the RTL-to-layout
+comparison and the record all passed. The one real failure was the clock slew at TT::
+
+    fail slew/n30/TT: 104.2 ps (at most 60), u_ring_node.stage[15][3]$_SDFF_PN0_/CLK; 17 of 20291 pins over
+
+The slew was already there after routing, before the ECO (109.8 ps at SS on r3's own extraction). The leaf buffer
+``clkbuf_leaf_21_clk_ring_tree`` (BUFx12, 40 ps at its output) drives 21 ring-node flops that lie from 1 to 148 um
+away from it, and 11 flops of u_capture.macro_hold0 on a clk_core leaf reach 60 to 62 ps. The split step was added
+for this, and r3b is r3 through the whole ECO stage with it.
+
+.. list-table:: Figures of r3a, from sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after synthesis
+     - 111,527
+   * - Standard-cell area
+     - 18,561 um2
+   * - Signal wire length
+     - 841,664 um
+   * - Power at the n30 workload (estimate, typical-only SRAM views)
+     - 143.47 mW
+   * - Setup slack, worst mode and corner
+     - +2.2 ps (n30, SS), at an SRAM data pin behind a hold buffer
+   * - Hold slack, worst mode and corner
+     - +5.2 ps (FF, every mode)
+   * - Slew, worst data pin at SS
+     - 303.9 ps against 320 ps
+   * - Clock slew at the registers, TT
+     - 104.2 ps against 60 ps, 17 pins
+   * - Mutants caught, all and control logic
+     - 90% and 70%
+   * - Coverage, lines and branches
+     - 96.7% and 95.5%
+
+The setup path that binds after the ECO is an SRAM write-data path on which a hold buffer now sits. It rests on the
+SRAMs' typical-only view and is an estimate::
+
+    u_fft.write_bottom_strobe$_SDFF_PN0_/QN   ->   u_fft.u_fft_store.u_macro/wd_in[121]
+         1    5.2   85.6  143.5 1166.0 v hold_eco_32/Y (HB4xp67_ASAP7_75t_L)
+                                    2.2   slack (MET)
+
+Project checks on r3a
+---------------------
+
+``scripts/project_checks.sh`` on r3a: 7 passed and 4 failed. The clock check fails at the clock-tree stage and after
+routing for the same reason, clk_core insertion in n15 at SS (446 and 443 ps against 420 ps). The SLVT share
+(1.6%), the scan shift through all 16 chains and the four-state reset runs of the RTL and both netlists pass. The
+rate switch at SS fails on the phase alone (468.175 ps against 470 ps), with every sample taken and every frame
+whole. The rate switch at FF hit the 900 s limit of the simulator on the loaded machine and counts as failed.
+
+The full sweep of core resets at SS (``scripts/rate_switch_sweep.sh``) first ran on the ECO's first swap-only netlist
+with the bench as it was. Every point failed the reset order by the same 8 ps, with the generator's synchronizer
+releasing after the core's. The bench clocked the core synchronizer from the mux output with no tree delay, while
+the generator's synchronizer kept its clk_pll buffer, so the two released on the same edge with the tree missing.
+With the tree's buffers annotated too (tests/README.rst, section Delays), the same race shows where it really
+lies. The core synchronizer catches a clk_pll edge about 313 ps after the generator's does, so a release that ends
+in that window reaches the core one edge earlier, and the core then leaves reset 686 ps before the generator. On
+r3a at SS this happened at 0.3 and 0.4 ns into clk_div2. DR-1 is open again and the item stands in signoff/pending.
+
+Not run or not closed
+---------------------
+
+* The rate switch at FF must be run again on an idle machine.
+* The mutants that survive (three of all, six of the control logic, named in the sign-off log) have no new test yet.
+* The TT clock slew is fixed only in r3b, whose results follow.
