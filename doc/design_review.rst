@@ -31,7 +31,7 @@ routed netlist is the part still open.
      - clock_gen_tb (rst_core_n at 100 ps steps across a clk_div2 period in n15, zero-delay cell models), reset_core.
        scripts/rate_switch_sweep.sh on r3's routed netlist at SS, with the extracted delays of the generator, both
        reset synchronizers and the clock-tree buffers ahead of them: the core releases before the generator when
-       the reset ends 0.3 or 0.4 ns into clk_div2 (the other points are listed in runs/signoff_r3.rst). Both
+       the reset ends 0.3, 0.4, 1.2, 1.3 or 1.4 ns into clk_div2, 5 of 19 points. Both
        synchronizers have four stages on clk_pll-rate clocks and catch the same edge, so the order is a race
        decided by the clk_core tree's insertion. Gating the core synchronizer's asynchronous input with the
        generator's released reset would make the order certain; that is an RTL change after the freeze, not yet

@@ -783,8 +783,14 @@ restarts from the stage whose inputs changed.
        hold repair with n15 at FF on the same placement
      - scripts/clock_insertion and scripts/clock_skew in every mode (planned)
    * - routing
-     - global and detailed routing on M1 to M7
+     - global routing with port buffers, a fanout cap of 20, slew, load and hold margins, then detailed routing on
+       M2 to M7
      - routing DRC, insertion and skew again
+   * - routed ECO
+     - threshold swaps on the routed database (LVT to SLVT on setup paths and slow nets, SLVT to LVT on the
+       earliest clock leaves), then a delay buffer ahead of each endpoint within 5 ps of hold at FF, with only the
+       changed nets routed again; one mode and one corner a session
+     - the flow's own extracted timing in every mode at SS and FF
    * - finishing
      - GDS merged with the kit's cell and macro layouts, extraction, LEF abstract, Liberty models for n30 and n15,
        netlist, SPEF, SDC per mode
@@ -793,11 +799,12 @@ restarts from the stage whose inputs changed.
      - a script on the frozen database, with any RTL or test change as a patch applied to a copy
      - own sign-off configuration with the same limits
 
-Cells are LVT and SLVT, with SLVT at most 35% of cells. The clock generator, clock buffers and clock gates are SLVT.
+Cells are LVT and SLVT, with SLVT at most 35% of cells. The clock generator, clock buffers and clock gates are SLVT,
+except the clock leaves that the routed ECO slows to LVT to even out the skew.
 Clock gates are ICGs whose test enable is scan_en. Sixteen scan chains stay within one domain each (fourteen for
 clk_core, one for clk_dfe, one for clk_ring) and none ends on a synchronizer's first stage.
 
-Run r1 has been taken through detailed placement, and the clock tree, routing and finishing have not been run. Its
+Run r3a has been through every stage and a full sign-off (runs/signoff_r3.rst). Run r1's
 placed timing at SS, with placement parasitics and ideal clocks, is given below. Hold is repaired only after the clock
 tree, and the misses before it lie on the clk_pll side of the clock generator and in the reset synchronizers. Every
 figure rests on the SRAMs' typical-only Liberty, so these are estimates. The placement-timing run record

@@ -152,6 +152,27 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - 0 router, 0 drc
      - 18,561
      - signoff_r3.rst; SIGNOFF FAIL, 24 checks passed, clock slew at TT (104.2 ps) the one real miss
+   * - r3b
+     - r3a's ECO with a clock-leaf split step (072eea1)
+     - ECO, stopped
+     -
+     -
+     -
+     -
+     - 3,765,517 router
+     -
+     - signoff_r3.rst; the incremental route lost nets that the step never touched and crashed; step taken out
+       (1ed0f01)
+   * - r3sw
+     - r3a's routed netlist, rate-switch bench of 71ca260
+     - rate-switch sweep at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_r3.rst; reset order fails at 5 of 19 points (DR-1), phase 468.175 ps at every point
    * - r2gs
      - r2's netlists, testbench dd6efb3
      - gatesim

@@ -46,9 +46,6 @@ SDC, as in sign-off, because the port budgets count from the mean clock arrival.
      - 241 cells on paths within 20 ps of setup, and the 6 drivers of nets with slew over 300 ps, swap from LVT to
        SLVT (same footprint and metal, no wire changes)
      - n30 setup -52.8 to +21.0 ps
-   * - split
-     - a second buffer on each clock leaf whose far sinks exceed 55 ps of slew, routed and extracted again
-     - added for r3b, see below
    * - hold
      - endpoints within 5 ps of hold at FF, listed in n30, n15 and shift
      - 34 endpoints (33 in n30 and n15, 25 in shift)
@@ -69,8 +66,22 @@ comparison and the record all passed. The one real failure was the clock slew at
 
 The slew was already there after routing, before the ECO (109.8 ps at SS on r3's own extraction). The leaf buffer
 ``clkbuf_leaf_21_clk_ring_tree`` (BUFx12, 40 ps at its output) drives 21 ring-node flops that lie from 1 to 148 um
-away from it, and 11 flops of u_capture.macro_hold0 on a clk_core leaf reach 60 to 62 ps. The split step was added
-for this, and r3b is r3 through the whole ECO stage with it.
+away from it, and 11 flops of u_capture.macro_hold0 on a clk_core leaf reach 60 to 62 ps. The cluster was already
+that wide in the clock-tree stage's database (flops at x = 2 to 148 um on one leaf), although the tree builder was
+given a sink cluster diameter of 40 um, so the ring node's sparse flops escaped the builder's clustering.
+
+Run r3b tried to mend this in the ECO stage. A new step gave each such leaf a second buffer of the same kind,
+driven from the leaf's own input and placed among the far sinks, which moved to it, and then routed the changed
+nets. The incremental route failed::
+
+    Completing 100% with 3765517 violations.
+    Error: checkConnectivity break, net sample_data[21]
+    Segmentation fault
+
+Nets that the step never touched lost their connections ("pin not visited" on a clk_core leaf among others), so
+the incremental global route had replaced guides well beyond the edited nets. The step was taken out again, and the
+committed flow and its build cache stand at r3a. The better place for the fix is the clock-tree stage itself, where
+a leaf wider than the cluster diameter can be split before any routing exists.
 
 .. list-table:: Figures of r3a, from sign-off
    :header-rows: 1
@@ -121,11 +132,29 @@ the generator's synchronizer kept its clk_pll buffer, so the two released on the
 With the tree's buffers annotated too (tests/README.rst, section Delays), the same race shows where it really
 lies. The core synchronizer catches a clk_pll edge about 313 ps after the generator's does, so a release that ends
 in that window reaches the core one edge earlier, and the core then leaves reset 686 ps before the generator. On
-r3a at SS this happened at 0.3 and 0.4 ns into clk_div2. DR-1 is open again and the item stands in signoff/pending.
+r3a at SS the sweep gave:
+
+.. list-table:: Core reset sweep at SS on r3a (scripts/rate_switch_sweep.sh, 4 jobs)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset release, ns into clk_div2
+     - Result of the core reset check
+   * - 0.1, 0.2, 0.5 to 1.1, 1.5 to 1.8
+     - pass, generator first (13 points)
+   * - 0.3, 0.4, 1.2, 1.3, 1.4
+     - fail, the core's last stage releases 686 ps before the generator's (5 points)
+   * - 0.0
+     - the sweep's run hit the 900 s limit on the loaded machine; the project check's own run of this point passed
+
+Every point failed the phase check (468.175 ps), and every point that finished took all 27 samples and saw 11 whole
+frames. DR-1 is open again and the item stands in signoff/pending. The design review gives the RTL change that
+would make the order certain.
 
 Not run or not closed
 ---------------------
 
-* The rate switch at FF must be run again on an idle machine.
-* The mutants that survive (three of all, six of the control logic, named in the sign-off log) have no new test yet.
-* The TT clock slew is fixed only in r3b, whose results follow.
+* The mutants that survive (three of all, six of the control logic) have no new test yet. tb/README.rst gives, for
+  each, whether it can be seen at the ports and the test that would kill it. Five are equivalent by reading.
+* The TT clock slew is open, and the ECO attempt at it (r3b) failed in routing.
+* The sweep ran at SS only. At FF only the point 0.0 ns was run.
