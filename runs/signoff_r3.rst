@@ -123,7 +123,9 @@ Project checks on r3a
 routing for the same reason, clk_core insertion in n15 at SS (446 and 443 ps against 420 ps). The SLVT share
 (1.6%), the scan shift through all 16 chains and the four-state reset runs of the RTL and both netlists pass. The
 rate switch at SS fails on the phase alone (468.175 ps against 470 ps), with every sample taken and every frame
-whole. The rate switch at FF hit the 900 s limit of the simulator on the loaded machine and counts as failed.
+whole. The rate switch at FF hit the 900 s limit of the simulator on the loaded machine and counted as failed. Run again
+alone, it fails on the phase too, this time the low phase (469.626 ps against 470 ps, with 20.197 ps from the
+clk_pll pin to the mux output), with every sample taken, every frame whole and the core reset at 0.0 ns in order.
 
 The full sweep of core resets at SS (``scripts/rate_switch_sweep.sh``) first ran on the ECO's first swap-only netlist
 with the bench as it was. Every point failed the reset order by the same 8 ps, with the generator's synchronizer
