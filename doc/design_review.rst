@@ -121,8 +121,8 @@ routed netlist is the part still open.
        delays, and the clk_pll duty cycle stated in the integration notes.
      - rate_switch and clock_gen_tb check every phase against 470 ps with zero-delay cell models.
        scripts/rate_switch_sim.sh with extracted generator delays: 465.95 ps at SS on r2, where two clock buffers
-       still sat on clk_pll ahead of the mux, and 468.17 ps on r3 with clk_pll unbuffered. The two NAND stages
-       still differ by 2.4 ps between rise and fall
+       still sat on clk_pll ahead of the mux, and 468.17 ps on r3 with clk_pll unbuffered (469.63 ps, the low phase, at FF).
+       The two NAND stages still differ by 2.4 ps between rise and fall at SS
      - open
    * - DR-12
      - medium
