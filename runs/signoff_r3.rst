@@ -60,7 +60,12 @@ with ``--record``) ended::
 
 Four of the five failures were only the pending rows of r2's misses, which nothing failed under any more (``nothing
 fails under the pending row ...: remove the row``), and they were removed. Setup, hold, slew, the RTL-to-layout
-comparison and the record all passed. The one real failure was the clock slew at TT::
+comparison and the record all passed. After the rows were removed, ``signoff run --only slack,electrical,clocks`` on
+the same layout (12 jobs, 35 minutes) passed slack and electrical and left clocks open under its own pending row::
+
+    SIGNOFF PARTIAL wetzlar_otas (not signed off): 2 passed; open: clocks
+
+The one real failure was the clock slew at TT::
 
     fail slew/n30/TT: 104.2 ps (at most 60), u_ring_node.stage[15][3]$_SDFF_PN0_/CLK; 17 of 20291 pins over
 
