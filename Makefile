@@ -89,9 +89,8 @@ route: grt
 	$(call run_stage,route,$(BUILD_DIR)/grt/grt.odb $(SETTINGS) flow/detail_route.tcl,,\
 		$(OPENROAD) flow/detail_route.tcl)
 
-# ECO on the routed database: threshold swaps for clock skew, then for setup and slew in each mode, delay buffers
-# at the hold endpoints that every mode lists, and a second buffer on clock leaves with slow far sinks; only the
-# changed nets are routed again
+# ECO on the routed database: threshold swaps for clock skew, then for setup and slew in each mode, then delay
+# buffers at the hold endpoints that every mode lists, with only their nets routed again
 ECO_RUN = ECO_INPUT=$(BUILD_DIR)/eco/eco.odb ECO_EXTRACT=0 $(OPENROAD) flow/eco.tcl
 eco: route
 	$(call run_stage,eco,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/eco.tcl $(SDC),,\
@@ -100,8 +99,7 @@ eco: route
 		ECO_STEP=swap ECO_MODE=n30 $(ECO_RUN) && ECO_STEP=swap ECO_MODE=n15 $(ECO_RUN) && \
 		ECO_STEP=swap ECO_MODE=shift $(ECO_RUN) && \
 		ECO_STEP=hold ECO_MODE=n30 $(ECO_RUN) && ECO_STEP=hold ECO_MODE=n15 $(ECO_RUN) && \
-		ECO_STEP=hold ECO_MODE=shift $(ECO_RUN) && ECO_STEP=buffer ECO_MODE=n30 $(ECO_RUN) && \
-		ECO_STEP=split ECO_MODE=n30 $(ECO_RUN))
+		ECO_STEP=hold ECO_MODE=shift $(ECO_RUN) && ECO_STEP=buffer ECO_MODE=n30 $(ECO_RUN))
 
 final: eco
 	$(call run_stage,final,$(BUILD_DIR)/eco/eco.odb $(SETTINGS) flow/finish.tcl $(SDC) $(REPORT) \

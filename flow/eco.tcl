@@ -2,8 +2,6 @@
 # ECO_STEP skew (slow corner): the leaves of the earliest clk_core sinks swap from SLVT to LVT.
 # ECO_STEP swap (slow corner): cells on paths that miss setup, and drivers of nets whose slew is near the limit, swap
 # from LVT to SLVT. Both flavours have the same footprint, pins and metal, so no wire changes.
-# ECO_STEP split (slow corner): leaf nets with a slow clock edge at far sinks get a second buffer, routed at once.
-# It runs last, after the hold buffers.
 # ECO_STEP hold (fast corner): the endpoints that miss hold by less than the margin are listed.
 # ECO_STEP buffer (fast corner): a delay buffer goes ahead of each listed endpoint, and only the changed nets are routed.
 # Corners are loaded one at a time, because with both loaded the fast corner gets the slow latency up to the clock
@@ -16,7 +14,7 @@ set mode $::env(ECO_MODE)
 
 suppress_message STA 1212
 foreach lib $slow_libs {
-    if {$step in {skew swap split}} {
+    if {$step in {skew swap}} {
         read_liberty $lib
     } else {
         read_liberty [string map {_SS_ _FF_} $lib]
@@ -64,38 +62,6 @@ proc find_iterm {name} {
 
 proc hold_ends {margin} {
     return [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
-}
-
-# Edits that move pins: every placed cell is locked so that legalisation moves only new cells, and the nets that
-# lost or gained a pin lose their wires and are routed again
-proc begin_edits {} {
-    global signal_layers clock_layers
-    set ::locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend ::locked $inst
-        }
-    }
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    global_route -start_incremental
-}
-
-proc end_edits {changed drc_report} {
-    global_connect
-    detailed_placement
-    foreach inst $::locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    foreach net [lsort -unique $changed] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
 }
 
 # Late arrival of the rising edge at each clk_core sink, SRAM clock pins included, as {latency pin}
@@ -218,70 +184,6 @@ switch $step {
         close $handle
     }
 
-    split {
-        # A leaf net whose far sinks see a slow clock edge gets a second buffer of the same kind, driven by the leaf
-        # and placed among those sinks, which move to it. Driving it from the leaf's input instead rerouted the trunk
-        # net, and the incremental route then broke nets that were never touched.
-        set clock_slew_target_ps 55.0
-        set report [open $out/split.rpt w]
-        set far [dict create]
-        foreach pin [all_registers -clock_pins] {
-            set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew rise max]]
-            if {$slew > $clock_slew_target_ps} {
-                set iterm [sta::sta_to_db_pin $pin]
-                dict lappend far [[$iterm getNet] getName] $iterm
-                puts $report [format "%s %.1f" [get_full_name $pin] $slew]
-            }
-        }
-
-        begin_edits
-        set changed {}
-        set index 0
-        dict for {net_name sinks} $far {
-            set leaf_net [$block findNet $net_name]
-            set leaf [[$leaf_net getFirstOutput] getInst]
-            if {![string match BUF* [[$leaf getMaster] getName]]} {
-                puts $report "[$leaf getName] is no buffer, left as it is"
-                continue
-            }
-            set input $leaf_net
-            set buffer [odb::dbInst_create $block [$leaf getMaster] "clock_split_$index"]
-            set net [odb::dbNet_create $block "clock_split_net_$index"]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect $input
-            [$buffer findITerm Y] connect $net
-            set x 0
-            set y 0
-            foreach sink $sinks {
-                $sink disconnect
-                $sink connect $net
-                set box [$sink getBBox]
-                incr x [$box xMin]
-                incr y [$box yMin]
-            }
-            $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-            $buffer setPlacementStatus PLACED
-            lappend changed $leaf_net
-            puts $report "[$leaf getName] [llength $sinks] sinks to clock_split_$index"
-            incr index
-        }
-        end_edits $changed $out/split_drc.rpt
-
-        # The hold listing that follows reads the new wires
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $out/route.spef
-        read_spef $out/route.spef
-        foreach pin [all_registers -clock_pins] {
-            set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew rise max]]
-            if {$slew > $clock_slew_target_ps} {
-                puts $report [format "left %s %.1f" [get_full_name $pin] $slew]
-            }
-        }
-        close $report
-        write_db $out/eco.odb
-    }
-
     buffer {
         set report [open $out/buffer.rpt w]
         set pins {}
@@ -297,7 +199,17 @@ switch $step {
         set pins [lsort -unique $pins]
         puts $report "endpoints [llength $pins]"
 
-        begin_edits
+        # Only the new buffers may move in legalisation
+        set fixed {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend fixed $inst
+            }
+        }
+
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        global_route -start_incremental
         set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
         set changed {}
         set index 0
@@ -320,8 +232,22 @@ switch $step {
             puts $report "$pin_name hold_eco_$index"
             incr index
         }
-        # The load left each old net, so both nets are routed again
-        end_edits $changed $out/eco_drc.rpt
+        global_connect
+        detailed_placement
+        foreach inst $fixed {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+
+        # The load left each old net, so its wires go and both nets are routed again
+        foreach net [lsort -unique $changed] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 
         foreach end [hold_ends $hold_margin_ps] {
             puts $report [format "left %s %.2f" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}]]

@@ -22,9 +22,6 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
-# Each net's wiring is read as one path. Read as separate segments, the router's short end segments after an ECO
-# were merged away and 25 M2 wires were missing from the GDS.
-options.lefdef_config.joined_paths = True
 
 layout = pya.Layout()
 layout.read(def_file, options)
