@@ -163,6 +163,17 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      -
      - signoff_r3.rst; the incremental route lost nets that the step never touched and crashed; step taken out
        (1ed0f01)
+   * - r3c
+     - r3a's ECO with the leaf-fed split step (c13a0ec)
+     - full sign-off
+     - +2.2 extracted
+     - 0
+     - +4.3 extracted (FF)
+     - 0
+     - 0 router
+     -
+     - signoff_r3.rst; clock slews cleared on the flow's extraction, but 25 M2 wires missing from the GDS (lvs
+       fails); flow set back to r3a (a936084)
    * - r3sw
      - r3a's routed netlist, rate-switch bench of 71ca260
      - rate-switch sweep at SS

@@ -85,8 +85,24 @@ nets. The incremental route failed::
 
 Nets that the step never touched lost their connections ("pin not visited" on a clk_core leaf among others), so
 the incremental global route had replaced guides well beyond the edited nets. The step was taken out again, and the
-committed flow and its build cache stand at r3a. The better place for the fix is the clock-tree stage itself, where
-a leaf wider than the cluster diameter can be split before any routing exists.
+committed flow and its build cache stand at r3a.
+
+Run r3c tried again with the second buffer driven by the leaf itself, so that no trunk net changes, as a last step
+after the hold buffers (flow c13a0ec). The step moved 55 far sinks of four leaves (clk_core leaves 706 and 710,
+clk_ring leaves 18 and 21) to new buffers. The router went from 94 violations after its first pass to 0 in
+15 minutes, no register clock pin was left over 55 ps at SS on the flow's extraction, and timing held: setup
++2.2 ps at SS and hold +4.3 ps at FF in every mode.
+
+The GDS of r3c lost wires. After this route the router writes many nets as single paths that end in segments of a
+few nm with no end extension, such as ``( 60990 * ) ( 60993 * 0 )`` on M2. KLayout's DEF reader warned 26 times
+that it joined such paths, and sign-off's LVS found 25 M2 wires of the database missing from the GDS::
+
+    fail gds/wires: 25 wires, vias or pins of the database are missing from the GDS: on M2 at 118.554 50.103 um,
+         on M2 at 50.736 73.557 um, on M2 at 46.734 86.283 um, ...
+
+Reading each net as one joined path silenced the warnings but left the same 25 wires missing. The flow was set back
+to r3a's ECO and GDS streaming (a936084). The split itself works; what it needs is a GDS path that keeps those end
+segments, for example streaming from the database rather than from the DEF.
 
 .. list-table:: Figures of r3a, from sign-off
    :header-rows: 1
