@@ -100,7 +100,10 @@ that it joined such paths, and sign-off's LVS found 25 M2 wires of the database 
     fail gds/wires: 25 wires, vias or pins of the database are missing from the GDS: on M2 at 118.554 50.103 um,
          on M2 at 50.736 73.557 um, on M2 at 46.734 86.283 um, ...
 
-Reading each net as one joined path silenced the warnings but left the same 25 wires missing. The flow was set back
+Reading each net as one joined path silenced the warnings but left the same 25 wires missing, and the full
+sign-off of r3c streamed that way also failed drc on corner-to-corner spacing, which the joined paths' bends
+create (M2.S.6 at 492 places, M3.S.6 at 2,762, M4.S.2 at 2). Slack, electrical, gatesim and the other checks that
+had reported by then passed. The flow was set back
 to r3a's ECO and GDS streaming (a936084). The split itself works; what it needs is a GDS path that keeps those end
 segments, for example streaming from the database rather than from the DEF.
 
