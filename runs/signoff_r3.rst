@@ -102,8 +102,9 @@ that it joined such paths, and sign-off's LVS found 25 M2 wires of the database 
 
 Reading each net as one joined path silenced the warnings but left the same 25 wires missing, and the full
 sign-off of r3c streamed that way also failed drc on corner-to-corner spacing, which the joined paths' bends
-create (M2.S.6 at 492 places, M3.S.6 at 2,762, M4.S.2 at 2). Slack, electrical, gatesim and the other checks that
-had reported by then passed. The flow was set back
+create (M2.S.6 at 492 places, M3.S.6 at 2,762, M4.S.2 at 2). Its clocks check passed every item, the TT clock slew
+included, and failed only on the pending row that had nothing left under it, so the split does what it should.
+Slack, electrical, gatesim and the other checks that had reported by then passed. The flow was set back
 to r3a's ECO and GDS streaming (a936084). The split itself works; what it needs is a GDS path that keeps those end
 segments, for example streaming from the database rather than from the DEF.
 
