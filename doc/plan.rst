@@ -10,9 +10,13 @@ corrections to the SoC's timing unit, and when the donor is lost it keeps extrap
 (holdover).
 
 The block is one flat level, ``wetzlar_otas``, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros and
-about 113,000 cells at synthesis. That is about 2.3 times the 50,000 cells we planned, because the peak tracker, the
-beam sequencer, the timing loop and the report stream keep their tables and FIFOs in flip-flops (section Units). We
-keep the block flat because a partition boundary would cut the two paths that matter most, the delay-line fan-out to
+about 113,000 cells at synthesis. The requirements give about 50,000 cells as an estimate, and we planned the units to
+that figure. The first synthesis corrected the planned size to 112,928 cells at FREQ_OFFSETS = 3, the value nearest
+the estimate, because the peak tracker, the beam sequencer, the timing loop and the report stream keep their tables
+and FIFOs in flip-flops (section Units has the table per unit). The corrected size is the plan from then on, and
+the design is neither padded nor cut to meet the estimate.
+
+We keep the block flat because a partition boundary would cut the two paths that matter most, the delay-line fan-out to
 the twelve correlator lanes and the core clock tree behind the clock generator. Sign-off has one configuration for
 the block, and the rules for hierarchies (a shared IR budget, flat timing across levels, partition port budgets) do
 not arise.
@@ -131,10 +135,12 @@ and the block came to 135,478 cells at 5 and 112,928 at 3. The first-synthesis r
 has the counts per unit. A donor halfway between two grid points (7.5 kHz) loses about 0.2 dB of correlation at 7.68
 Msps and 0.9 dB at 3.84 Msps, and the FFT's derotation still removes the coarse offset that the correlator reports.
 
-Even at 3 offsets the block is about 2.3 times the planned 50,000 cells. The lanes match their estimate per MAC, but
-the peak tracker, the beam sequencer, the timing loop and the report stream hold their tables and FIFOs in
-flip-flops with an enable mux per bit, and each of them is several times its estimate. Moving those tables and the
-report FIFO into a register-file macro would bring the count closer to the plan and has not been tried.
+Even at 3 offsets the block is about 2.3 times the 50,000 cells of the first estimate, so the last column is the
+planned size from the first synthesis on. The lanes match their estimate per MAC, but the peak tracker, the beam
+sequencer, the timing loop and the report stream hold their tables and FIFOs in flip-flops with an enable mux per
+bit, and each of them is several times its estimate. Moving those tables and the report FIFO into a register-file
+macro would bring the count closer to the estimate. It has not been tried, because it changes the macro count that
+the floorplan is built on.
 
 The ingress measures ``spacing``, the clk_dfe cycles since the previous accepted sample (6 bits, saturating at 63, and
 63 for the first sample after a reset). The first sample at or after each frame-counter wrap carries

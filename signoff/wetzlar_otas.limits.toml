@@ -95,3 +95,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_core_cycles_per_sample"
 max = 128
+
+# Outline at RTL freeze: the L whose core gives the starting utilization, bounding box 335.232 x 210.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 70600
