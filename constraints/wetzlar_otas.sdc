@@ -233,6 +233,17 @@ set_max_delay $pll_period -ignore_clock_latency -from [get_ports {rst_core_n rst
 # Release is resynchronized in every domain, so no hold relation exists at the pins.
 set_false_path -hold -from [get_ports {rst_core_n rst_dfe_n rst_ring_n}]
 
+# Generator reset into the core synchronizer
+# pll_rst_n clears the core synchronizer's first pair through u_core_reset_gate. On the routed layout its release
+# comes about 0.09 ns after a clk_pll edge and the clk_core edge made from that edge about 0.38 ns (n30) or 0.44 ns
+# (n15) after it, so removal fails by about 0.3 ns and hold repair would pad the reset net. The pair is itself a
+# synchronizer and may take the release at either edge, so only the removal check of this path is dropped, and
+# recovery stays timed to the next clk_core edge. Shift drops every clk_pll to clk_core hold check already.
+if {$mode ne "shift"} {
+    set_false_path -hold -from [get_pins {u_clock_gen.u_pll_reset_sync.hold_stage2$_DFF_P_/CLK}] \
+        -to [get_pins {u_core_reset_sync.clear_stage1$_DFF_PN0_/RESETN u_core_reset_sync.clear_stage2$_DFF_PN0_/RESETN}]
+}
+
 # Clock domain crossings
 if {$mode eq "shift"} {
     # In shift clk_core comes from clk_scan and is asynchronous to clk_pll. The rate request and the n15 enable

@@ -28,15 +28,18 @@ routed netlist is the part still open.
        clock pulse to the whole core.
      - The generator has its own reset synchronizer on clk_pll, released first. Reset steers to the n30 leg through
        the glitch-free path and never clears a live enable asynchronously, so clk_core runs through a core reset.
+       The core synchronizer's asynchronous input is rst_core_n ANDed with the generator's released reset
+       (u_core_reset_gate), so the core leaves reset only after the generator, at the eighth or ninth clk_core edge
+       after the rise (interface specification, section Resets).
      - clock_gen_tb (rst_core_n at 100 ps steps across a clk_div2 period in n15, zero-delay cell models), reset_core.
        scripts/rate_switch_sweep.sh on r3's routed netlist at SS, with the extracted delays of the generator, both
        reset synchronizers and the clock-tree buffers ahead of them: the core releases before the generator when
        the reset ends 0.3, 0.4, 1.2, 1.3 or 1.4 ns into clk_div2, 5 of 19 points. Both
        synchronizers have four stages on clk_pll-rate clocks and catch the same edge, so the order is a race
-       decided by the clk_core tree's insertion. Gating the core synchronizer's asynchronous input with the
-       generator's released reset would make the order certain; that is an RTL change after the freeze, not yet
-       made. A core released one cycle early sees a steady n30 clock, because CONTROL.RATE resets to n30
-     - open with layout delays: release order not held at every point
+       decided by the clk_core tree's insertion. That sweep ran before the gate and has to be repeated on a routed
+       layout of the gated RTL. A core released one cycle early sees a steady n30 clock, because CONTROL.RATE resets
+       to n30
+     - open: order held by construction in the RTL, routed sweep of the gated layout not run
    * - DR-2
      - high
      - A lone reset cleared only its own half of a crossing. With both FIFO pointers at 5, a lone rst_dfe_n made the

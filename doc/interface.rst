@@ -602,10 +602,49 @@ Resets
 ======
 
 Each reset input is asserted asynchronously and synchronized in its domain. The domain's registers take their reset
-values at the third rising edge of their clock after the input falls, and they run again from the fifth rising edge
-after it rises (one edge later if the rise falls within the first synchronizer flop's recovery window). A domain's
-reset reaches the halves of its crossings in the partner domains two partner edges later. No port accepts a transfer
-while the logic behind it is in reset, the far side of a crossing included.
+values at the third rising edge of their clock after the input falls. After rst_dfe_n or rst_ring_n rises, they run
+again from the fifth rising edge (one edge later if the rise falls within the first synchronizer flop's recovery
+window). The core domain takes longer, as described below. A domain's reset reaches the halves of its crossings in the
+partner domains two partner edges later. No port accepts a transfer while the logic behind it is in reset, the far
+side of a crossing included.
+
+The clock generator must leave reset before the core, so rst_core_n passes two synchronizers in a row. The
+generator's own synchronizer on clk_pll takes the rise at the first clk_pll edge and releases at the fourth. Its
+released reset and rst_core_n are ANDed into the clear of the core synchronizer, whose first stage takes the release
+at the next clk_core edge, and the core registers run from the fourth clk_core edge after that one. A core reset has
+moved clk_core to the n30 leg, so in n30 and n15 alike every clk_core edge is made from one clk_pll edge and reaches
+the core registers one clk_core insertion later (about 0.4 ns on the routed layout). We count rising clk_core edges at
+the core registers, starting with the first one after the rise.
+
+.. list-table:: Core registers after rst_core_n rises, n30 and n15
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Rise of rst_core_n
+     - Registers run from edge
+   * - after the clk_core edge made from the last clk_pll edge before the rise, and outside the recovery window of
+       the generator synchronizer's first flop
+     - 8
+   * - between a clk_pll edge and the clk_core edge made from it, or inside that recovery window
+     - 9
+   * - any position, zero-delay simulation
+     - 9
+
+On the routed layout the generator's release reaches the core synchronizer about 0.09 ns after its clk_pll edge, and
+the clk_core edge made from that same clk_pll edge follows about 0.3 ns later and takes it. For a rise in the first
+row this is the fourth counted edge, so the core runs from the eighth. A rise in the second row either adds one
+clk_core edge to the count or moves the generator's release one clk_pll edge later, and the core runs from the ninth.
+In zero-delay simulation both clocks rise in the same time step, so the core synchronizer takes the release one edge
+later and the core always runs from the ninth. For a testbench this means that a transfer that the core would take at
+the fifth edge is refused or ignored, one at the ninth is taken, and one at the eighth is taken only in the first row.
+The table assumes that the release reaches the core synchronizer ahead of the clk_core edge made from the same clk_pll
+edge, which every new layout has to show again.
+
+rst_core_n must stay low for at least 6 ns and, once it has risen, high for at least 6 ns. In that time the
+generator's released reset falls before the pin rises (within three clk_pll cycles), a reset in n15 has moved
+clk_core to the n30 leg (within five and a half), and the released reset rises before the pin falls again (within
+five), so the two inputs of the gate never switch against each other. A shorter pulse still resets both and releases
+the generator first, but the core synchronizer's clear can then rise briefly, and the table does not apply.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -662,9 +701,9 @@ The first transfer after each reset is defined as follows.
 * After rst_core_n rises, report_valid stays low until a report exists. The core reset as seen by the ring node is
   released within four clk_ring cycles, so a frame whose byte 0 arrives in the first clk_ring cycle after the rise
   is answered 01. Samples written while the core half of the FIFO is in reset are discarded by it without being
-  counted, and samples that reach it after its release are processed. A sample in the first clk_dfe cycle after the
-  rise can fall either way, depending on where the release lies against the clk_dfe edge, and from the second
-  clk_dfe cycle on every sample is processed.
+  counted. Once the writer side has seen the core reset (two clk_dfe edges after the core registers enter it), it
+  takes no sample and counts none until the release has crossed back. After the rise it takes samples again from the
+  third, fourth or fifth rising clk_dfe edge, and every sample from the fifth edge on is processed.
 * After rst_dfe_n rises, samples are accepted no later than the eighth rising clk_dfe edge. Earlier samples, the one
   in the first cycle after the rise included, are dropped without being counted, and no sample is replayed. The
   counter reads 0 in the first cycle out of reset, and the first timing_frame_start comes FRAME_CYCLES cycles later,

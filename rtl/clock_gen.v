@@ -9,7 +9,8 @@
 // synchronizer on the free-running clk_pll, requests the n30 leg through the
 // same path and holds the divider with QN low, which can only lengthen a
 // clk_div2 phase. No enable is ever cleared asynchronously, so clk_core keeps
-// running through a core reset.
+// running through a core reset. The released reset (pll_rst_n) also holds the
+// core's synchronizer, so the generator always leaves reset first.
 module clock_gen (
     input  wire clk_pll,
     input  wire clk_scan,
@@ -22,12 +23,11 @@ module clock_gen (
     output wire clk_dfe_tree,
     output wire clk_ring_tree,
     output wire clk_core_out,
-    output wire rate_active
+    output wire rate_active,
+    output wire pll_rst_n
 );
 
     // Reset on clk_pll
-    wire pll_rst_n;
-
     reset_sync u_pll_reset_sync (
         .clk         (clk_pll),
         .rst_n_async (rst_core_n),

@@ -44,6 +44,7 @@ module wetzlar_otas #(
     wire clk_ring_tree;
     wire control_rate;
     wire rate_active;
+    wire pll_rst_n;
 
     clock_gen u_clock_gen (
         .clk_pll       (clk_pll),
@@ -57,7 +58,8 @@ module wetzlar_otas #(
         .clk_dfe_tree  (clk_dfe_tree),
         .clk_ring_tree (clk_ring_tree),
         .clk_core_out  (clk_core_out),
-        .rate_active   (rate_active)
+        .rate_active   (rate_active),
+        .pll_rst_n     (pll_rst_n)
     );
 
     // Resets
@@ -65,9 +67,22 @@ module wetzlar_otas #(
     wire dfe_rst_n;
     wire ring_rst_n;
 
+    // Core reset gate
+    // The core synchronizer stays cleared until the generator's reset has released, so the generator leaves reset
+    // first. The gate is one kit AND2 fed by the pin and a flop that falls two or three clk_pll edges after the pin
+    // falls and rises four or five edges after it rises, so with the pin's minimum low and high times of 6 ns its
+    // inputs never switch against each other and the cleared pair sees no low-high-low glitch.
+    wire core_rst_n_async;
+
+    AND2x2_ASAP7_75t_SL u_core_reset_gate (
+        .A (rst_core_n),
+        .B (pll_rst_n),
+        .Y (core_rst_n_async)
+    );
+
     reset_sync u_core_reset_sync (
         .clk         (clk_core),
-        .rst_n_async (rst_core_n),
+        .rst_n_async (core_rst_n_async),
         .rst_n       (core_rst_n)
     );
 

@@ -64,9 +64,9 @@ reason = "rst_ring_n clears the first pair of the reset_sync on the clk_ring tre
 # Reset pins in shift
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_dfe_n", "rst_ring_n"]
+from = ["rst_core_n", "rst_dfe_n", "rst_ring_n", "u_clock_gen.u_pll_reset_sync.hold_stage2"]
 modes = ["shift"]
-reason = "The tester holds every reset pin released while the chains shift. The cleared pairs are DFFASRHQNx1 cells, which have no scan twin and stay off the chains, and every other flop takes its reset synchronously."
+reason = "The tester holds every reset pin released while the chains shift, so the generator's released reset, which also gates the clear of the core reset_sync, stays high on clk_pll. The cleared pairs are DFFASRHQNx1 cells, which have no scan twin and stay off the chains, and every other flop takes its reset synchronously."
 
 # Sample FIFO
 [[crossing]]
