@@ -107,7 +107,8 @@ final: eco
 		$(OPENROAD) flow/finish.tcl && $(call routed_reports,final,$(BUILD_DIR)/final/final.spef) && \
 		$(call clock_reports,final,CLOCK_SPEF=$(BUILD_DIR)/final/final.spef))
 
-# GDS: the final DEF with the kit's cell layouts; the SRAMs have no layout and stay empty, as the kit ships them
+# GDS: cells, pins and supply grid from the final DEF, routed wires from the database, and the kit's cell layouts; the
+# SRAMs have no layout and stay empty, as the kit ships them
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_128x64.lef \
@@ -115,8 +116,11 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t
 GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 gds: final
-	$(call run_stage,gds,$(BUILD_DIR)/final/final.def scripts/stream_gds.py,$(GDS_LEFS) $(GDS_CELLS),\
+	$(call run_stage,gds,$(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.odb scripts/dump_wires.py \
+		scripts/stream_gds.py,$(GDS_LEFS) $(GDS_CELLS),\
+		$(OPENROAD) -python scripts/dump_wires.py $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/gds/wires.txt.gz && \
 		klayout -b -r scripts/stream_gds.py -rd def_file=$(BUILD_DIR)/final/final.def \
+		-rd wires=$(BUILD_DIR)/gds/wires.txt.gz \
 		-rd out=$(BUILD_DIR)/gds/wetzlar_otas.gds -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd top=wetzlar_otas \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd black_boxes="fakeram7_128x64 fakeram_256x64 fakeram_256x128")
 

@@ -3,7 +3,8 @@
 # ECO_STEP swap (slow corner): cells on paths that miss setup, and drivers of nets whose slew is near the limit, swap
 # from LVT to SLVT. Both flavours have the same footprint, pins and metal, so no wire changes.
 # ECO_STEP hold (fast corner): the endpoints that miss hold by less than the margin are listed.
-# ECO_STEP buffer (fast corner): a delay buffer goes ahead of each listed endpoint, and only the changed nets are routed.
+# ECO_STEP buffer (fast corner): a delay buffer sized to its shortfall goes ahead of each listed endpoint, and only the
+# changed nets are routed.
 # Corners are loaded one at a time, because with both loaded the fast corner gets the slow latency up to the clock
 # divider and sees hold misses that sign-off does not.
 source [file join [file dirname [info script]] settings.tcl]
@@ -186,17 +187,21 @@ switch $step {
 
     buffer {
         set report [open $out/buffer.rpt w]
-        set pins {}
+        # Worst listed slack of each endpoint over the modes
+        set listed [dict create]
         foreach file [glob $out/hold_*.pins] {
             set handle [open $file]
             foreach line [split [read $handle] "\n"] {
                 if {[llength $line] == 2} {
-                    lappend pins [lindex $line 0]
+                    lassign $line pin_name slack
+                    if {![dict exists $listed $pin_name] || $slack < [dict get $listed $pin_name]} {
+                        dict set listed $pin_name $slack
+                    }
                 }
             }
             close $handle
         }
-        set pins [lsort -unique $pins]
+        set pins [lsort [dict keys $listed]]
         puts $report "endpoints [llength $pins]"
 
         # Only the new buffers may move in legalisation
@@ -210,7 +215,11 @@ switch $step {
 
         set_routing_layers -signal $signal_layers -clock $clock_layers
         global_route -start_incremental
-        set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+        # The smallest delay cell that covers the endpoint's shortfall below the margin. A delay cell costs about
+        # two to three times its fast-corner delay in setup at the slow corner, so an HB4xp67 on a pin that lacks a
+        # fraction of a ps can take 135 ps of setup. Fast-corner hold gained after routing, at least: BUFx2 9.5 ps,
+        # HB2xp67 16 ps, HB3xp67 24 ps, HB4xp67 33 ps.
+        set delay_masters {8.0 BUFx2_ASAP7_75t_L 14.0 HB2xp67_ASAP7_75t_L 22.0 HB3xp67_ASAP7_75t_L}
         set changed {}
         set index 0
         foreach pin_name $pins {
@@ -219,7 +228,15 @@ switch $step {
                 error "eco: no pin $pin_name"
             }
             set outer [$load getNet]
-            set buffer [odb::dbInst_create $block $delay_master "hold_eco_$index"]
+            set shortfall [expr {$hold_margin_ps - [dict get $listed $pin_name]}]
+            set master_name HB4xp67_ASAP7_75t_L
+            foreach {covered name} $delay_masters {
+                if {$shortfall <= $covered} {
+                    set master_name $name
+                    break
+                }
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "hold_eco_$index"]
             set inner [odb::dbNet_create $block "hold_eco_net_$index"]
             $load disconnect
             $load connect $inner
@@ -229,7 +246,7 @@ switch $step {
             $buffer setLocation [$box xMin] [$box yMin]
             $buffer setPlacementStatus PLACED
             lappend changed $outer
-            puts $report "$pin_name hold_eco_$index"
+            puts $report [format "%s hold_eco_%d %s shortfall_ps %.2f" $pin_name $index $master_name $shortfall]
             incr index
         }
         global_connect

@@ -12,6 +12,14 @@ foreach lib $slow_libs {
 }
 read_db $out/$stage.odb
 set block [ord::get_db_block]
+
+# Extracted parasitics go in ahead of the SDC, as in sign-off, because its port budgets count from the mean clock
+# arrival. Estimated ones need the SDC's clocks, so they follow it.
+set parasitics none
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+    set parasitics extracted
+}
 if {$stage in {cts grt route final}} {
     set ::clock_tree_built 1
 }
@@ -25,11 +33,7 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set parasitics none
-if {[info exists ::env(REPORT_SPEF)]} {
-    read_spef $::env(REPORT_SPEF)
-    set parasitics extracted
-} elseif {$placed} {
+if {$parasitics eq "none" && $placed} {
     estimate_parasitics -placement
     set parasitics placement
 }

@@ -173,7 +173,8 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - 0 router, 3,256 drc
      -
      - signoff_r3.rst; clock slews cleared on the flow's extraction, but 25 M2 wires missing from the GDS (lvs
-       fails) and, with joined paths, corner spacing in drc; flow set back to r3a (a936084)
+       fails) and corner spacing in drc, which came from the route's lost patch rectangles (gds_wires.rst); flow set
+       back to r3a (a936084)
    * - r3sw
      - r3a's routed netlist, rate-switch bench of 71ca260
      - rate-switch sweep at SS

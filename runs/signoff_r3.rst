@@ -101,12 +101,13 @@ that it joined such paths, and sign-off's LVS found 25 M2 wires of the database 
          on M2 at 50.736 73.557 um, on M2 at 46.734 86.283 um, ...
 
 Reading each net as one joined path silenced the warnings but left the same 25 wires missing, and the full
-sign-off of r3c streamed that way also failed drc on corner-to-corner spacing, which the joined paths' bends
-create (M2.S.6 at 492 places, M3.S.6 at 2,762, M4.S.2 at 2). Its clocks check passed every item, the TT clock slew
-included, and failed only on the pending row that had nothing left under it, so the split does what it should.
-Slack, electrical, gatesim and the other checks that had reported by then passed. The flow was set back
-to r3a's ECO and GDS streaming (a936084). The split itself works; what it needs is a GDS path that keeps those end
-segments, for example streaming from the database rather than from the DEF.
+sign-off of r3c streamed that way also failed drc on corner-to-corner spacing (M2.S.6 at 492 places, M3.S.6 at
+2,762, M4.S.2 at 2). We first took the joined paths' bends for the cause. Streaming the wires from the database
+later (runs/gds_wires.rst) gave the same markers on r3c, because r3c's second incremental route had dropped the
+router's 211,761 small patch rectangles, which r3a keeps. The markers belong to r3c's routing, not to the
+streaming. Its clocks check passed every item, the TT clock slew included, and failed only on the pending row that
+had nothing left under it, so the split does what it should. Slack, electrical, gatesim and the other checks that
+had reported by then passed. The flow was set back to r3a's ECO and GDS streaming (a936084).
 
 .. list-table:: Figures of r3a, from sign-off
    :header-rows: 1
