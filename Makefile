@@ -124,6 +124,30 @@ gds: final
 		-rd out=$(BUILD_DIR)/gds/wetzlar_otas.gds -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd top=wetzlar_otas \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd black_boxes="fakeram7_128x64 fakeram_256x64 fakeram_256x128")
 
+# Hand-off views from the routed database: abstract and netlists, parasitics, a standalone SDC of each mode at each
+# corner, and timing models of both rate modes. Each session loads one corner and runs on two threads.
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODELS := n30 n15
+VIEWS_RUN = VIEWS_DB=$(BUILD_DIR)/final/final.odb VIEWS_DIR=$(BUILD_DIR)/views THREADS=2
+.PHONY: views
+views: gds
+	$(call run_stage,views,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/gds/wetzlar_otas.gds $(SETTINGS) $(SDC) \
+		scripts/write_views.tcl scripts/gen_views_sdc.tcl,$(VIEWS_CORNERS) $(VIEWS_MODELS),\
+		cp $(BUILD_DIR)/gds/wetzlar_otas.gds $(BUILD_DIR)/views/ && \
+		VIEWS_STEP=abstract $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl && \
+		VIEWS_STEP=parasitics $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl && \
+		for corner in $(VIEWS_CORNERS); do \
+			for mode in $(MODES); do \
+				VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(BUILD_DIR)/views/wetzlar_otas_$$corner.spef \
+				VIEWS_SDC=$(BUILD_DIR)/views/wetzlar_otas_$${mode}_$$corner.sdc $(VIEWS_RUN) \
+				$(OPENROAD) scripts/gen_views_sdc.tcl || exit 1; \
+			done; \
+			for mode in $(VIEWS_MODELS); do \
+				VIEWS_STEP=model VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_RUN) \
+				$(OPENROAD) scripts/write_views.tcl || exit 1; \
+			done; \
+		done)
+
 # The IR analysis's feed points, regenerated from the power grid and compared with the committed file
 .PHONY: feed-points
 feed-points: pdn
@@ -131,7 +155,7 @@ feed-points: pdn
 	diff -u signoff/feed_points.toml $(BUILD_DIR)/pdn/feed_points.toml
 
 # Sign-off: the layout from a clean checkout, the sign-off command, then the project's own checks
-signoff: gds feed-points
+signoff: gds feed-points views
 	@status=0; \
 	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(THREADS) || status=1; \
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \

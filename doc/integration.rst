@@ -152,33 +152,117 @@ flow and will be given with the netlist. Only shift is a signed-off mode.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the final database. None has been built yet.
+The SoC receives the block as the views below. ``make views`` builds them from the routed database of record
+(build/final/final.odb) into build/views, and ``make signoff`` builds them first. Each OpenROAD session loads one
+corner and runs on two threads, and the whole target took 22 minutes for run r3a. The LEF and the six timing models
+are also committed under views/, and sign-off's rebuilt check holds them to the ones just built, so a new layout
+needs ``make views`` and a fresh copy of these seven files. The files described here come from run r3a.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-     - Modes and corners
-   * - GDS
-     - the block merged with the kit's cell and macro layouts
-     -
-   * - LEF
-     - L outline, signal pins, M7 power pins, obstructions on M1 to M7
-     -
-   * - Liberty
-     - timing model of the block
-     - n30 and n15, slow and fast corners
-   * - netlist
-     - Verilog, scan chains stitched
-     -
-   * - SPEF
-     - parasitics from the final layout
-     - minimum and maximum RC
-   * - SDC
-     - constraints
-     - n30, n15 and shift
+   * - wetzlar_otas.gds
+     - the layout merged with the kit's cell layouts, the SRAMs left empty as the kit ships them
+   * - wetzlar_otas.lef
+     - abstract with pins and obstructions (committed)
+   * - wetzlar_otas_MODE_CORNER.lib
+     - timing model for n30 and n15 at SS, TT and FF (committed)
+   * - wetzlar_otas.v, wetzlar_otas_pg.v
+     - routed netlist with the scan chains stitched, without and with supply pins
+   * - wetzlar_otas_CORNER.spef
+     - parasitics at SS, TT and FF
+   * - wetzlar_otas_MODE_CORNER.sdc
+     - standalone constraints for n30, n15 and shift at SS, TT and FF
    * - register map
      - the WETZLAR-OTAS interface specification, section Register map
-     -
+
+Abstract
+--------
+
+A LEF macro has only a rectangle for its size, and the kit's technology LEF defines no OVERLAP layer, so the SIZE
+is the bounding box (335.232 x 210.6 um) and the obstructions draw the L. M1 to M7 are obstructed over the whole L
+and nowhere in the notch, and each obstruction stands back from every pin by its layer's minimum spacing. M8 and M9
+carry nothing, so the SoC's power grid can run across the whole block. The SoC's placer has to be allowed to put
+the DFE's decimator inside the bounding box, in the notch. Signal pins are 0.024 x 0.096 um, on M4 along the
+vertical edges (the left edge and the notch's vertical edge) and on M5 along the horizontal ones. VDD and VSS are
+31 M7 straps each.
+
+Constraints
+-----------
+
+The sign-off SDC takes its mode from the environment and counts every port budget from the register nearest the
+mean clock arrival, which it picks on the layout at each corner. The picks differ from corner to corner (for
+clk_core in n30, u_capture.macro_hold0[113] at SS and a register of the correlator at FF), so there is one
+standalone SDC for each mode and corner. scripts/gen_views_sdc.tcl writes them. It reads the sign-off SDC on the
+routed layout as sign-off does, records every constraint with its objects and reference registers by name, and
+carries the source's comments along as the reasons. The result needs no environment variable, flow variable or
+other file. Times are in ps and capacitances in fF, as in the kit's Liberty.
+
+Timing models
+-------------
+
+Each model is written by write_timing_model in a session that loads one corner, from the standalone SDC of that
+mode and corner and the SPEF of that corner. The tool leaves out derates, uncertainty, port delays and loads. It
+also counts a clock port's driving cell into every arc, so the clock ports have none in these sessions. The data
+inputs keep the BUFx2 of the port environment, so each input arc includes that buffer's delay from an ideal edge.
+
+write_timing_model relates arcs only to clocks whose pin is a port. In n30 clk_core is clk_pll passed by the rate
+mux, so the session folds clk_core into clk_pll, and the report stream gets its arcs to clk_pll. In n15 clk_core
+comes from the block's own divider and cannot be folded, so the n15 models have no arcs for report_ready,
+report_data, report_valid and clk_core_out. The SoC has to time the report stream in n15 flat, from the netlist,
+SPEF and SDC of this folder.
+
+The tool writes a forwarded clock as a rising-edge and a falling-edge arc, and only the rise of the first and the
+fall of the second are real. scripts/write_views.tcl therefore rewrites clk_core_out as one positive-unate arc
+from clk_pll, which the SoC's timer can carry a generated clock through.
+
+Clock-to-output arcs hold the latest arrival only, at every corner, so a hold check at the SoC's receiving register
+sees the block's late clock-to-output. The SRAMs have typical views only, so every arc that passes through a macro
+is an estimate at SS and FF, and the SDC's 10% SRAM derate is not in the models.
+
+Parasitics
+----------
+
+The kit's extraction rules hold a single process corner, so one extraction with those rules, as the final stage and
+sign-off make it, is written out for SS, TT and FF alike.
+
+Checks
+------
+
+Three project checks compare the views with the layout they come from. They run in scripts/project_checks.sh with
+the other project checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - View
+     - Script
+     - Compared with the routed database or flat timing
+   * - LEF
+     - scripts/check_views_lef.tcl
+     - size and origin, the L taken from the floorplan's corner blockage, every pin's name, direction, use, layer,
+       rectangle and edge, obstructions inside the L and covering it except for the pin clearances, nothing
+       above M7
+   * - SDC
+     - scripts/check_views_sdc.py
+     - the sign-off SDC and the standalone one on the routed netlist and SPEF, in each mode and corner: the same
+       endpoints and the same slack at each (so the same worst slack per clock), and nothing in the file that
+       reaches outside it
+   * - Liberty
+     - scripts/check_views_liberty.py
+     - every setup, hold, clock-to-output and clock insertion arc of each model against flat timing at the same
+       mode and corner, within tolerances derived in the script (0.01 ps for checks and insertion, 0.05 ps for
+       output tables)
+
+On run r3a every check passed. The LEF check found all 251 pins in place. The SDC check found
+the same endpoints in all nine modes and corners, and no endpoint's slack differed by more than 0.009 ps (shift at
+SS), against a tolerance of 0.02 ps for OpenSTA's single-precision sums. The six models agreed with flat timing to
+0.0001 ps on input arcs, 0.0003 ps on output tables and 0.0009 ps on insertion. In n15 the check waives 778 flat
+arcs of clk_core and 2 of clk_core_out, which the models cannot hold, as described above. Each check was seen to
+fail on a broken copy of its input: a pin moved by 48 nm and an obstruction added on M8 in the LEF, a sample input
+budget raised from 3260 to 3400 ps in an SDC (140 ps of slack at the sample endpoints), and one setup value raised
+by 2 ps in a model.

@@ -49,5 +49,22 @@ for corner in ss ff; do
         "$build/ratesim/$corner/netlist.v" "$build/ratesim/$corner/delays.sdf" $column
 done
 
+# Hand-off views: the abstract against the database, each SDC against sign-off's, each model against flat timing
+views=$build/views
+run_check views_lef env VIEWS_DB="$build/final/final.odb" VIEWS_LEF="$views/wetzlar_otas.lef" \
+    openroad -no_init -exit scripts/check_views_lef.tcl
+for corner in SS TT FF; do
+    for mode in n30 n15 shift; do
+        run_check "views_sdc_${mode}_$corner" python3 scripts/check_views_sdc.py --db "$build/final/final.odb" \
+            --spef "$views/wetzlar_otas_$corner.spef" --sdc "$views/wetzlar_otas_${mode}_$corner.sdc" \
+            --mode $mode --corner $corner --work "$logs/views"
+    done
+    for mode in n30 n15; do
+        run_check "views_liberty_${mode}_$corner" python3 scripts/check_views_liberty.py --db "$build/final/final.odb" \
+            --spef "$views/wetzlar_otas_$corner.spef" --sdc "$views/wetzlar_otas_${mode}_$corner.sdc" \
+            --lib "$views/wetzlar_otas_${mode}_$corner.lib" --corner $corner --work "$logs/views"
+    done
+done
+
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
