@@ -18,6 +18,8 @@ TABLE_ENTRIES = 8
 SSS_GROUP = 8
 DMRS_GROUP = 4
 HISTORY_RECORDS = 256
+STEERING_SEGMENTS = 4
+BILLION = 10 ** 9
 REPLICA_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "replica.txt")
 
 
@@ -355,28 +357,54 @@ def wrap_error(value, frame_cycles):
     return (value + half) % frame_cycles - half
 
 
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
 def fit_drift(records, frame_cycles):
-    if len(records) < 4:
+    """The loop's integer least-squares fit over the history (position x, frame number n), newest record last.
+
+    Returns the drift in ppb, or None when the fit does not update.
+    """
+    newest = records[-1]
+    count = sum_u = sum_uu = sum_y = sum_uy = 0
+    for r in records:
+        u = signed(r["n"] - newest["n"], 16)
+        if not -1023 <= u <= 0:
+            continue
+        y = signed(r["x"] - newest["x"] - u * frame_cycles, 32)
+        if not -(1 << 23) <= y < 1 << 23:
+            continue
+        count += 1
+        sum_u += u
+        sum_uu += u * u
+        sum_y += y
+        sum_uy += u * y
+    denominator = count * sum_uu - sum_u * sum_u
+    numerator = count * sum_uy - sum_u * sum_y
+    if count < 4 or denominator == 0:
         return None
-    reference = records[0]["x"]
-    frames = np.array([round((r["x"] - reference) / frame_cycles) for r in records], dtype=float)
-    grid = frames * frame_cycles
-    residual = np.array([r["x"] - reference for r in records], dtype=float) - grid
-    if np.ptp(grid) == 0:
-        return 0
-    slope = np.polyfit(grid, residual, 1)[0]
-    return int(round(slope * 1e9))
+    q1 = min((abs(numerator) << 22) // denominator, (1 << 35) - 1)
+    slope = min((q1 + 1) // 2, (1 << 34) - 1)
+    q2 = (1 << 35) - 1 if frame_cycles == 0 else min(((slope * 5 ** 9) >> 11) // frame_cycles, (1 << 35) - 1)
+    magnitude = min((q2 + 1) // 2, (1 << 23) - 1)
+    return -magnitude if numerator < 0 else magnitude
 
 
 class TimingLoop:
     """Event model of the loop against the local frame of the frame timer (timeline units).
 
-    The loop sees a wrap only through the first sample after it, so wraps after the last sample are never seen.
+    A wrap is the timeline time of the frame-start cycle, in which the counter reads 0. The loop sees a wrap only
+    through the first sample at or after it, so wraps after the last sample are never seen. Only stored captures
+    reach the loop. The steering phase is kept exactly, in units of 1e-9 cycle, as segments of constant applied
+    oscillator correction that start at a wrap sample.
     """
 
-    def __init__(self, config, first_wrap, last_sample_time):
+    def __init__(self, config, first_wrap, times):
         self.config = config
-        self.last_sample_time = last_sample_time
+        self.times = np.asarray(times, dtype=np.int64)
+        self.last_sample_time = int(self.times[-1])
         self.wraps = []
         self.next_wrap = first_wrap
         self.last_wrap = first_wrap - config.frame_cycles
@@ -385,35 +413,45 @@ class TimingLoop:
         self.state = 0
         self.records = []
         self.osc_corr = 0
-        self.osc_applied = 0
-        self.osc_since = 0
-        self.phi_base = 0.0
+        self.segments = [{"start": None, "time": 0, "phase": 0, "osc": 0}]
+        self.frame_count = 0
         self.corrections = []
         self.frame_error = 0
         self.drift = 0
         self.frames_without_record = 0
         self.states = []
 
-    def phi(self, time):
-        return self.phi_base - self.osc_applied * 1e-9 * (time - self.osc_since)
+    def steering_phase(self, time):
+        """Steering phase at a timeline time in whole cycles, rounded half up, or None before the oldest segment."""
+        for segment in self.segments:
+            if segment["start"] is None or segment["start"] <= time:
+                return (segment["phase"] + BILLION // 2 + segment["osc"] * (time - segment["time"])) // BILLION
+        return None
 
     def advance(self, time):
         time = min(time, self.last_sample_time)
         while self.next_wrap <= time:
             wrap = self.next_wrap
             length = self.config.frame_cycles
+
+            # The wrap sample takes its own step with the old correction
+            wrap_sample = int(self.times[np.searchsorted(self.times, wrap)])
+            newest = self.segments[0]
+            newest["phase"] += newest["osc"] * (wrap_sample - newest["time"])
+            newest["time"] = wrap_sample
             if self.pending is not None:
                 correction = self.pending
                 self.pending = None
-                self.phi_base = self.phi(wrap)
-                self.osc_applied = correction["osc_corr"]
-                self.osc_since = wrap
+                self.segments.insert(0, {"start": wrap_sample, "time": wrap_sample, "phase": newest["phase"],
+                                         "osc": correction["osc_corr"]})
+                del self.segments[STEERING_SEGMENTS:]
                 length += correction["frame_corr"]
                 self.blocked_wraps = 1
             elif self.blocked_wraps:
                 self.blocked_wraps -= 1
             self.last_wrap = wrap
             self.wraps.append(wrap)
+            self.frame_count = (self.frame_count + 1) & 0xFFFF
             self.next_wrap = wrap + length
             self.frames_without_record += 1
             if self.state == 1 and self.frames_without_record >= self.config.holdover_frames:
@@ -427,16 +465,21 @@ class TimingLoop:
                 enabled = value
         return enabled
 
-    def record(self, time, boundary):
+    def record(self, time, boundary, peak_time):
+        """A record arriving at time, with its donor frame boundary and predicted peak time; None if ignored."""
         self.advance(time)
+        phase = self.steering_phase(peak_time - self.config.ssb_period)
+        if phase is None:
+            return None, None
         self.frames_without_record = 0
         if self.state == 2:
             self.states.append(("leave", time))
             self.state = 1
         error = wrap_error(boundary - self.last_wrap, self.config.frame_cycles)
         self.frame_error = error
-        x = boundary + self.phi(time)
-        self.records.append({"x": x, "time": time, "error": error})
+        frame = (self.frame_count + (boundary - self.last_wrap - error) // self.config.frame_cycles) & 0xFFFF
+        x = (boundary - phase) & 0xFFFFFFFF
+        self.records.append({"x": x, "n": frame, "time": time, "error": error})
         self.records = self.records[-HISTORY_RECORDS:]
         drift = fit_drift(self.records, self.config.frame_cycles)
         if drift is not None:
@@ -467,10 +510,13 @@ def run(iq, spacings, cycles, config, replica):
 
 
 def run_loop(outcome, config, first_wrap, end_time):
-    loop = TimingLoop(config, first_wrap, end_time)
+    times = outcome["times"]
+    loop = TimingLoop(config, first_wrap, times[times <= end_time])
     pairs = sorted(zip(outcome["captures"], outcome["results"]), key=lambda pair: pair[0]["record_time"])
     for capture, result in pairs:
-        error, _ = loop.record(capture["record_time"], frame_boundary(capture, result, config))
+        if not capture["stored"]:
+            continue
+        error, _ = loop.record(capture["record_time"], frame_boundary(capture, result, config), capture["peak_time"])
         capture["frame_error"] = error
     loop.advance(end_time)
     return loop

@@ -1,4 +1,5 @@
-"""Bit-exact model of the SSB FFT unit: derotation, FFT, bins, SSS and DMRS metrics, quality and PBCH stream.
+"""Bit-exact model of the SSB FFT unit: derotation, FFT, bins, SSS and DMRS metrics, quality, storage rule and PBCH
+stream.
 
 The arithmetic is the one that the design specification gives for the FFT unit (SSB capture and FFT, sections
 Derotation, FFT, Bins, SSS search, DMRS search and Results), in integers throughout.
@@ -22,6 +23,7 @@ BIN_SCALE = 2048
 SSS_GROUP = 8
 DMRS_GROUP = 4
 QUALITY_MAX = 0xFFFF
+STORE_RATIO_RESET = 1
 PBCH_WORDS = 576
 
 
@@ -163,7 +165,7 @@ def process_window(window, nid2, f_idx, slow, offsets, lmax8):
     y_imag = dmrs_bins[None, :, :, 1]
     s0, s1 = (s[:, :, None] for s in dmrs_signs(cell_id))
     dmrs_metrics = group_energy(s0 * y_real + s1 * y_imag, s0 * y_imag - s1 * y_real, DMRS_GROUP)
-    i_bar, _, _ = first_best(dmrs_metrics)
+    i_bar, dmrs_best, dmrs_second = first_best(dmrs_metrics)
 
     pbch = []
     if lmax8:
@@ -176,7 +178,16 @@ def process_window(window, nid2, f_idx, slow, offsets, lmax8):
                     word |= (int(bins[antenna, 1]) & 0xFF) << (16 * antenna + 8)
                 pbch.append(word)
     return {"nid1": nid1, "i_bar": i_bar, "sss_best": best, "sss_second": second, "quality": quality,
-            "pbch": pbch}
+            "dmrs_best": dmrs_best, "dmrs_second": dmrs_second, "pbch": pbch}
+
+
+def meets_storage_rule(result, ratio_shift=STORE_RATIO_RESET):
+    """True when both the SSS and the DMRS winner exceed 2^n times their second best (STORE_RATIO n).
+
+    The comparison is strict so that a silent window, whose metrics are all 0, is never stored.
+    """
+    return (result["sss_best"] > result["sss_second"] << ratio_shift
+            and result["dmrs_best"] > result["dmrs_second"] << ratio_shift)
 
 
 def pbch_checksum(words):

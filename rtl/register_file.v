@@ -26,6 +26,7 @@ module register_file (
     output wire [15:0] holdover_frames,
     output wire [15:0] corr_deadband,
     output wire [7:0]  hf_timeout,
+    output wire [1:0]  ratio_shift,
     output reg         half_frame_write,
     output reg         half_frame_bit,
     output reg  [7:0]  half_frame_burst,
@@ -58,6 +59,7 @@ module register_file (
     localparam [7:0] ADDRESS_CORR_DEADBAND = 8'h07;
     localparam [7:0] ADDRESS_HALF_FRAME = 8'h08;
     localparam [7:0] ADDRESS_HF_TIMEOUT = 8'h09;
+    localparam [7:0] ADDRESS_STORE_RATIO = 8'h0B;
     localparam [7:0] ADDRESS_SAMPLE_COUNT = 8'h10;
     localparam [7:0] ADDRESS_BUSY_CYCLES = 8'h11;
     localparam [7:0] ADDRESS_DROP_COUNT = 8'h12;
@@ -104,14 +106,16 @@ module register_file (
     end
 
     // Timing settings
-    // The narrow fields keep all 32 bits, which read back unchanged.
+    // The narrow fields keep all 32 bits, which read back unchanged, except STORE_RATIO.
     reg [31:0] holdover_register;
     reg [31:0] deadband_register;
     reg [31:0] timeout_register;
+    reg [1:0]  ratio_register;
 
     assign holdover_frames = holdover_register[15:0];
     assign corr_deadband = deadband_register[15:0];
     assign hf_timeout = timeout_register[7:0];
+    assign ratio_shift = ratio_register;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -121,6 +125,7 @@ module register_file (
             holdover_register <= 32'd8;
             deadband_register <= 32'd8;
             timeout_register <= 32'd4;
+            ratio_register <= 2'd1;
         end else if (write_strobe) begin
             case (access_address)
                 ADDRESS_FRAME_CYCLES: frame_cycles <= access_wdata;
@@ -129,6 +134,7 @@ module register_file (
                 ADDRESS_HOLDOVER_FRAMES: holdover_register <= access_wdata;
                 ADDRESS_CORR_DEADBAND: deadband_register <= access_wdata;
                 ADDRESS_HF_TIMEOUT: timeout_register <= access_wdata;
+                ADDRESS_STORE_RATIO: ratio_register <= access_wdata[1:0];
                 default: ;
             endcase
         end
@@ -200,6 +206,7 @@ module register_file (
                 ADDRESS_HOLDOVER_FRAMES: access_rdata <= holdover_register;
                 ADDRESS_CORR_DEADBAND: access_rdata <= deadband_register;
                 ADDRESS_HF_TIMEOUT: access_rdata <= timeout_register;
+                ADDRESS_STORE_RATIO: access_rdata <= {30'd0, ratio_register};
                 ADDRESS_SAMPLE_COUNT: access_rdata <= sample_count;
                 ADDRESS_BUSY_CYCLES: access_rdata <= busy_cycles;
                 ADDRESS_DROP_COUNT: access_rdata <= drop_count;

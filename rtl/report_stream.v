@@ -20,6 +20,7 @@ module report_stream (
     input  wire [31:0] ssb_peak_time,
     input  wire [31:0] ssb_power,
     input  wire [15:0] ssb_quality,
+    input  wire        ssb_stored,
     input  wire [7:0]  ssb_burst,
 
     input  wire        pbch_valid,
@@ -100,7 +101,7 @@ module report_stream (
             fifo_write_data = {4'h3, corr_report_state, 2'b00, corr_report_osc, corr_report_frame};
         end else if (take_ssb) begin
             fifo_write_data = {4'h1, ssb_burst, ssb_nid2, ssb_nid1, ssb_index, ssb_half_frame, ssb_hf_known,
-                               ssb_freq, ssb_rate, 13'd0, ssb_quality};
+                               ssb_freq, ssb_rate, ssb_stored, 12'd0, ssb_quality};
         end else if (take_pbch_header) begin
             fifo_write_data = {4'h2, pbch_burst, pbch_nid2, pbch_nid1, pbch_index, 19'd0, PBCH_WORDS};
         end else if (write_ssb_second) begin

@@ -110,12 +110,14 @@ module sample_ingress (
     end
 
     // The mark stays pending until a sample is actually written, so a dropped
-    // sample does not lose the frame start.
+    // sample does not lose the frame start. While the link is down the mark is
+    // cleared instead, because a frame start from inside a core reset must not
+    // reach the loop on the first sample after the release.
     always @(posedge clk_dfe) begin
         if (!rst_dfe_n) begin
             wrap_pending <= 1'b0;
         end else begin
-            wrap_pending <= mark_frame & ~sample_write;
+            wrap_pending <= mark_frame & ~sample_write & writer_link;
         end
     end
 

@@ -11,6 +11,7 @@ module ssb_fft #(
     input  wire        rst_n,
 
     input  wire [1:0]  lmax,
+    input  wire [1:0]  ratio_shift,
 
     input  wire        capture_done,
     input  wire        capture_buffer,
@@ -40,6 +41,7 @@ module ssb_fft #(
     output reg  [31:0] ssb_peak_time,
     output reg  [31:0] ssb_power,
     output reg  [15:0] ssb_quality,
+    output reg         ssb_stored,
     output reg  [7:0]  ssb_burst,
 
     output reg         pbch_valid,
@@ -136,6 +138,7 @@ module ssb_fft #(
     reg  [7:0]   burst_0;
     reg  [7:0]   burst_1;
     reg          job_lmax8;
+    reg  [1:0]   job_ratio_shift;
 
     wire [1:0]   job_nid2;
     wire [2:0]   job_freq;
@@ -359,6 +362,12 @@ module ssb_fft #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg          margin_borrow;
     reg  [13:0]  margin_high;
+    reg  [31:0]  ratio_second;
+    reg          ratio_high_above;
+    reg          ratio_high_equal;
+    reg          ratio_low_above;
+    reg          sss_pass;
+    wire         ratio_pass;
     wire [2:0]   ibar;
 
     // Job queue
@@ -415,6 +424,7 @@ module ssb_fft #(
         end
         if (start_job) begin
             job_lmax8 <= (lmax != 2'd0);
+            job_ratio_shift <= ratio_shift;
         end
     end
 
@@ -1215,6 +1225,32 @@ module ssb_fft #(
         margin_high <= sss_best[28:15] - sss_second[28:15] - {13'd0, margin_borrow};
     end
 
+    // Storage rule, best > 2^n x second
+    // The DMRS result is combined as the record is taken, two cycles after its metrics settle. The comparison is
+    // strict so that a silent window, with every metric 0, is not stored.
+    assign ratio_pass = ratio_high_above || (ratio_high_equal && ratio_low_above);
+
+    always @(*) begin
+        case (job_ratio_shift)
+            2'd0: ratio_second = {3'd0, second_metric};
+            2'd1: ratio_second = {2'd0, second_metric, 1'd0};
+            2'd2: ratio_second = {1'd0, second_metric, 2'd0};
+            default: ratio_second = {second_metric, 3'd0};
+        endcase
+    end
+
+    always @(posedge clk) begin
+        ratio_high_above <= ({3'd0, best_metric[28:16]} > ratio_second[31:16]);
+        ratio_high_equal <= ({3'd0, best_metric[28:16]} == ratio_second[31:16]);
+        ratio_low_above <= (best_metric[15:0] > ratio_second[15:0]);
+    end
+
+    always @(posedge clk) begin
+        if ((state == STATE_NEXT) && (job_step == TASK_DMRS_SEARCH)) begin
+            sss_pass <= ratio_pass;
+        end
+    end
+
     // Result record, held until the next window's result
     assign ibar = best_index[2:0];
 
@@ -1230,6 +1266,7 @@ module ssb_fft #(
             ssb_peak_time <= job_peak_time;
             ssb_power <= job_power;
             ssb_quality <= (margin_high[13:9] != 5'd0) ? 16'hFFFF : {margin_high[8:0], margin_low[14:8]};
+            ssb_stored <= sss_pass && ratio_pass;
             ssb_burst <= job_burst;
         end
     end

@@ -1,16 +1,18 @@
 // Frame-timing and frequency loop.
 // Each SSB record gives the donor frame boundary on the timeline, which is
 // compared with the latest local wrap to give the frame error and, after the
-// loop's own oscillator steering is taken out, stored as a position in the
-// 256-record history. A least-squares fit over the history gives the drift of
-// the free-running oscillator, and frame corrections with the matching
-// oscillator correction go to the frame timer through the correction handshake.
+// loop's own oscillator steering up to the measured peak is taken out, stored
+// as a position in the 256-record history. A least-squares fit over the
+// history gives the drift of the free-running oscillator, and frame
+// corrections with the matching oscillator correction go to the frame timer
+// through the correction handshake.
 module timing_loop (
     input  wire        clk,
     input  wire        rst_n,
 
     input  wire [1:0]  pattern,
     input  wire [31:0] frame_cycles,
+    input  wire [31:0] ssb_period,
     input  wire [15:0] holdover_frames,
     input  wire [15:0] corr_deadband,
     input  wire [7:0]  hf_timeout,
@@ -34,6 +36,7 @@ module timing_loop (
     input  wire [31:0] ssb_peak_time,
     input  wire [15:0] ssb_quality,
     input  wire [7:0]  ssb_burst,
+    input  wire        ssb_stored,
 
     output reg         corr_request,
     output reg  [31:0] corr_frame,
@@ -65,7 +68,11 @@ module timing_loop (
 
     localparam [31:0] ONE_BILLION   = 32'd1000000000;
     localparam [29:0] HALF_BILLION  = 30'd500000000;
-    localparam [21:0] FIVE_POW_NINE = 22'd1953125;
+    localparam [23:0] FIVE_POW_NINE = 24'd1953125;
+
+    // The phase sum carries a bias of 2^25 * 10^9 so that the divider sees a positive dividend; its bits
+    // [55:31] are this constant and its low 31 bits are zero.
+    localparam [24:0] PHASE_BIAS_HIGH = 25'd15625000;
 
     localparam [5:0] ENGINE_IDLE            = 6'd0;
     localparam [5:0] ENGINE_TIME            = 6'd1;
@@ -104,9 +111,14 @@ module timing_loop (
     localparam [5:0] ENGINE_NEGATE          = 6'd34;
     localparam [5:0] ENGINE_APPLY           = 6'd35;
     localparam [5:0] ENGINE_DECIDE          = 6'd36;
+    localparam [5:0] ENGINE_PHASE           = 6'd37;
+    localparam [5:0] ENGINE_PHASE_DIVIDE    = 6'd38;
+    localparam [5:0] ENGINE_PHASE_SUM       = 6'd39;
+    localparam [5:0] ENGINE_PHASE_SUM_HIGH  = 6'd40;
 
     // Local copies of the configuration
     reg  [31:0] frame_length;
+    reg  [31:0] period_length;
     reg  [31:0] frame_upper;
     reg  [31:0] frame_lower;
     reg         frame_upper_carry;
@@ -138,8 +150,8 @@ module timing_loop (
     reg         steer_cycles_carry;
     reg         steer_up;
     reg         steer_down;
-    reg         steer_half_low;
-    reg         steer_round_up;
+    reg  [30:0] steer_rounding;
+    reg         steer_rounding_carry;
     reg         strobe_wrap;
     reg  [31:0] strobe_time;
     reg  [4:0]  strobe_phase;
@@ -149,8 +161,6 @@ module timing_loop (
     reg         wrap_seen;
     reg  [31:0] wrap_time;
     reg  [15:0] wrap_count;
-    reg  [31:0] wrap_steer;
-    reg         wrap_round;
     reg  [23:0] osc_applied;
     reg  [23:0] osc_sent;
     reg         apply_pending;
@@ -159,18 +169,40 @@ module timing_loop (
     wire [16:0] steer_low_sum;
     wire [15:0] steer_cycles_step;
 
+    // Steering log, newest segment first
+    reg  [3:0]  log_valid;
+    reg  [3:0]  log_open;
+    reg  [31:0] log_start [0:3];
+    reg  [31:0] log_time [0:3];
+    reg  [31:0] log_cycles [0:3];
+    reg  [30:0] log_rest [0:3];
+    reg  [23:0] log_osc [0:3];
+
     // Record intake pipeline
-    reg  [5:0]  intake_valid;
+    reg  [4:0]  intake_valid;
     reg  [31:0] intake_peak;
     reg  [2:0]  intake_index;
-    reg         intake_index_ok;
+    reg         intake_accepted;
     reg         intake_half_frame;
     reg         intake_hf_known;
     reg         intake_rate;
     reg  [15:0] intake_quality;
     reg  [7:0]  intake_burst;
-    reg  [31:0] intake_steer;
-    reg         intake_round;
+    reg  [31:0] intake_measured;
+    reg         intake_measured_borrow;
+    reg  [2:0]  select_step;
+    reg  [3:0]  select_borrow;
+    reg  [3:0]  select_after;
+    reg         intake_found;
+    reg  [1:0]  select_index;
+    reg         select_found;
+    wire [3:0]  select_sign;
+    reg  [31:0] intake_cycles;
+    reg  [30:0] intake_rest;
+    reg  [23:0] intake_osc;
+    reg  [15:0] intake_reference_high;
+    reg  [31:0] intake_delta;
+    reg         intake_delta_borrow;
     reg  [1:0]  intake_pattern;
     reg  [5:0]  intake_symbol;
     reg  [13:0] intake_symbol_span;
@@ -185,9 +217,11 @@ module timing_loop (
     reg  [7:0]  slot_valid;
     reg  [7:0]  slot_resolved;
     reg  [7:0]  slot_half_frame;
-    reg  [7:0]  slot_round;
     reg  [31:0] slot_boundary [0:7];
-    reg  [31:0] slot_steer [0:7];
+    reg  [31:0] slot_cycles [0:7];
+    reg  [30:0] slot_rest [0:7];
+    reg  [23:0] slot_osc [0:7];
+    reg  [31:0] slot_delta [0:7];
     reg  [15:0] slot_quality [0:7];
     reg  [7:0]  slot_burst [0:7];
     reg  [7:0]  window_seen;
@@ -207,8 +241,13 @@ module timing_loop (
     reg  [5:0]  engine_state;
     reg         operation_started;
     reg  [31:0] record_boundary;
-    reg  [31:0] record_steer;
-    reg         record_round;
+    reg  [31:0] record_cycles;
+    reg  [30:0] record_rest;
+    reg  [23:0] record_osc;
+    reg  [31:0] record_delta;
+    reg  [31:0] record_phase;
+    reg         record_phase_carry;
+    reg  [55:0] phase_sum;
     reg  [15:0] record_quality;
     reg         record_half_frame;
     reg  [15:0] record_frame;
@@ -279,7 +318,7 @@ module timing_loop (
     reg         mac_negate;
     reg  [55:0] mac_addend;
     reg  [41:0] mac_a;
-    reg  [21:0] mac_b;
+    reg  [23:0] mac_b;
     wire        mac_done;
     wire [55:0] mac_result;
     reg         divider_start;
@@ -297,6 +336,9 @@ module timing_loop (
     integer     search;
     integer     count_slot;
     integer     slot;
+    integer     entry;
+    integer     search_entry;
+    integer     select_entry;
 
     assign corr_pending    = (corr_phase != CORR_IDLE);
 
@@ -311,6 +353,7 @@ module timing_loop (
 
     always @(posedge clk) begin
         frame_length                          <= frame_cycles;
+        period_length                         <= ssb_period;
         {frame_upper_carry, frame_upper[15:0]} <= {1'b0, frame_half[15:0]} + {16'd0, frame_length[0]};
         frame_upper[31:16]                    <= frame_half[31:16] + {15'd0, frame_upper_carry};
         {frame_lower_carry, frame_lower[15:0]} <= {1'b0, ~frame_half[15:0]} + 17'd1;
@@ -337,7 +380,6 @@ module timing_loop (
             steer_cycles    <= 32'd0;
             steer_up        <= 1'b0;
             steer_down      <= 1'b0;
-            steer_round_up  <= 1'b0;
             wrap_event      <= 1'b0;
             strobe_wrap     <= 1'b0;
         end else begin
@@ -400,49 +442,78 @@ module timing_loop (
                         steer_down      <= 1'b0;
                     end
                 end
+                // Remainder plus one half, for the rounding of the log's phases
                 if (phase_step == 4'd10) begin
                     {steer_cycles_carry, steer_cycles[15:0]} <= {1'b0, steer_cycles[15:0]} +
                                                                 {1'b0, steer_cycles_step};
-                    steer_half_low <= (steer_remainder[15:0] >= HALF_BILLION[15:0]);
+                    {steer_rounding_carry, steer_rounding[15:0]} <= {1'b0, steer_remainder[15:0]} +
+                                                                    {1'b0, HALF_BILLION[15:0]};
                 end
                 if (phase_step == 4'd11) begin
-                    steer_cycles[31:16] <= steer_cycles[31:16] + {16{steer_down}} + {15'd0, steer_cycles_carry};
-                    steer_round_up      <= (steer_remainder[29:16] > HALF_BILLION[29:16]) ||
-                                           (steer_remainder[29:16] == HALF_BILLION[29:16] && steer_half_low);
-                    wrap_event          <= strobe_wrap;
-                    phase_step          <= 4'd0;
+                    steer_cycles[31:16]   <= steer_cycles[31:16] + {16{steer_down}} + {15'd0, steer_cycles_carry};
+                    steer_rounding[30:16] <= {1'b0, steer_remainder[29:16]} + {1'b0, HALF_BILLION[29:16]} +
+                                             {14'd0, steer_rounding_carry};
+                    wrap_event            <= strobe_wrap;
+                    phase_step            <= 4'd0;
                 end
             end
         end
     end
 
-    // Local wraps. The snapshot keeps the rounding bit apart, and the position subtracts it as a borrow.
+    // Local wraps
     always @(posedge clk) begin
         if (!rst_n) begin
             wrap_seen     <= 1'b0;
             wrap_time     <= 32'd0;
             wrap_count    <= 16'd0;
-            wrap_steer    <= 32'd0;
-            wrap_round    <= 1'b0;
             osc_applied   <= 24'd0;
         end else if (wrap_event) begin
             wrap_seen  <= 1'b1;
             wrap_time  <= strobe_wrap_time;
             wrap_count <= wrap_count + 16'd1;
-            wrap_steer <= steer_cycles;
-            wrap_round <= steer_round_up;
             if (apply_pending) begin
                 osc_applied <= osc_sent;
             end
         end
     end
 
+    // Steering log. Every wrap takes the newest segment's reference again, so that the distance from a
+    // reference to a measured peak stays within a few frames. A wrap that applies a correction starts a new
+    // segment and drops the oldest. The segment after reset has no start and reaches back to the release.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            log_valid     <= 4'b0001;
+            log_open      <= 4'b0001;
+            log_time[0]   <= 32'd0;
+            log_cycles[0] <= 32'd0;
+            log_rest[0]   <= {1'b0, HALF_BILLION};
+            log_osc[0]    <= 24'd0;
+        end else if (wrap_event) begin
+            if (apply_pending) begin
+                log_valid <= {log_valid[2:0], 1'b1};
+                log_open  <= {log_open[2:0], 1'b0};
+                for (entry = 3; entry > 0; entry = entry - 1) begin
+                    log_start[entry]  <= log_start[entry - 1];
+                    log_time[entry]   <= log_time[entry - 1];
+                    log_cycles[entry] <= log_cycles[entry - 1];
+                    log_rest[entry]   <= log_rest[entry - 1];
+                    log_osc[entry]    <= log_osc[entry - 1];
+                end
+                log_start[0] <= strobe_time;
+                log_osc[0]   <= osc_sent;
+            end
+            log_time[0]   <= strobe_time;
+            log_cycles[0] <= steer_cycles;
+            log_rest[0]   <= steer_rounding;
+        end
+    end
+
     // Record intake
     always @(posedge clk) begin
         if (!rst_n) begin
-            intake_valid <= 6'd0;
+            intake_valid <= 5'd0;
         end else begin
-            intake_valid <= {intake_valid[4:0], ssb_valid};
+            intake_valid <= {intake_valid[3:0], ssb_valid};
         end
     end
 
@@ -452,15 +523,23 @@ module timing_loop (
         if (ssb_valid) begin
             intake_peak       <= ssb_peak_time;
             intake_index      <= ssb_index[2:0];
-            intake_index_ok   <= (ssb_index[5:3] == 3'd0);
+            intake_accepted   <= ssb_stored && (ssb_index[5:3] == 3'd0);
             intake_half_frame <= ssb_half_frame;
             intake_hf_known   <= ssb_hf_known;
             intake_rate       <= ssb_rate;
             intake_quality    <= ssb_quality;
             intake_burst      <= ssb_burst;
-            intake_steer      <= wrap_steer;
-            intake_round      <= wrap_round;
             intake_pattern    <= pattern;
+        end
+
+        // Measured peak, one SSB period before the predicted one
+        if (intake_valid[0]) begin
+            {intake_measured_borrow, intake_measured[15:0]} <= {1'b0, intake_peak[15:0]} -
+                                                               {1'b0, period_length[15:0]};
+        end
+        if (intake_valid[1]) begin
+            intake_measured[31:16] <= intake_peak[31:16] - period_length[31:16] -
+                                      {15'd0, intake_measured_borrow};
         end
 
         // First symbol of the SSB
@@ -542,6 +621,72 @@ module timing_loop (
         end
     end
 
+    // Steering segment of the measured peak: the newest one that starts at or before it. A wrap in the
+    // first two steps changes the log under the compare, so the selection starts again.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            select_step <= 3'd0;
+        end else if (intake_valid[1]) begin
+            select_step <= 3'd1;
+        end else if (wrap_event && (select_step == 3'd1 || select_step == 3'd2)) begin
+            select_step <= 3'd1;
+        end else if (select_step == 3'd5) begin
+            select_step <= 3'd0;
+        end else if (select_step != 3'd0) begin
+            select_step <= select_step + 3'd1;
+        end
+    end
+
+    always @(*) begin
+        select_index = 2'd0;
+        select_found = 1'b0;
+        for (search_entry = 3; search_entry >= 0; search_entry = search_entry - 1) begin
+            if (select_after[search_entry]) begin
+                select_index = search_entry[1:0];
+                select_found = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (select_step == 3'd1) begin
+            for (select_entry = 0; select_entry < 4; select_entry = select_entry + 1) begin
+                select_borrow[select_entry] <= (intake_measured[15:0] < log_start[select_entry][15:0]);
+            end
+        end
+        if (select_step == 3'd2) begin
+            for (select_entry = 0; select_entry < 4; select_entry = select_entry + 1) begin
+                select_after[select_entry] <= log_valid[select_entry] &&
+                                              (log_open[select_entry] || !select_sign[select_entry]);
+            end
+        end
+        if (select_step == 3'd3) begin
+            intake_found          <= select_found;
+            intake_cycles         <= log_cycles[select_index];
+            intake_rest           <= log_rest[select_index];
+            intake_osc            <= log_osc[select_index];
+            intake_reference_high <= log_time[select_index][31:16];
+            {intake_delta_borrow, intake_delta[15:0]} <= {1'b0, intake_measured[15:0]} -
+                                                         {1'b0, log_time[select_index][15:0]};
+        end
+        if (select_step == 3'd4) begin
+            intake_delta[31:16] <= intake_measured[31:16] - intake_reference_high -
+                                   {15'd0, intake_delta_borrow};
+        end
+    end
+
+    // Sign of the measured peak minus each segment's start, from the upper half
+    genvar segment;
+    generate
+        for (segment = 0; segment < 4; segment = segment + 1) begin : start_sign
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [15:0] difference_high = intake_measured[31:16] - log_start[segment][31:16] -
+                                          {15'd0, select_borrow[segment]};
+            /* verilator lint_on UNUSEDSIGNAL */
+            assign select_sign[segment] = difference_high[15];
+        end
+    endgenerate
+
     // Slot selection
     always @(*) begin
         free_found = 1'b0;
@@ -560,8 +705,8 @@ module timing_loop (
         end
     end
 
-    assign intake_store  = intake_valid[5] && intake_index_ok && free_found;
-    assign intake_drop   = intake_valid[5] && intake_index_ok && !free_found;
+    assign intake_store  = (select_step == 3'd5) && intake_accepted && intake_found && free_found;
+    assign intake_drop   = (select_step == 3'd5) && intake_accepted && intake_found && !free_found;
     assign timeout_clear = timeout_check ? (timeout_mask & slot_valid & ~slot_resolved) : 8'd0;
     assign engine_take   = (engine_state == ENGINE_IDLE) && ready_found;
 
@@ -618,8 +763,10 @@ module timing_loop (
     always @(posedge clk) begin
         if (intake_store) begin
             slot_boundary[free_slot] <= intake_boundary;
-            slot_steer[free_slot]    <= intake_steer;
-            slot_round[free_slot]    <= intake_round;
+            slot_cycles[free_slot]   <= intake_cycles;
+            slot_rest[free_slot]     <= intake_rest;
+            slot_osc[free_slot]      <= intake_osc;
+            slot_delta[free_slot]    <= intake_delta;
             slot_quality[free_slot]  <= intake_quality;
             slot_burst[free_slot]    <= intake_burst;
         end
@@ -638,7 +785,7 @@ module timing_loop (
     // Arithmetic units
     timing_multiplier #(
         .AW (42),
-        .BW (22),
+        .BW (24),
         .PW (56)
     ) u_multiplier (
         .clk          (clk),
@@ -672,7 +819,7 @@ module timing_loop (
         mac_negate       = 1'b0;
         mac_addend       = 56'd0;
         mac_a            = 42'd1;
-        mac_b            = 22'd1;
+        mac_b            = 24'd1;
         divider_dividend = {fit_numerator[49:0], 22'd0};
         divider_divisor  = fit_denominator[35:0];
         case (engine_state)
@@ -680,38 +827,38 @@ module timing_loop (
                 mac_negate = 1'b1;
                 mac_addend = {{24{fit_position_delta[31]}}, fit_position_delta};
                 mac_a      = {10'd0, frame_length};
-                mac_b      = {{6{fit_u[15]}}, fit_u};
+                mac_b      = {{8{fit_u[15]}}, fit_u};
             end
             ENGINE_SUM_UY: begin
                 mac_addend = {{14{sum_uy[41]}}, sum_uy};
                 mac_a      = {{18{fit_y[23]}}, fit_y};
-                mac_b      = {{6{fit_u[15]}}, fit_u};
+                mac_b      = {{8{fit_u[15]}}, fit_u};
             end
             ENGINE_SUM_UU: begin
                 mac_addend = {28'd0, sum_uu};
                 mac_a      = {{26{fit_u[15]}}, fit_u};
-                mac_b      = {{6{fit_u[15]}}, fit_u};
+                mac_b      = {{8{fit_u[15]}}, fit_u};
             end
             ENGINE_DEN_FIRST: begin
                 mac_a = {14'd0, sum_uu};
-                mac_b = {13'd0, fit_count};
+                mac_b = {15'd0, fit_count};
             end
             ENGINE_DEN_SECOND: begin
                 mac_negate = 1'b1;
                 mac_addend = fit_denominator;
                 mac_a      = {{22{sum_u[19]}}, sum_u};
-                mac_b      = {{2{sum_u[19]}}, sum_u};
+                mac_b      = {{4{sum_u[19]}}, sum_u};
             end
             ENGINE_NUM_FIRST: begin
                 mac_negate = numerator_flipped;
                 mac_a      = sum_uy;
-                mac_b      = {13'd0, fit_count};
+                mac_b      = {15'd0, fit_count};
             end
             ENGINE_NUM_SECOND: begin
                 mac_negate = !numerator_flipped;
                 mac_addend = fit_numerator;
                 mac_a      = {{10{sum_y[31]}}, sum_y};
-                mac_b      = {{2{sum_u[19]}}, sum_u};
+                mac_b      = {{4{sum_u[19]}}, sum_u};
             end
             ENGINE_ROUND_SLOPE: begin
                 mac_addend = {21'd0, divider_quotient};
@@ -726,6 +873,15 @@ module timing_loop (
             ENGINE_DIV_DRIFT: begin
                 divider_dividend = {28'd0, scaled_slope};
                 divider_divisor  = {4'd0, frame_length};
+            end
+            ENGINE_PHASE: begin
+                mac_addend = {PHASE_BIAS_HIGH, record_rest};
+                mac_a      = {{10{record_delta[31]}}, record_delta};
+                mac_b      = record_osc;
+            end
+            ENGINE_PHASE_DIVIDE: begin
+                divider_dividend = {16'd0, phase_sum};
+                divider_divisor  = {4'd0, ONE_BILLION};
             end
             default: begin
                 mac_negate = 1'b0;
@@ -834,8 +990,10 @@ module timing_loop (
                 ENGINE_IDLE: begin
                     if (ready_found) begin
                         record_boundary   <= slot_boundary[ready_slot];
-                        record_steer      <= slot_steer[ready_slot];
-                        record_round      <= slot_round[ready_slot];
+                        record_cycles     <= slot_cycles[ready_slot];
+                        record_rest       <= slot_rest[ready_slot];
+                        record_osc        <= slot_osc[ready_slot];
+                        record_delta      <= slot_delta[ready_slot];
                         record_quality    <= slot_quality[ready_slot];
                         record_half_frame <= slot_half_frame[ready_slot];
                         engine_state      <= ENGINE_TIME;
@@ -891,7 +1049,7 @@ module timing_loop (
 
                 ENGINE_STEP: begin
                     if (!reduce_high && !reduce_low) begin
-                        engine_state <= ENGINE_POSITION;
+                        engine_state <= ENGINE_PHASE;
                     end else if (reduce_steps == 4'd8) begin
                         engine_state <= ENGINE_IDLE;
                     end else begin
@@ -912,10 +1070,45 @@ module timing_loop (
                     engine_state        <= ENGINE_RANGE;
                 end
 
-                // Position x = T - Pw, with the rounding bit as a borrow
+                // Steering phase at the measured peak, (rest + c * delta) / 10^9 with the bias taken out
+                ENGINE_PHASE: begin
+                    if (!operation_started) begin
+                        mac_start         <= 1'b1;
+                        operation_started <= 1'b1;
+                    end else if (mac_done) begin
+                        operation_started <= 1'b0;
+                        phase_sum         <= mac_result;
+                        engine_state      <= ENGINE_PHASE_DIVIDE;
+                    end
+                end
+
+                ENGINE_PHASE_DIVIDE: begin
+                    if (!operation_started) begin
+                        divider_start     <= 1'b1;
+                        operation_started <= 1'b1;
+                    end else if (divider_done) begin
+                        operation_started <= 1'b0;
+                        engine_state      <= ENGINE_PHASE_SUM;
+                    end
+                end
+
+                ENGINE_PHASE_SUM: begin
+                    {record_phase_carry, record_phase[15:0]} <= {1'b0, record_cycles[15:0]} +
+                                                                {1'b0, divider_quotient[15:0]};
+                    engine_state <= ENGINE_PHASE_SUM_HIGH;
+                end
+
+                // The bias of 2^25 leaves the upper half as 2^9
+                ENGINE_PHASE_SUM_HIGH: begin
+                    record_phase[31:16] <= record_cycles[31:16] + divider_quotient[31:16] - 16'h0200 +
+                                           {15'd0, record_phase_carry};
+                    engine_state        <= ENGINE_POSITION;
+                end
+
+                // Position x = T - phase
                 ENGINE_POSITION: begin
                     {record_borrow, record_position_low} <= {1'b0, record_boundary[15:0]} -
-                                                            {1'b0, record_steer[15:0]} - {16'd0, record_round};
+                                                            {1'b0, record_phase[15:0]};
                     record_frame_number <= record_frame + {{11{reduce_frames[4]}}, reduce_frames};
                     if (record_error[31]) begin
                         {magnitude_carry, record_error_magnitude[15:0]} <= {1'b0, ~record_error[15:0]} + 17'd1;
@@ -930,7 +1123,7 @@ module timing_loop (
                     history_enable     <= 1'b1;
                     history_write      <= 1'b1;
                     history_address    <= write_pointer;
-                    history_write_data <= {record_boundary[31:16] - record_steer[31:16] - {15'd0, record_borrow},
+                    history_write_data <= {record_boundary[31:16] - record_phase[31:16] - {15'd0, record_borrow},
                                            record_position_low, record_frame_number, record_quality};
                     if (record_error[31]) begin
                         record_error_magnitude[31:16] <= ~record_error[31:16] + {15'd0, magnitude_carry};

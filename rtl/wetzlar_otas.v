@@ -112,6 +112,7 @@ module wetzlar_otas #(
     wire [15:0] holdover_frames;
     wire [15:0] corr_deadband;
     wire [7:0]  hf_timeout;
+    wire [1:0]  ratio_shift;
     wire        half_frame_write;
     wire        half_frame_bit;
     wire [7:0]  half_frame_burst;
@@ -302,6 +303,7 @@ module wetzlar_otas #(
     wire [31:0] ssb_peak_time;
     wire [31:0] ssb_power;
     wire [15:0] ssb_quality;
+    wire        ssb_stored;
     wire [7:0]  ssb_burst;
     wire        pbch_valid;
     wire        pbch_ready;
@@ -314,6 +316,7 @@ module wetzlar_otas #(
         .clk               (clk_core),
         .rst_n             (core_rst_n),
         .lmax              (control_lmax),
+        .ratio_shift       (ratio_shift),
         .capture_done      (capture_done),
         .capture_buffer    (capture_buffer),
         .capture_nid2      (capture_nid2),
@@ -340,6 +343,7 @@ module wetzlar_otas #(
         .ssb_peak_time     (ssb_peak_time),
         .ssb_power         (ssb_power),
         .ssb_quality       (ssb_quality),
+        .ssb_stored        (ssb_stored),
         .ssb_burst         (ssb_burst),
         .pbch_valid        (pbch_valid),
         .pbch_ready        (pbch_ready),
@@ -370,6 +374,7 @@ module wetzlar_otas #(
         .rst_n               (core_rst_n),
         .pattern             (control_pattern),
         .frame_cycles        (frame_cycles),
+        .ssb_period          (ssb_period),
         .holdover_frames     (holdover_frames),
         .corr_deadband       (corr_deadband),
         .hf_timeout          (hf_timeout),
@@ -391,6 +396,7 @@ module wetzlar_otas #(
         .ssb_peak_time       (ssb_peak_time),
         .ssb_quality         (ssb_quality),
         .ssb_burst           (ssb_burst),
+        .ssb_stored          (ssb_stored),
         .corr_request        (corr_request),
         .corr_frame          (corr_frame),
         .corr_osc            (corr_osc),
@@ -425,6 +431,7 @@ module wetzlar_otas #(
         .ssb_peak_time     (ssb_peak_time),
         .ssb_power         (ssb_power),
         .ssb_quality       (ssb_quality),
+        .ssb_stored        (ssb_stored),
         .ssb_burst         (ssb_burst),
         .pbch_valid        (pbch_valid),
         .pbch_ready        (pbch_ready),
@@ -586,6 +593,7 @@ module wetzlar_otas #(
         .holdover_frames     (holdover_frames),
         .corr_deadband       (corr_deadband),
         .hf_timeout          (hf_timeout),
+        .ratio_shift         (ratio_shift),
         .half_frame_write    (half_frame_write),
         .half_frame_bit      (half_frame_bit),
         .half_frame_burst    (half_frame_burst),

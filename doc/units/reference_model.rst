@@ -24,10 +24,13 @@ threshold that a case loads must sit between the same powers that the RTL comput
    * - model/receiver.py
      - correlator, peak tracker, beam sequencer, capture, derotation, FFT, SSS and DMRS detectors, timing loop
    * - model/ssb_fixed.py
-     - the FFT unit in integers: derotation, FFT, 8-bit bins, SSS and DMRS metrics, quality, PBCH words and their
-       CRC-32
+     - the FFT unit in integers: derotation, FFT, 8-bit bins, SSS and DMRS metrics, quality, storage rule, PBCH
+       words and their CRC-32
    * - model/gen_cases.py
      - case table, layout of each case, threshold choice, self-checks and the writers of the case files
+   * - model/store_ratio.py
+     - best-to-second metric ratios of noise windows and of a donor from -9 to +20 dB SNR, and the share that each
+       STORE_RATIO stores, from which the reset value is chosen
 
 Donor
 =====
@@ -68,17 +71,21 @@ takes the strongest NID2's entries, predicts them one SSB_PERIOD later and sched
 entry, which is the power word of its SSB report. A buffer counts as busy until 400 samples after its capture ends,
 and the generator stops with an error if the model ever skips a beam, so no case depends on the skip rule.
 
-Each capture is derotated by its offset at the capture's rate, and its four symbols are transformed from window
-samples 8 + 274s. The SSS metric (groups of 8 bins) picks NID1 and the DMRS metric (groups of 4 resource elements)
-picks i_bar. ``ssb_fixed.py`` then processes the same 1,280 window samples with the arithmetic of the SSB capture
-and FFT specification (rounding, scaling, saturation and the order of the PBCH words), and gives the quality
-min(65535, floor((M1 - M2) / 256)) and, for Lmax 8, the 576 PBCH words. The timing loop turns each result into the frame boundary T, measures the error against the local wraps
-that follow from the case's start phase, keeps the records with their steering phase, fits the drift over at least
-four records and requests a correction when the error exceeds CORR_DEADBAND. It applies a requested correction at the
-next local wrap and ignores the error until the wrap after that. The loop counts as locked once the fit has run, and a
+Each capture is derotated by its offset at the capture's rate, and its four symbols are transformed from window samples
+8 + 274s. The SSS metric (groups of 8 bins) picks NID1 and the DMRS metric (groups of 4 resource elements) picks i_bar.
+``ssb_fixed.py`` then processes the same 1,280 window samples with the arithmetic of the SSB capture and FFT
+specification (rounding, scaling, saturation and the order of the PBCH words), and gives the quality min(65535,
+floor((M1 - M2) / 256)), the storage rule at the STORE_RATIO value in force when the capture ends and, for Lmax 8, the
+576 PBCH words. Only captures that meet the storage rule reach the timing loop. The loop turns each of them into the
+frame boundary T and measures the error against the local wraps, which are the frame-start cycles in which the counter
+reads 0. Sample 0 is on sample_data in the cycle in which the counter reads the case's start phase (``lead``), so the
+first wrap lies that many cycles before sample 0. The loop keeps the records with the steering phase at the measured
+peak, the capture's predicted peak time minus SSB_PERIOD, as the block does. It fits the drift over at least four
+records and requests a correction when the error exceeds CORR_DEADBAND. It applies a requested correction at the next
+local wrap and ignores the error until the wrap after that. The loop counts as locked once the fit has run, and a
 locked loop enters holdover at the HOLDOVER_FRAMES-th local wrap after the last record. The loop sees a wrap only
-through the first sample after it, so wraps after the last sample of a case do not count. The model places a record
-400 samples after its capture ends (600 for Lmax 8, where the PBCH report and the HALF_FRAME write come first).
+through the first sample at or after it, so wraps after the last sample of a case do not count. The model places a
+record 400 samples after its capture ends (600 for Lmax 8, where the PBCH report and the HALF_FRAME write come first).
 
 Making a case
 =============
@@ -98,15 +105,21 @@ timed register writes), generates the samples, and then checks its own result be
   (the nearest grid point, or both neighbours for a beam 0.4 of a step or more from every grid point),
 * the integer model must decode every capture to the same NID1 and i_bar as the floating-point detectors,
 * the beam sequencer must not skip a beam,
-* the loop must be in holdover at the sample where the case reads STATUS for it.
+* the loop must be in holdover at the sample where the case reads STATUS for it,
+* a timed STORE_RATIO write must lie at least 100 samples from the record before it and from the end of the capture
+  that it is meant for,
+* in a drifting case, moving any record of the last fit that updated DRIFT by one sample must leave that fit
+  updating, because the DRIFT tolerance is the largest change that such a move gives.
 
-``meta.txt`` also lists the report words that the model would give in the format of the interface specification,
-the quality included. ``expected.hex`` carries the quality of every SSB report and a CRC-32 of the 576 words of every
-PBCH report, which the testbench compares exactly.
+``meta.txt`` also lists the report words that the model would give in the format of the interface specification, the
+quality and the stored bit included. ``expected.hex`` carries the quality and the stored bit of every SSB report (the
+second and third fields of its type 6 record) and a CRC-32 of the 576 words of every PBCH report, which the testbench
+compares exactly.
 
 A case places its donor either by its frame error or by the sample of its first PSS peak, and the frame error then
-follows. The start phase keeps the donor's frame boundary on the sample grid, so peak times and frame errors are exact
-in the absence of drift. The expected records come from the
+follows. The start phase keeps the donor's frame boundary on the sample grid, so peak times and frame errors are
+exact, with drift too, because both sides take T from the same peak times. ``expected.hex`` therefore gives the frame
+corrections and FRAME_ERROR with a tolerance of 0. The expected records come from the
 truth (cell, index, half frame, peak sample) and from the loop model (corrections, final registers). Seeds are fixed
 per case, so the files are the same on every run on the same numpy version.
 
@@ -134,10 +147,11 @@ so a mismatch there points at either side. The loop model
 places records 400 samples after their captures and does not model the correction handshake's latency, so only
 values and counts of corrections are expected, not their times. The testbench cannot steer the sample clock, so no
 case shows a closed frequency loop pulling in, and the drift fit is shown open loop in holdover with an exaggerated
-drift and a correction without an oscillator term. The steering phase of an applied oscillator correction is
-modelled at the record's time, where the block takes it at the last wrap, so no case applies one.
+drift and a correction without an oscillator term. The steering phase is therefore 0 in every case, so the cases
+do not compare the model's phase log with the block's.
 
-The specification leaves two things open that the cases work around. A capture scheduled into a slot where the donor
-sends nothing gives a record from noise, and nothing rejects it, so the holdover donor fades below the threshold
-instead of falling silent. The beam table predicts peaks measured at the old rate after a rate switch, so rate_switch
-raises PEAK_THRESHOLD for the windows around the switch back.
+At the reset value every capture of the cases meets the storage rule, the weakest being holdover's faded burst (SSS
+ratio 2.66, DMRS 2.68). holdover therefore raises STORE_RATIO to 3 for one capture to show an SSB that is reported but
+not stored, which tests the rule's outcome and not its margin against noise. The holdover donor fades below the
+threshold instead of falling silent. The beam table predicts peaks measured at the old rate after a rate switch, so
+rate_switch raises PEAK_THRESHOLD for the windows around the switch back.

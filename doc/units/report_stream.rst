@@ -22,9 +22,9 @@ Ports
      - 1, 1
      - SSB record handshake
    * - ``ssb_nid2``, ``ssb_nid1``, ``ssb_index``, ``ssb_half_frame``, ``ssb_hf_known``, ``ssb_freq``,
-       ``ssb_rate``, ``ssb_peak_time``, ``ssb_power``, ``ssb_quality``, ``ssb_burst``
+       ``ssb_rate``, ``ssb_peak_time``, ``ssb_power``, ``ssb_quality``, ``ssb_stored``, ``ssb_burst``
      - in
-     - 2, 9, 6, 1, 1, 3, 1, 32, 32, 16, 8
+     - 2, 9, 6, 1, 1, 3, 1, 32, 32, 16, 1, 8
      - SSB record fields
    * - ``pbch_valid``, ``pbch_ready``, ``pbch_last``, ``pbch_data``
      - in, out, in, in
@@ -65,7 +65,7 @@ Every report starts with a word whose bits [63:60] give the type.
    * - SSB (type 1)
      - w0
      - [59:52] burst, [51:50] NID2, [49:41] NID1, [40:35] SSB index, [34] half-frame, [33] hf_known,
-       [32:30] frequency index, [29] rate (1 = 3.84 Msps), [28:16] 0, [15:0] quality
+       [32:30] frequency index, [29] rate (1 = 3.84 Msps), [28] stored, [27:16] 0, [15:0] quality
    * -
      - w1
      - [63:32] peak time, [31:0] power

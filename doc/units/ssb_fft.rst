@@ -181,10 +181,74 @@ s1 = 1 - 2c(2m + 1), element m of antenna a contributes Y conj(s0 + j s1), which
 
 The 1/sqrt(2) of the sequence is left out. The 144 elements form 36 groups of 4 consecutive m, which never cross a
 symbol or a band edge, and the metric is the sum over antennas and groups of the squared magnitude of the group sums,
-below 2^29. The winner is again the first i_bar with the largest metric.
+below 2^29. The winner is again the first i_bar with the largest metric, and its second metric is formed as for the
+SSS.
 
 For Lmax 4 the index is i_bar mod 4, the half frame floor(i_bar / 4), and hf_known is 1. For Lmax 8 the index is
 i_bar, the half frame 0 and hf_known 0.
+
+Storage rule
+============
+
+An SSB becomes a record of the timing loop only when both searches found a clear winner. With n = STORE_RATIO[1:0],
+taken when the window starts::
+
+    ssb_stored = (M1_SSS > 2^n M2_SSS) and (M1_DMRS > 2^n M2_DMRS)
+
+M1 and M2 are the winner's and the second metric of each search as exact integers, so 2^n M2 needs up to 32 bits. The
+comparison is strict because a silent window has every metric at 0 and would pass M1 >= K M2 at any K. With n = 0
+every SSB is stored whose winners are not tied.
+
+We compare a ratio because both metrics scale with the received power. A margin M1 - M2 that still holds a weak donor
+is passed by a strong noise burst, while the ratio of noise stays near 1 at any level. The ratio of a donor is bounded
+as well, because every wrong hypothesis still collects part of the signal within its groups of 8 (SSS) or 4 (DMRS)
+elements, so even a clean donor reaches only about 4 (SSS) and 3 (DMRS). ``model/store_ratio.py`` gives these ratios
+for the reference model's donor (case C, two-tap channel, SNR per antenna as the reference model defines it):
+
+.. list-table:: Best over second metric, and the share stored with K = 2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Windows
+     - SSS ratio
+     - DMRS ratio
+     - stored
+   * - noise at 1.5, 24 and 80 LSB RMS, 700 each
+     - 1.00 to 1.20
+     - 1.00 to 1.21
+     - none
+   * - donor at -9 dB, 400 (398 decoded)
+     - 1.02 to 1.77
+     - 1.01 to 1.50
+     - none
+   * - donor at -6 dB, 400
+     - 1.28 to 2.28
+     - 1.23 to 1.78
+     - none
+   * - donor at -3 dB, 400
+     - 1.78 to 2.84
+     - 1.53 to 2.13
+     - 6.5 %
+   * - donor at 0 dB, 400
+     - 2.25 to 3.42
+     - 1.88 to 2.48
+     - 96.0 %
+   * - donor at +3 dB, 400
+     - 2.69 to 3.74
+     - 2.21 to 2.85
+     - all
+   * - donor at +10 dB, 400
+     - 3.33 to 4.00
+     - 2.66 to 3.20
+     - all
+
+The weakest donor that the loop must hold is at 0 dB SNR per antenna. K = 2, the reset value n = 1, is the only power of
+two that separates it from noise. It stores 96 % of that donor's SSBs and none of the 2,100 noise windows, and a locked
+donor at +10 dB that fades by 10 dB keeps storing. K = 4 would reject every donor, since the DMRS ratio stays at 3.2 or
+below. The rule costs sensitivity, because the detectors still decode a donor at -9 dB that is never stored. The model's
+SNR counts the SSB's power over its 240 subcarriers against the noise over the 256 bins of the sample rate, which is 0.3
+dB below the SNR per subcarrier. Ratios computed for a coherent correlation over the whole sequence are several times
+larger and do not apply to these grouped metrics.
 
 Results
 =======
@@ -215,6 +279,9 @@ the PBCH report from them.
    * - ssb_quality
      - 16
      - min(65535, floor((M1 - M2) / 256)) of the SSS search, M1 being the winner's metric
+   * - ssb_stored
+     - 1
+     - the storage rule above, 0 when the SSB gives no record
 
 For Lmax 8 the symbols are transformed again after the record has been taken, and the bins go out on pbch_valid,
 pbch_ready and pbch_data in the order symbol 1 k = 0 to 239, symbol 2 k = 0 to 47 and 192 to 239, symbol 3 k = 0
@@ -271,6 +338,9 @@ Interfaces
    * - lmax[1:0]
      - in
      - CONTROL.LMAX, 0 for Lmax 4, any other value for Lmax 8, sampled when a window starts
+   * - ratio_shift[1:0]
+     - in
+     - STORE_RATIO[1:0], sampled when a window starts
    * - capture_done and metadata (without capture_beam)
      - in
      - from ssb_capture
@@ -287,7 +357,7 @@ Interfaces
      - out, in
      - record handshake with the report stream
    * - ssb_nid2, ssb_nid1, ssb_index, ssb_half_frame, ssb_hf_known, ssb_freq, ssb_rate, ssb_peak_time, ssb_power,
-       ssb_quality, ssb_burst
+       ssb_quality, ssb_burst, ssb_stored
      - out
      - record fields
    * - pbch_valid, pbch_ready, pbch_data[63:0], pbch_last
@@ -328,6 +398,12 @@ The SSS and DMRS metrics use the same multiplier, fed one antenna per cycle with
 returns S_I^2 + S_Q^2 unrounded. The metric is accumulated in two halves of 15 and 14 bits with the carry between
 them registered, and the carry is folded in one cycle after the last energy of the hypothesis. The SSS margin for
 ssb_quality is formed the same way from the stored best and second metrics.
+
+The storage rule is one registered stage on the running best and second metrics. It shifts the second metric left by n,
+compares the upper 16 bits of the best metric with it for greater and equal and the lower 16 bits for greater, and
+registers the results, which are combined as the record is taken. The best and second metrics settle in the cycle after
+the last comparison of a search and the record is taken two cycles later, so the DMRS result has a cycle to spare. The
+SSS result is taken when the DMRS search starts, thousands of cycles later.
 
 A PBCH bin is issued every three slots but reaches the port 14 cycles later, so the next bin is already in the
 multiplier when a word is presented. A finished word that finds the port busy waits in the assembly register, and

@@ -32,6 +32,10 @@ Ports
      - in
      - 32
      - FRAME_CYCLES (F below)
+   * - ``ssb_period``
+     - in
+     - 32
+     - SSB_PERIOD
    * - ``holdover_frames``
      - in
      - 16
@@ -61,10 +65,10 @@ Ports
      - 1, 32, 6, 1, 5
      - pass broadcast of the correlator
    * - ``ssb_valid``, ``ssb_index``, ``ssb_half_frame``, ``ssb_hf_known``, ``ssb_rate``, ``ssb_peak_time``,
-       ``ssb_quality``, ``ssb_burst``
+       ``ssb_quality``, ``ssb_burst``, ``ssb_stored``
      - in
-     - 1, 6, 1, 1, 1, 32, 16, 8
-     - SSB record of ``ssb_fft`` (pulse, always accepted)
+     - 1, 6, 1, 1, 1, 32, 16, 8, 1
+     - SSB record of ``ssb_fft`` (pulse, always accepted), ``ssb_stored`` = 0 when it failed the storage rule
    * - ``corr_request``
      - out
      - 1
@@ -110,26 +114,44 @@ Local frame and steering phase
 ------------------------------
 
 A pass sample with ``pass_frame_start`` = 1 marks a local wrap. Its wrap time is
-W = ``pass_time`` - ``pass_wrap_phase`` (modulo 2^32), and the local frame number m (16 bits, wrapping)
-counts wraps from reset. Records that arrive before the first wrap are dropped.
+W = ``pass_time`` - ``pass_wrap_phase`` (modulo 2^32), which is the timeline time of the cycle in which the frame
+counter reads 0 and timing_frame_start is high, and the local frame number m (16 bits, wrapping) counts wraps from
+reset. Records that arrive before the first wrap are dropped.
 
 The loop steers the oscillator that clocks the radio, so the timeline itself runs faster or slower by the
 applied oscillator correction c (ppb). The steering phase accumulates what that steering adds to the timeline.
 At every pass sample the product c times ``pass_spacing`` is added to an accumulator A, in units of
 1e-9 cycles. A is kept as a 32-bit integer part P (wrapping) and a remainder R with 0 <= R < 10^9, and the
-carry between them is exact. At each local wrap, after that sample's own step, the snapshot
-Pw = P + 1 if R >= 5 * 10^8, else P, is taken (the phase rounded to the nearest cycle, half up).
+carry between them is exact.
 
 The applied value c is 0 after reset. When a correction handshake completes, the osc value of that request
 becomes c at the first local wrap that follows, and it is first used for the sample after the wrap sample.
 This is the wrap at which the frame timer applies the correction. The loop needs at least 13 core cycles
 between pass strobes, which the 128-cycle pass guarantees.
 
+A record needs the steering phase at the time its peak was measured, which lies one SSB period or more in the
+past when the record arrives. Because c changes only at wraps, the loop keeps the recent phase as a log of up to
+four segments, newest first. A segment holds its c, its start s (the ``pass_time`` of the wrap sample at which c
+took effect) and a reference (t_r, P_r, R_r): the ``pass_time`` of a wrap sample in the segment and A after that
+sample's own step. At every local wrap the newest segment takes that wrap sample as its reference. A wrap that
+applies a correction starts a new segment with s = t_r = that wrap sample, and the oldest of four is dropped.
+After reset the log holds one segment with c = 0, P_r = R_r = 0 and no start, which reaches back to the release.
+The steering phase at a time t of a segment is
+
+   Φ(t) = P_r + floor((R_r + 5 * 10^8 + c (t - t_r)) / 10^9), modulo 2^32,
+
+with t - t_r taken as a signed 32-bit value. At a sample time this is A after that sample's step rounded to the
+nearest cycle, half up. Because the reference moves on at every wrap, t - t_r stays within a few frames. For
+example, with c = -1,000,000 ppb, a reference with P_r = 7 and R_r = 200,000,000 and a time 20,736 cycles after
+it, Φ = 7 + floor((200,000,000 + 500,000,000 - 20,736,000,000) / 10^9) = 7 - 21 = -14, which is 7.2 - 20.736
+rounded to the nearest cycle.
+
 Record intake
 -------------
 
-A record with ``ssb_index`` >= 8 is ignored. For the others the first symbol l of the SSB is taken from
-``ssb_index[2:0]`` and PATTERN.
+A record with ``ssb_stored`` = 0 (it failed the storage rule of ``ssb_fft``) or ``ssb_index`` >= 8 is ignored. It
+takes no slot, is not counted in HF_DISCARDS and changes nothing in the loop, so it neither ends holdover nor leads to
+a correction. For the others the first symbol l of the SSB is taken from ``ssb_index[2:0]`` and PATTERN.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +186,18 @@ A record with ``ssb_index`` >= 8 is ignored. For the others the first symbol l o
 
 The peak offset in samples is O = 274 l + X + 145, with X = 4 ceil(l/14) when ``ssb_rate`` = 0
 (7.68 Msps) and X = 2 ceil(l/7) when ``ssb_rate`` = 1 (3.84 Msps). The boundary for half-frame 0 is
-T0 = ``ssb_peak_time`` - 16 O (7.68 Msps) or - 32 O (3.84 Msps), modulo 2^32. The record also takes the
-current snapshot Pw (the one of the latest wrap at its arrival).
+T0 = ``ssb_peak_time`` - 16 O (7.68 Msps) or - 32 O (3.84 Msps), modulo 2^32.
+
+The beam sequencer places each capture at the peak that the tracker measured plus SSB_PERIOD, and
+``ssb_peak_time`` is that predicted time. The donor was therefore seen at t_m = ``ssb_peak_time`` - SSB_PERIOD
+(modulo 2^32, with SSB_PERIOD as it is at the record's arrival), and everything that the loop's steering added
+to the timeline after t_m is bookkeeping of the prediction, not a property of the donor. At its arrival the
+record takes the newest log segment whose start s is at or before t_m (t_m - s as a signed 32-bit value is 0 or
+more, or the segment has no start). It keeps that segment's c, P_r and R_r, and t_m - t_r. A record for which no
+segment qualifies is ignored like one with an SSB index of 8 or more. That takes four corrections applied
+between t_m and the record's arrival, which is about one SSB period. SSB_PERIOD must not be written between a
+window and the record of a capture that the window predicts, because the record would then be placed with the
+new value.
 
 Records wait in eight slots. A record with ``ssb_hf_known`` = 1 is released at once with its
 ``ssb_half_frame``. A record with ``ssb_hf_known`` = 0 (Lmax 8) waits until a HALF_FRAME write carries its
@@ -185,7 +217,7 @@ For a released record the loop forms, with F = FRAME_CYCLES and H = floor(F/2):
 3. While d >= F - H, d = d - F and k = k + 1. While d < -H, d = d + F and k = k - 1 (k starts at 0). After
    eight such steps a record still out of range is dropped.
 4. The frame error is e = d, the frame number is n = (m + k) mod 2^16 and the steering-corrected position is
-   x = T - Pw (Pw taken at the record's arrival), modulo 2^32.
+   x = T - Φ(t_m), modulo 2^32, with the segment that the record took at its arrival.
 
 Frame corrections never enter x, because they move the local wraps and not the timeline. The record is written
 at the write pointer as [63:32] x, [31:16] n, [15:0] ``ssb_quality``. The pointer wraps at 256, so the oldest
@@ -230,13 +262,22 @@ with integer division rounding down:
 
 Since 10^9 = 2^9 5^9, this is drift = b 10^9 / F rounded half away from zero, with the slope rounded first.
 For example, F = 1,228,800 and b = 1.2288 cycles per frame give s = 2,577,011, q2 = 2000 and DRIFT = 1000.
-The first update moves the loop from search to locked. Because x is on the free-running oscillator's time,
-the fitted drift does not depend on the loop's own steering, so the oscillator correction neither overshoots
-nor withdraws once the correction has been applied. The processing and fit take about 60 core cycles per
-stored record plus about 850 cycles, which is about 15 us for a full history at 1.0625 GHz.
+The first update moves the loop from search to locked. Because x is the measured peak's time on the
+free-running oscillator plus a fixed SSB_PERIOD and offset, the fitted drift does not depend on the loop's own
+steering, so the oscillator correction neither overshoots nor withdraws once the correction has been applied. A
+phase taken at any later time, such as the latest wrap at the record's arrival, adds c times the distance from
+t_m to that time. That term steps whenever c changes, and the fit reads the step as drift. In a closed loop at
++1,000,000 ppb with 20,736-cycle frames it drove OSC_CORR to -1,369,043 ppb. The processing and fit take about
+60 core cycles per stored record plus about 1,100 cycles, which is about 15 us for a full history at 1.0625 GHz.
 
-Positions have a resolution of one cycle, because Pw is rounded. Peak times are quantized to the sample spacing
-(16 or 32 cycles), so this rounding does not limit the fit.
+Positions have a resolution of one cycle, because the phase is rounded. Peak times are quantized to the sample
+spacing (16 or 32 cycles), so this rounding does not limit the fit.
+
+T takes the half-frame and the peak offset at their nominal length on the timeline. On the free-running
+oscillator they last (h + o)(1 + drift 10^-9) cycles, where h + o is the distance from the frame boundary to the
+peak, so records of different SSB indices or half-frames sit (h + o) drift 10^-9 cycles apart. With a 1 ppm
+drift and F = 1,000,000, a record of half-frame 1 sits half a cycle later than one of half-frame 0, and a fit
+over a history that changes half-frames can move by a few tens of ppb.
 
 Frame corrections
 -----------------
@@ -275,6 +316,18 @@ moves neither the frame error nor the drift. The wrap phase places every wrap to
 Reset
 -----
 
-The synchronous reset clears the slots, the history pointer and RECORD_COUNT, the steering phase, the applied
-oscillator correction, the status values and any pending correction. It does not clear the history memory,
-which is read only up to RECORD_COUNT.
+The synchronous reset clears the slots, the history pointer and RECORD_COUNT, the steering phase and its log
+(back to the one segment with c = 0), the applied oscillator correction, the status values and any pending
+correction. It does not clear the history memory, which is read only up to RECORD_COUNT.
+
+A core reset may be held for any time, and the frame timer keeps counting meanwhile. While rst_core_n holds the
+core in reset the loop neither stores nor requests anything, and the ring answers RECORD_COUNT reads with status 11.
+After the release the loop has no local wrap until the first frame start after the release, and the engine drops
+every record that reaches it before the loop has a wrap. So from the release until the first sample marked
+``pass_frame_start`` after that frame start RECORD_COUNT reads 0, FRAME_ERROR, DRIFT and OSC_CORR read 0, the loop
+stays in search and no correction is requested. This needs the sample input to mark only frame starts that come
+after the release, so a frame start that falls inside the reset must not be carried to the first sample after it.
+A correction that had reached the frame timer before the reset is still applied there, as the interface
+specification states, but the loop does not know of it. For example, with
+FRAME_CYCLES = 20,736 and the core released 5,000 cycles into a frame, an SSB resolved 3,000 cycles later gives no
+record, and the first record can be stored only after the next frame start, 15,736 cycles after the release.
