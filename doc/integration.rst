@@ -3,107 +3,379 @@ WETZLAR-OTAS integration notes
 ==============================
 
 WETZLAR-OTAS is delivered as a hardened block for the SoC floorplan. Its outline is an L, a bounding box of 335.232 x
-210.600 um (aspect 1.59) with the lower-right 166.536 x 104.22 um left free for the DFE's decimator, and these are the
-figures of the current floorplan (run r1). The block routes on M1 to M7 and leaves M8 and M9 to the SoC's power grid
-over it. Its power pins are M7 straps. Sample pins and clk_dfe sit on the notch's vertical edge. The top edge carries
-the timing outputs over the upper-left quadrant and the report stream and clk_core_out over the upper-right arm. The
-ring, clk_ring, the resets and the scan inputs and outputs are on the left edge below the upper-left quadrant, and
-clk_pll and clk_scan on the notch's horizontal edge at the inner corner.
+210.600 um with the lower-right 166.536 x 104.220 um left free for the DFE's decimator. The block routes on M1 to M7
+and leaves M8 and M9 to the SoC's power grid over it, and its power pins are M7 straps. The sample input and clk_dfe
+sit on the notch's vertical edge, clk_pll and clk_scan on the notch's horizontal edge at the inner corner, the timing
+outputs, the report stream and clk_core_out on the top edge, and the ring, clk_ring, the resets and scan on the left
+edge. Register-level behaviour is in the WETZLAR-OTAS interface specification, and these notes cover what the SoC
+has to provide around the block.
+
+Pins
+====
+
+The positions below are read from views/wetzlar_otas.lef in the working tree, the abstract of run r3a. The pin
+placement in flow/floorplan.tcl has not changed since that run, so a new layout from the same floorplan puts every
+pin at the same place. Positions are pin centres in um, with the origin at the lower-left corner of the bounding box.
+The left edge is at x 0, the top edge at y 210.600, the notch's vertical edge at x 168.696 and its horizontal edge at
+y 104.220. Signal pins are 0.024 x 0.096 um, on M4 along the vertical edges and on M5 along the horizontal ones. Bus
+bits follow each other in rising order, from bottom to top on a vertical edge and from left to right on the top edge.
+clk_dfe sits between sample_data[31] and sample_data[32], and clk_core_out between report_data[32] and
+report_data[33].
+
+.. list-table:: Signal pins
+   :header-rows: 1
+   :widths: 22 7 8 20 8 35
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Layer
+     - Position (um)
+   * - clk_pll
+     - in
+     - 1
+     - notch, horizontal
+     - M5
+     - x 171.660
+   * - clk_scan
+     - in
+     - 1
+     - notch, horizontal
+     - M5
+     - x 174.636
+   * - sample_data
+     - in
+     - 64
+     - notch, vertical
+     - M4
+     - y 3.612 to 100.188
+   * - clk_dfe
+     - in
+     - 1
+     - notch, vertical
+     - M4
+     - y 51.900
+   * - sample_valid
+     - in
+     - 1
+     - notch, vertical
+     - M4
+     - y 101.724
+   * - timing_corr_valid
+     - out
+     - 1
+     - top
+     - M5
+     - x 52.476
+   * - timing_frame_corr
+     - out
+     - 32
+     - top
+     - M5
+     - x 54.444 to 114.876
+   * - timing_frame_start
+     - out
+     - 1
+     - top
+     - M5
+     - x 116.844
+   * - timing_osc_corr
+     - out
+     - 24
+     - top
+     - M5
+     - x 118.812 to 163.644
+   * - report_data
+     - out
+     - 64
+     - top
+     - M5
+     - x 171.996 to 324.972
+   * - clk_core_out
+     - out
+     - 1
+     - top
+     - M5
+     - x 250.860
+   * - report_ready
+     - in
+     - 1
+     - top
+     - M5
+     - x 327.372
+   * - report_valid
+     - out
+     - 1
+     - top
+     - M5
+     - x 329.772
+   * - ring_in_data
+     - in
+     - 8
+     - left
+     - M4
+     - y 46.284 to 54.636
+   * - ring_in_frame
+     - in
+     - 1
+     - left
+     - M4
+     - y 55.836
+   * - clk_ring
+     - in
+     - 1
+     - left
+     - M4
+     - y 57.036
+   * - ring_out_data
+     - out
+     - 8
+     - left
+     - M4
+     - y 58.236 to 66.636
+   * - ring_out_frame
+     - out
+     - 1
+     - left
+     - M4
+     - y 67.836
+   * - rst_core_n
+     - in
+     - 1
+     - left
+     - M4
+     - y 69.036
+   * - rst_dfe_n
+     - in
+     - 1
+     - left
+     - M4
+     - y 70.188
+   * - rst_ring_n
+     - in
+     - 1
+     - left
+     - M4
+     - y 71.388
+   * - scan_en
+     - in
+     - 1
+     - left
+     - M4
+     - y 72.588
+   * - scan_in
+     - in
+     - 16
+     - left
+     - M4
+     - y 73.788 to 91.740
+   * - scan_mode
+     - in
+     - 1
+     - left
+     - M4
+     - y 92.940
+   * - scan_out
+     - out
+     - 16
+     - left
+     - M4
+     - y 94.140 to 112.092
+
+
+The densest edge is the left one, 56 pins over 66 um at a pitch of about 1.2 um. The 66 pins on the notch's vertical
+edge have a pitch of about 1.5 um. VDD and VSS are 31 M7 straps each, described under Power.
 
 Clocks
 ======
 
-clk_pll feeds only the block's divider and rate mux. In n30 clk_core is clk_pll itself, and the specification allows no
-high or low phase shorter than 470 ps at the mux output. A clk_pll half period is 470.59 ps, so the whole budget for
-duty-cycle distortion and phase jitter is 0.59 ps. With H the high phase of clk_pll at the block pin and d the amount
-by which the block's n30 path lengthens the high phase, the output phases are H + d and 941.18 - H - d, and both must
-be at least 470 ps::
-
-    470.00 ps - d  <=  H  <=  471.18 ps - d        (every cycle)
-
-With d = 0 this is a duty cycle of 50% within 0.06%, and it applies to every single phase, jitter included. The
-block's d comes from the rate-switch simulation on the routed netlist at the slow and fast corners. That run is
-planned and the figure will be added here. The block's n30 path is built from two matched inverting stages so that d
-stays a small fraction of the window, but the window itself is the specification's and leaves the SoC's PLL and clock
-route almost nothing.
-
-clk_core_out forwards clk_core from the block's tree to the DSP. The report stream's budgets (45% of the clk_core
-period on each side) count from the mean clk_core arrival at the block's report registers. The DSP has to know the
-latency of clk_core_out against that mean arrival in each mode and corner. The figures will be taken from the
-clock-tree run and its routed successor, and neither has been made yet.
-
-.. list-table:: clk_core_out against the mean clk_core arrival at the report registers
+.. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 22 62
+
+   * - Clock
+     - Frequency
+     - Requirement at the pin
+   * - clk_pll
+     - 1062.5 MHz (941.176 ps)
+     - transition 8 to 14 ps, high and low phase as derived below
+   * - clk_dfe
+     - 122.88 MHz
+     - asynchronous to clk_pll
+   * - clk_ring
+     - 50 MHz
+     - asynchronous to the others
+   * - clk_scan
+     - up to 100 MHz
+     - used only with scan_mode at 1
+
+clk_pll feeds only the clock generator, which makes clk_core from it in n30 and from its own divide-by-2 in n15. In n30
+clk_core is clk_pll passed through two NAND3 stages, and the specification allows no high or low phase shorter than
+470 ps at the rate mux output in any cycle. A clk_pll half period is 470.588 ps, so very little is left for the
+duty-cycle error and jitter of the SoC's PLL and clock route.
+
+Let H be the high phase and T the period of one clk_pll cycle at the block pin, jitter included, and d the amount by
+which the block's n30 path lengthens the high phase. The phases at the mux output are H + d and T - H - d, and both
+must be at least 470 ps, so every cycle needs::
+
+    470.000 ps - d  <=  H  <=  T - 470.000 ps - d
+
+At the nominal period this is a window of 1.18 ps for H, which the PLL's duty cycle, its period and phase jitter and
+the duty-cycle error of the SoC's clock route share. The block's d depends on the input transition. It moves by about
+0.13 ps per ps of transition at SS and at FF (run record Rate-switch phase at the mux output), so the transition at
+the pin must stay between 8 and 14 ps, and the spread over that range alone moves d by about 0.8 ps. The sign-off SDC
+drives every input, clk_pll too, from the specification's port driver (BUFx2_ASAP7_75t_L). The rate-switch check
+judges d with that driver and with ideal ramps of 8 and 14 ps at the pin.
+
+.. list-table:: Lengthening d of the high phase by the n30 path
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Corner
+     - clk_pll transition 8 ps
+     - clk_pll transition 14 ps
+   * - SS
+     - (figure from the layout of record)
+     - (figure from the layout of record)
+   * - FF
+     - (figure from the layout of record)
+     - (figure from the layout of record)
+
+The phase requirement is not met on run r3a and is listed as open in signoff/pending. Until the layout of record
+gives d, the window above cannot be turned into a duty-cycle figure for the PLL.
+
+Clock insertion
+---------------
+
+The sign-off counts every port budget from the mean clock arrival at the block's registers, so the SoC needs the
+block's insertion from each clock pin to place its own edges. The targets are 420 ps for clk_core from the clk_pll
+pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. clk_core's insertion in n15 is over its target on run r3a
+and is also listed in signoff/pending.
+
+.. list-table:: Mean insertion from the clock pin to the registers
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock and mode
+     - SS
+     - FF
+   * - clk_core from clk_pll, n30
+     - (figure from the layout of record)
+     - (figure from the layout of record)
+   * - clk_core from clk_pll, n15
+     - (figure from the layout of record)
+     - (figure from the layout of record)
+   * - clk_dfe
+     - (figure from the layout of record)
+     - (figure from the layout of record)
+   * - clk_ring
+     - (figure from the layout of record)
+     - (figure from the layout of record)
+
+clk_core_out
+------------
+
+clk_core_out forwards clk_core from the block's clock tree to the DSP, which clocks its side of the report stream with
+it. It runs at 1062.5 MHz in n30, at 531.25 MHz in n15 and on clk_scan in shift, and it follows every change of leg
+and every core reset without a short phase (section Rate switch). The report stream's budgets count from the mean
+clk_core arrival at the block's report registers, so the DSP has to know where clk_core_out's edge lies against that
+arrival in each mode and corner.
+
+.. list-table:: clk_core_out at its pin against the mean clk_core arrival at the report registers
+   :header-rows: 1
+   :widths: 30 35 35
 
    * - Mode
      - SS
      - FF
-     - Source
    * - n30
-     - planned
-     - planned
-     - clock-tree stage, then after routing
+     - (figure from the layout of record)
+     - (figure from the layout of record)
    * - n15
-     - planned
-     - planned
-     - clock-tree stage, then after routing
+     - (figure from the layout of record)
+     - (figure from the layout of record)
 
-.. list-table:: Port budgets outside the block
+The n30 timing models carry clk_core_out as one arc from clk_pll, and the n15 models have no arc for it (section
+Hand-off views), so in n15 the SoC takes the latency from flat timing of the hand-off netlist.
+
+Port budgets
+============
+
+Each port is timed against one clock per mode, with an external delay counted from the mean arrival of that clock at
+the block's registers. For an input, the SoC's path from its launching edge to the pin may take up to the maximum,
+counted from the same edge as it arrives inside the block. For an output, the SoC's path from the pin to its
+capturing register may take up to the maximum. The minimum is 0 everywhere, which means that an input must not
+change at the pin before the clock edge that launched it has reached the block's registers. A DFE that changes
+sample_data at the clk_dfe edge itself therefore needs a hold delay of at least the clk_dfe insertion above.
+
+.. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 30 22 24 24
 
-   * - Interface
-     - Clock
-     - External delay
-   * - sample input
+   * - Ports
+     - Clock in n30 and n15
+     - External delay, max (min 0)
+     - In shift
+   * - sample_data, sample_valid
      - clk_dfe
-     - 3.26 ns input delay
-   * - timing outputs
+     - 3.26 ns in
+     - static
+   * - timing_frame_start, timing_frame_corr, timing_osc_corr, timing_corr_valid
      - clk_dfe
-     - 4.07 ns output delay
-   * - report stream
+     - 4.07 ns out
+     - static
+   * - report_ready
      - clk_core
-     - 45% of the period in and out (423.5 ps in n30, 847.1 ps in n15)
-   * - ring
+     - 45% of the period in (423.5 ps in n30, 847.1 ps in n15)
+     - static
+   * - report_data, report_valid
+     - clk_core
+     - 45% of the period out
+     - static
+   * - ring_in_data, ring_in_frame
      - clk_ring
-     - 9 ns in and out
-   * - every port
+     - 9 ns in
+     - static
+   * - ring_out_data, ring_out_frame
+     - clk_ring
+     - 9 ns out
+     - static
+   * - scan_in[13:0], scan_out[13:0]
+     - none, bounded by 10 ns
      -
-     - driven by a BUFx2 (LVT), loaded with 10 fF
+     - clk_core from clk_scan, 5 ns in and out
+   * - scan_in[14], scan_out[14]
+     - none, bounded by 10 ns
+     -
+     - clk_dfe tree from clk_scan, 5 ns in and out
+   * - scan_in[15], scan_out[15]
+     - none, bounded by 10 ns
+     -
+     - clk_ring tree from clk_scan, 5 ns in and out
+   * - scan_en
+     - held at 0
+     -
+     - clk_core from clk_scan, 5 ns in
+   * - scan_mode
+     - held at 0
+     -
+     - held at 1
+   * - rst_core_n, rst_dfe_n, rst_ring_n
+     - asynchronous, assertion within 941 ps of the pin, no hold relation
+     -
+     - held released
 
-Power and IR drop
-=================
-
-The block's 3% static IR limit is its own drop, measured from feed points on its M7 power pins. The SoC's drop from
-its bumps down to those points comes on top and is the integrator's to budget.
-
-The M7 pins are vertical VDD and VSS straps, 0.544 um wide, in pairs with each net repeating every 10.8 um. We assume
-the SoC's M8 straps cross them at the same pitch, 10.8 um per net, and put a feed point at every crossing of a strap
-with a pin of the same net. Each net then has a feed point every 10.8 um in both directions, about 450 per net over
-the L.
-
-The pitch follows from the drop along an M7 pin between two feed points. The densest load in the block is a 256x128
-macro, 6 mW over 16.72 x 84 um, which is 6.1 uA/um2 at 0.7 V. A pin that serves a 10.8 um wide strip carries
-6.1 uA/um2 x 10.8 um = 66 uA per um of its length. The kit's M7 figure (12.5 ohm/um at the 32 nm minimum width) is
-about 0.4 ohm/sq, so a 0.544 um pin has 0.74 ohm/um. Fed at both ends of a segment of length p, the drop in the middle
-is::
-
-    66 uA/um x 0.74 ohm/um x p^2 / 8  =  0.71 mV  for p = 10.8 um
-
-which is about 0.1% of 0.7 V and leaves nearly all of the 21 mV for the vias, the M5 and M6 straps and the rails. If
-the SoC's M8 grid is coarser, this term grows with the square of the pitch (about 2.8 mV at 21.6 um) and the
-integrator should tell us, so that the analysis can be repeated with the real crossings.
-
-The analysis loads each 256x64 and the 128x64 macro with 3 mW and each 256x128 with 6 mW at 1.0625 GHz, 48 mW for the
-14 macros, and the cells with the power of the sustained workload on the final netlist. That power figure is planned
-and will be given with the sign-off results.
+A static port in shift is bounded by one scan period (10 ns) with no hold check. Every input except clk_pll is
+driven by a BUFx2_ASAP7_75t_L in the sign-off, and every output drives 10 fF. The sign-off adds 3% of each clock's
+period as setup uncertainty and 8 ps for hold inside the block, and the SoC adds its own on its side.
 
 Rate switch
 ===========
 
-The sample rate and clk_core must change in this order, so that clk_core is never at n15 while samples arrive at
-7.68 Msps.
+The block needs no rate setting for the samples, because it recognizes each sample's rate from its spacing.
+clk_core must never be at n15 while samples arrive at 7.68 Msps, so the sample rate and CONTROL.RATE change in this
+order.
 
 Slowing down to a 15 kHz donor:
 
@@ -117,10 +389,10 @@ Speeding up to a 30 kHz donor:
 2. Read STATUS until RATE_ACTIVE is 0.
 3. Switch the DFE to 7.68 Msps.
 
-The change of leg completes within a few clock cycles of each leg, well under the 160 ns between two ring frames, so
-the read in the frame after the write already shows it. The block needs no other setting, because it recognizes each
-sample's rate from its spacing. CONTROL.PATTERN and CONTROL.LMAX describe the donor and are set for the new donor before
-CONTROL.ENABLE is raised.
+The change of leg holds clk_core and clk_core_out low for at most four clk_pll cycles, and a STATUS read in the ring
+frame after the write already shows it. No sample is lost and the frame timer runs on. The shortest phase at the mux
+output during a switch is (figure from the layout of record). CONTROL.PATTERN and CONTROL.LMAX describe the donor and
+are set for the new donor before CONTROL.ENABLE is raised.
 
 Resets
 ======
@@ -128,7 +400,15 @@ Resets
 The three resets are independent, and any of them can be asserted or released alone and in any order. The clocks
 must run while a reset is asserted and released, clk_pll in particular, because the clock generator's own reset
 synchronizer runs on it. At power-up all three resets should be held for at least 100 ns (five clk_ring cycles) with
-the clocks running. After rst_core_n the block is in n30 with ENABLE cleared, and the software sets it up again.
+the clocks running. rst_core_n must stay low for at least 6 ns and then high for at least 6 ns. The generator's
+released reset gates the core's reset synchronizer, so the generator leaves reset first, and these times keep the
+two inputs of that gate from switching against each other.
+
+After rst_core_n rises, the core registers run from the eighth or ninth clk_core edge, and a ring frame that starts
+in the first clk_ring cycle after the rise is already served. After rst_dfe_n, samples are accepted from the eighth
+clk_dfe edge at the latest, and after rst_ring_n every frame that starts at or after the fifth clk_ring edge is
+served. A core reset puts clk_core on the n30 leg with ENABLE cleared, and it returns FRAME_CYCLES to 1,228,800 and
+sends that value to the frame timer. The software sets the block up again, CONTROL.RATE included.
 
 Some effects reach past the block.
 
@@ -140,14 +420,76 @@ Some effects reach past the block.
 * A lone DFE reset restarts the frame timer at an arbitrary point. The loop corrects the frame again, but the history
   then spans a gap that it could not measure, so a core reset after a DFE reset gives a cleaner restart.
 
+Power and IR drop
+=================
+
+The block's power pins are 31 VDD and 31 VSS straps on M7, each 0.544 um wide. They run vertically in pairs 1.152 um
+apart, centre to centre, and each net repeats every 10.8 um. In r3a's abstract they run from y 1.071 to 209.529 over
+the lower-left arm and from y 104.292 over the upper-right arm.
+
+The block's own static drop is limited to 3% per rail (21 mV of the 0.7 V nominal supply), measured from feed points
+on its M7 pins. We assume that the SoC's M8 straps cross the pins at 10.8 um per net and put a feed point at every
+crossing of a strap with a pin of the same net, 454 for VDD and 439 for VSS (signoff/feed_points.toml). The SoC's
+drop from its bumps down to those crossings comes on top of the 3% and is the integrator's to budget. The grid above
+the block is left with the SoC's total static budget less the block's 3%, and not less the block's present figure,
+which will move with the layout.
+
+The feed pitch follows from the drop along an M7 pin between two feed points. The densest load in the block is a
+256x128 macro, 6 mW over 16.72 x 84 um, which is 6.1 uA/um2 at 0.7 V. A pin that serves a 10.8 um wide strip carries
+6.1 uA/um2 x 10.8 um = 66 uA per um of its length. The kit's M7 figure (12.5 ohm/um at the 32 nm minimum width) is
+about 0.4 ohm/sq, so a 0.544 um pin has 0.74 ohm/um. Fed at both ends of a segment of length p, the drop in the middle
+is::
+
+    66 uA/um x 0.74 ohm/um x p^2 / 8  =  0.71 mV  for p = 10.8 um
+
+which is about 0.1% of 0.7 V and leaves nearly all of the 21 mV for the vias, the M5 and M6 straps and the rails. If
+the SoC's M8 grid is coarser, this term grows with the square of the pitch (about 2.8 mV at 21.6 um), and the
+analysis has to be repeated with the real crossings.
+
+The analysis loads each 256x64 and the 128x64 macro with 3 mW and each 256x128 with 6 mW at 1.0625 GHz, 48 mW for the
+14 macros, and the cells with the power of the sustained n30 workload on the final netlist. On run r3a the workload
+power was 143.5 mW and the worst rail dropped 1.17% (8.18 mV, VDD). Both are estimates.
+
+The notch
+=========
+
+The notch, x 168.696 to 335.232 and y 0 to 104.220, is free for the DFE's decimator. The abstract obstructs M1 to M7
+over the L only, standing back from each pin by the layer's minimum spacing, and leaves M8 and M9 open over the whole
+block. A LEF macro has only a rectangle for its size, so the SoC's placer has to be told that the notch inside the
+bounding box is free.
+
+Two edges of the notch carry pins, and the decimator has to leave room to reach them.
+
+* The 66 pins of the sample input and clk_dfe lie on M4 along the vertical edge, from y 3.6 to 101.7. They are
+  reached on M4 from the notch, so the M4 tracks in front of them must stay free of the decimator's blockages and
+  wiring.
+* clk_pll and clk_scan lie on M5 on the horizontal edge at x 171.660 and 174.636, close to the inner corner. clk_pll
+  carries the tight phase window derived under Clocks, so its driver belongs close by in the notch, with a short
+  route whose transition stays within 8 to 14 ps and no aggressor running alongside it.
+
+Inside the L, the clock generator sits at the inner corner and a row of six SRAM macros runs along the notch's
+horizontal edge from x 209.8 to 334.1, with their lower edge at y 105.3. The block keeps its own cells 1.08 um inside
+its edges. The project specifies no keep-out width in the notch, so the clearances in front of the pins are for the
+integrator to set with the SoC's routing rules.
+
+Estimates
+=========
+
+The SRAM macros have typical-only timing and power views, so every figure that passes through a macro is an
+estimate. These are every timing figure of the block (setup and hold slack, the port budgets' slack, the hand-off
+timing models' arcs through a macro), the workload power of 143.5 mW, and the IR drop of 1.17%, whose load
+rests on that power and on the assumed 3 and 6 mW per macro. The sign-off derates the macros by 10% each way to
+cover the missing corners. The figures marked as coming from the layout of record will be taken from that layout
+when it exists, and the ones that pass through a macro are estimates as well.
+
 Scan
 ====
 
 scan_mode and scan_en must be held at 0 in functional use. With scan_mode at 1 every register is clocked by clk_scan
 through the block's clock muxes, so the tester drives only clk_scan, at up to 100 MHz. There are 16 chains, chain i
 from scan_in[i] to scan_out[i], with chains 0 to 13 in the clk_core domain, chain 14 in clk_dfe and chain 15 in
-clk_ring. The divider and the rate mux's enables are not on any chain. Chain lengths come from the scan stage of the
-flow and will be given with the netlist. Only shift is a signed-off mode.
+clk_ring. The divider and the rate mux's enables are not on any chain. The chains are stitched during placement, so
+their lengths come with the routed netlist of the hand-off views. Only shift is a signed-off mode.
 
 Hand-off views
 ==============

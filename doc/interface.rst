@@ -198,6 +198,23 @@ For example, a correction of +100 that reaches the frame timer at counter value 
 In the cycle after that wrap timing_frame_start and timing_corr_valid are both high, timing_frame_corr reads 100 and
 timing_osc_corr the loop's current correction, and the next timing_frame_start comes 1,228,900 cycles later.
 
+The loop measures the donor against the start of our frame, which is the cycle in which the counter reads 0 and
+timing_frame_start is high. The first sample of each frame carries its wrap phase, the counter value c in the cycle
+in which that sample is on sample_data, so the block knows the timeline time W of the frame-start cycle exactly.
+The frame error is e = T - W, reduced into [-FRAME_CYCLES/2, FRAME_CYCLES/2), where T is the timeline time of the
+cycle in which the donor's frame starts, found from the SSB's peak time. A positive e means that the donor's frame
+starts e cycles after ours. For example, timing_frame_start is high in the cycle at timeline time 50,000, and the
+first sample after it is on sample_data 13 cycles later, at 50,013, with wrap phase 13, so W = 50,000. An SSB that
+places the donor's frame start at T = 50,007 gives e = +7. A correction of +7 lengthens the frame that starts at the
+next wrap to FRAME_CYCLES + 7 cycles, every timing_frame_start after it falls in a cycle in which a donor frame
+starts, and later records give e = 0.
+
+The block and the reference model both compute e, and from it FRAME_ERROR, timing_frame_corr and the frame field of
+the correction report, in integers from the same sample times and without rounding. Verification therefore compares
+these values exactly, with a tolerance of 0 cycles. This presumes that the testbench knows the counter value at each
+of its samples, which it does when it changes sample_valid and sample_data after a clk_dfe edge with the input delay
+of the DFE and not at the edge itself, where the block's clock insertion delay could let that edge take the new value.
+
 Seen from the loop, a correction reaches the frame timer within four clk_dfe cycles of its request, so
 timing_corr_valid comes with the first or the second timing_frame_start after the request. The loop leaves the frame
 error alone for two local wraps after each correction, which covers both. timing_osc_corr changes only together with a
@@ -208,6 +225,32 @@ A new FRAME_CYCLES value takes effect in the frame under way, two clk_dfe cycles
 That frame then ends when the counter reaches the new length plus the correction applied at its start, or in the next
 cycle if the counter is already past that point. The testbench relies on this to shorten the first frame after reset.
 When a new length and a correction meet at one wrap, that frame lasts the new FRAME_CYCLES + corr.
+
+A ring write reaches the frame timer through a toggle handshake into clk_dfe. Counted from the clk_core edge at
+which the write takes effect, the frame timer uses the new length from the fifth, sixth or seventh rising clk_dfe
+edge on, which is at least one clk_core cycle plus four clk_dfe cycles and at most one clk_core cycle plus six
+clk_dfe cycles after the write (33.5 to 50.7 ns). The seventh edge occurs only when the first synchronizer flop
+resolves late, so a zero-delay simulation shows the fifth or the sixth. A write that finds an earlier FRAME_CYCLES value still
+crossing is sent once that transfer has been acknowledged, and its length then applies at most five clk_core cycles
+plus eleven clk_dfe cycles after the write (95 ns in n30, 99 ns in n15). These bounds hold while both sides of the
+crossing are out of reset.
+
+Records
+=======
+
+Every SSB that the FFT resolves is reported (type 0x1), counted in SSB_COUNT and shown in LAST_CELL, but it becomes a
+record of the timing loop only when it meets the storage rule. With n = STORE_RATIO[1:0] and K = 2^n, the best SSS
+metric must exceed K times the second best, and the best DMRS metric must exceed K times its second best. The metrics
+are the integers that the design specification defines for the FFT unit (section SSB capture and FFT), and the
+comparisons are exact and strict, so a window whose metrics are all 0 is never stored. The stored bit of the report
+(word 0 bit 28) gives the outcome. An SSB that fails the rule has no other effect. RECORD_COUNT, FRAME_ERROR, DRIFT,
+OSC_CORR and STATUS.LOOP stay as they were, holdover does not end and no correction is requested.
+
+With the reset value K = 2 no noise window is stored, and a donor at 0 dB SNR per antenna, the weakest that the loop
+must hold, has most of its SSBs stored. The design specification derives K from the reference model's ratios.
+
+A record is also not stored when its SSB index is 8 or more, when it arrives before the loop has seen a local wrap
+after a core reset, or when an Lmax 8 record is discarded without its half-frame bit (HF_DISCARDS).
 
 Report stream
 =============
@@ -262,7 +305,10 @@ report is lost either, and a stalled stream delays corrections instead.
    * - [29]
      - rate
      - rate of the captured samples, 1 for 3.84 Msps
-   * - [28:16]
+   * - [28]
+     - stored
+     - 1 when the SSB met the storage rule (section Records), 0 when it failed and gave no record
+   * - [27:16]
      - reserved
      - 0
    * - [15:0]
@@ -409,9 +455,35 @@ node would answer with a bad check byte.
 Register map
 ============
 
-Registers are 32 bits wide on clk_core. Addresses are the ring's B2. An unmapped address reads 0 and ignores writes
-with status 01, as do writes to read-only registers. Reserved bits read 0. Reset values apply after rst_core_n, except
-for RING_STATUS, which follows rst_ring_n.
+The registers sit in the register file on clk_core, except RING_STATUS, which the ring node keeps on clk_ring. Each
+one is 32 bits wide, and its address is the ring's B2. A read returns the value that the register holds in the cycle
+in which the access is made (section Register ring), and no read changes anything. A write takes effect in that
+cycle. Reset values apply after rst_core_n, except for DROP_COUNT, which only rst_dfe_n clears, and RING_STATUS,
+which follows rst_ring_n.
+
+.. list-table:: Access types
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Access
+     - Read
+     - Write
+   * - RW
+     - the stored bits, reserved bits as 0
+     - stores the written value in the stored bits and ignores reserved bits
+   * - RO
+     - the current value
+     - ignored, with status 01
+   * - WO
+     - 0
+     - acts once on the written value, which is not kept
+   * - W1C
+     - the current value of the bit
+     - 1 clears the bit and 0 leaves it
+
+Every address that the table below does not list (0x0A, 0x0C to 0x0F, 0x1A to 0xEF and 0xF1 to 0xFF) reads 0 and
+ignores writes, with status 01. Reserved bits read 0 and ignore what is written to them. In the fields column a
+signed value is two's complement.
 
 .. list-table::
    :header-rows: 1
@@ -426,114 +498,162 @@ for RING_STATUS, which follows rst_ring_n.
      - ID
      - RO
      - 0x5A7A_0001
-     - block identifier
+     - [31:0] block identifier
    * - 0x01
      - CONTROL
      - RW
      - 0x0000_0000
      - [0] ENABLE, [1] RATE (0 n30, 1 n15), [3:2] LMAX (0 Lmax 4, 1 Lmax 8, 2 and 3 act as 1), [5:4] PATTERN (0
-       case A, 1 case B, 2 case C, 3 acts as 0), [6] CORR_ENABLE
+       case A, 1 case B, 2 case C, 3 acts as 0), [6] CORR_ENABLE. Bits [31:7] are reserved.
    * - 0x02
      - STATUS
      - RO, W1C
      - 0x0000_0000
-     - [0] RATE_ACTIVE (n15 leg drives clk_core), [2:1] LOOP (0 search, 1 locked, 2 holdover), [3] OVERFLOW (a sample
-       was dropped, sticky, cleared by writing 1)
+     - [0] RATE_ACTIVE (RO, the n15 leg drives clk_core), [2:1] LOOP (RO, 0 search, 1 locked, 2 holdover), [3]
+       OVERFLOW (W1C, a sample was dropped since the bit was last cleared). Bits [31:4] are reserved.
    * - 0x03
      - FRAME_CYCLES
      - RW
      - 0x0012_C000
-     - frame length in clk_dfe cycles (1,228,800), even
+     - [31:0] frame length in clk_dfe cycles (1,228,800), to be written even
    * - 0x04
      - SSB_PERIOD
      - RW
      - 0x0025_8000
-     - search window and beam prediction period in clk_dfe cycles (2,457,600, 20 ms)
+     - [31:0] search window and beam prediction period in clk_dfe cycles (2,457,600, 20 ms)
    * - 0x05
      - PEAK_THRESHOLD
      - RW
      - 0x0001_0000
-     - minimum combined power of a peak candidate
+     - [31:0] power that the combined power of a peak candidate must exceed
    * - 0x06
      - HOLDOVER_FRAMES
      - RW
      - 0x0000_0008
-     - [15:0] local frames without a record before holdover
+     - [15:0] local frames without a record before holdover, 0 acts as 1. Bits [31:16] are stored and not used.
    * - 0x07
      - CORR_DEADBAND
      - RW
      - 0x0000_0008
-     - [15:0] frame error in clk_dfe cycles that does not cause a correction
+     - [15:0] largest frame error in clk_dfe cycles that causes no correction. Bits [31:16] are stored and not used.
    * - 0x08
      - HALF_FRAME
      - WO
      - reads 0
-     - [0] half-frame bit, [15:8] burst number
+     - [0] half-frame bit, [15:8] burst number. The other bits are ignored.
    * - 0x09
      - HF_TIMEOUT
      - RW
      - 0x0000_0004
-     - [7:0] windows that an Lmax 8 record may wait for its half-frame bit
+     - [7:0] windows that an Lmax 8 record may wait for its half-frame bit. Bits [31:8] are stored and not used.
+   * - 0x0B
+     - STORE_RATIO
+     - RW
+     - 0x0000_0001
+     - [1:0] n of the storage rule, K = 2^n (section Records), taken when the FFT starts a window. Bits [31:2] are
+       reserved.
    * - 0x10
      - SAMPLE_COUNT
      - RO
-     - 0
-     - samples processed by the correlator, wrapping
+     - 0x0000_0000
+     - [31:0] samples processed by the correlator, wrapping
    * - 0x11
      - BUSY_CYCLES
      - RO
-     - 0
-     - clk_core cycles spent inside passes, wrapping
+     - 0x0000_0000
+     - [31:0] clk_core cycles spent inside passes (128 per sample), wrapping
    * - 0x12
      - DROP_COUNT
      - RO
-     - 0
-     - samples dropped at a full FIFO, wrapping. Counted on the DFE side and cleared by rst_dfe_n only. After
+     - 0x0000_0000
+     - [31:0] samples dropped at a full FIFO, wrapping. Counted on the DFE side and cleared by rst_dfe_n only. After
        rst_core_n it reads 0 until the DFE side has sent its total again, within 16 clk_dfe cycles.
    * - 0x13
      - DRIFT
      - RO
-     - 0
-     - fitted drift of the free-running oscillator, signed, ppb
+     - 0x0000_0000
+     - [31:0] fitted drift of the free-running oscillator, signed, ppb
    * - 0x14
      - OSC_CORR
      - RO
-     - 0
-     - current oscillator correction, signed 24 bits sign-extended, ppb
+     - 0x0000_0000
+     - [31:0] current oscillator correction, signed 24 bits sign-extended, ppb
    * - 0x15
      - FRAME_ERROR
      - RO
-     - 0
-     - last frame error e, signed, clk_dfe cycles
+     - 0x0000_0000
+     - [31:0] last frame error e, signed, clk_dfe cycles
    * - 0x16
      - RECORD_COUNT
      - RO
-     - 0
-     - records held in the history, 0 to 256
+     - 0x0000_0000
+     - [8:0] records held in the history, 0 to 256. Bits [31:9] are reserved.
    * - 0x17
      - SSB_COUNT
      - RO
-     - 0
-     - SSB results since reset, wrapping
+     - 0x0000_0000
+     - [31:0] SSB results since reset, stored or not, wrapping
    * - 0x18
      - LAST_CELL
      - RO
-     - 0
-     - [10:2] nid1, [1:0] nid2 of the last SSB result
+     - 0x0000_0000
+     - [10:2] nid1, [1:0] nid2 of the last SSB result, stored or not. Bits [31:11] are reserved.
    * - 0x19
      - HF_DISCARDS
      - RO
-     - 0
-     - [15:0] Lmax 8 records discarded without a half-frame bit, wrapping
+     - 0x0000_0000
+     - [15:0] Lmax 8 records discarded without a half-frame bit, wrapping. Bits [31:16] are reserved.
    * - 0xF0
      - RING_STATUS
      - RO
-     - 0
-     - [15:0] ring errors, saturating at 0xFFFF, kept in the ring node
+     - 0x0000_0000
+     - [15:0] ring errors, saturating at 0xFFFF, kept in the ring node. Bits [31:16] are reserved.
 
 FRAME_CYCLES, SSB_PERIOD and PEAK_THRESHOLD use all 32 bits. Where a field is narrower, the bits above it are
-stored and read back but not used. The testbench shortens FRAME_CYCLES, SSB_PERIOD, HOLDOVER_FRAMES and
-HF_TIMEOUT to keep runs short.
+stored and read back but not used, except in STORE_RATIO. The testbench shortens FRAME_CYCLES, SSB_PERIOD,
+HOLDOVER_FRAMES and HF_TIMEOUT to keep runs short.
+
+Most writes only change a setting that a unit reads when it next needs it. The table gives when that is, and the
+writes that do more.
+
+.. list-table:: Effects of a write
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Effect
+   * - CONTROL.ENABLE
+     - a rise starts a search and a fall ends it, as described below. Writing the value that it already has changes
+       nothing.
+   * - CONTROL.RATE
+     - a change moves clk_core to the other leg without a short phase (the WETZLAR-OTAS integration notes, section
+       Rate switch). clk_core stays low for at most four clk_pll cycles during the change, and STATUS.RATE_ACTIVE
+       shows the new leg well before the next ring frame can read it.
+   * - CONTROL.LMAX
+     - taken by the FFT when it starts an SSB
+   * - CONTROL.PATTERN
+     - taken by the loop when a record enters it
+   * - CONTROL.CORR_ENABLE
+     - read when the loop decides whether a record asks for a correction. A correction already requested is still
+       delivered.
+   * - STATUS.OVERFLOW
+     - a written 1 clears it
+   * - FRAME_CYCLES
+     - every write sends the value to the frame timer, even an unchanged one, and section Timing outputs gives when
+       the frame timer uses it. The loop reduces frame errors with the new value from the next record on.
+   * - SSB_PERIOD
+     - applies from the next window, to its length and to the beam predictions made at its start
+   * - PEAK_THRESHOLD
+     - applies from the next sample that the peak tracker judges
+   * - HOLDOVER_FRAMES
+     - compared at every local wrap with the frames since the last record, so a locked loop whose count has
+       already reached the new value enters holdover at the next wrap
+   * - CORR_DEADBAND
+     - applies from the next record that the loop decides
+   * - HALF_FRAME
+     - resolves the waiting Lmax 8 records of the named burst, as described below
+   * - HF_TIMEOUT
+     - applies at the next window end to every waiting record, those that were already waiting included
 
 CONTROL.ENABLE starts a search when it rises. The first window begins with the first sample after the rise and the
 burst number starts at 0. While ENABLE is 0 the correlator still processes every sample, so the timeline and the
@@ -553,6 +673,9 @@ at once.
 
 Requests that meet
 ==================
+
+The table gives the outcome wherever two requests reach one register or resource at the same time, a ring access
+and a reset included.
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +704,8 @@ Requests that meet
        and RATE_ACTIVE always shows the leg that drives clk_core
    * - SSB_PERIOD written during a window
      - the current window keeps its length and the new value applies from the next window
+   * - STORE_RATIO written while the FFT works on a window
+     - that window's SSB is judged with the value that STORE_RATIO had when the FFT started the window
    * - FRAME_CYCLES written twice before the first value has crossed
      - the frame timer receives the last value
    * - a correction reaching the frame timer in the wrap cycle
@@ -595,6 +720,33 @@ Requests that meet
      - the earlier frame is cut, counted in RING_STATUS and passed on unchanged, with no access
    * - a ring access in flight when the core reset begins
      - status 11, and any write that was made is cleared by the reset
+   * - a ring access while clk_core changes leg
+     - made at the next clk_core edge with status 01, because clk_core pauses for at most four clk_pll cycles
+   * - a ring access while the core domain is in reset
+     - status 11 and no access, except RING_STATUS, which is answered 01 with its count
+   * - a ring access whose byte 0 arrives in the first clk_ring cycle after rst_core_n rises
+     - made, status 01
+   * - rst_core_n after a ring write to a core register
+     - the register returns to its reset value
+   * - a ring access while rst_ring_n is asserted
+     - the frame is lost and makes no access
+   * - a ring access in flight when rst_ring_n is asserted
+     - made whole or not at all, and its answer is lost
+   * - FRAME_CYCLES written while rst_dfe_n is asserted
+     - the register takes the value at once, and the frame timer receives it after the release, when the crossing
+       is whole again
+   * - rst_dfe_n while DROP_COUNT and STATUS.OVERFLOW are set
+     - DROP_COUNT reads 0 after the release and OVERFLOW stays set until a 1 is written to it
+   * - rst_core_n after samples were dropped
+     - DROP_COUNT returns to the DFE side's total, and OVERFLOW stays clear until a new drop
+   * - HF_TIMEOUT written while records wait
+     - they are judged with the new value at the next window end
+   * - CONTROL.LMAX written while the FFT works on an SSB
+     - that SSB is decoded with the value that LMAX had when the FFT started it
+   * - CONTROL.CORR_ENABLE or CORR_DEADBAND written while the loop decides a record
+     - the record is decided with the values that the loop reads at its decision
+   * - CONTROL.ENABLE cleared during a capture
+     - the capture and its SSB are completed and reported
    * - a sample arriving while the FIFO is full and the core pops in the same cycle
      - the sample is dropped and counted
 
@@ -660,7 +812,7 @@ the generator first, but the core synchronizer's clear can then rise briefly, an
      - no change
      - no change
    * - sample input
-     - samples dropped, not counted, FIFO contents lost
+     - samples dropped, not counted, FIFO contents lost, and a frame start in the reset marks no sample
      - samples ignored, FIFO contents lost, the next accepted sample has spacing 63
      - no change
    * - timing outputs
@@ -703,7 +855,11 @@ The first transfer after each reset is defined as follows.
   is answered 01. Samples written while the core half of the FIFO is in reset are discarded by it without being
   counted. Once the writer side has seen the core reset (two clk_dfe edges after the core registers enter it), it
   takes no sample and counts none until the release has crossed back. After the rise it takes samples again from the
-  third, fourth or fifth rising clk_dfe edge, and every sample from the fifth edge on is processed.
+  third, fourth or fifth rising clk_dfe edge, and every sample from the fifth edge on is processed. A frame start
+  (timing_frame_start high) enters the writer at the same edge as a sample of its cycle, and one that the writer
+  would not take as a sample is lost, so no sample after the release carries a frame start from inside the reset.
+  The first sample marked as a frame start is the first one at or after a frame start that the writer takes, which is
+  certain from the fifth edge on, and the timing loop has no wrap before it.
 * After rst_dfe_n rises, samples are accepted no later than the eighth rising clk_dfe edge. Earlier samples, the one
   in the first cycle after the rise included, are dropped without being counted, and no sample is replayed. The
   counter reads 0 in the first cycle out of reset, and the first timing_frame_start comes FRAME_CYCLES cycles later,

@@ -313,11 +313,14 @@ Four rules keep the history consistent. Each of them answers a failing case of t
 
 * The fit removes the loop's own oscillator steering. The oscillator that the loop steers also clocks clk_dfe, so the
   timeline runs at the steered rate. phi is the phase that our steering has added, taken with the opposite sign (the
-  integral of -osc_corr x 10^-9 over the timeline, each correction counted from the wrap at which it takes effect),
-  and it is stored with each record so that x is on the free-running oscillator's time. For example, -100 ppb held
-  for one frame of 1,228,800 cycles adds +0.123 cycles to phi. Without it the fit sees the steered rate, finds almost
-  no drift once the steering works, and the absolute correction withdraws the steering. Frame corrections are not
-  subtracted from positions, because they move only the frame timer and never the timeline.
+  integral of -osc_corr x 10^-9 over the timeline, each correction counted from the wrap at which it takes effect).
+  Each record takes phi at the time its peak was measured, which is its report's peak time minus SSB_PERIOD, so that
+  x is on the free-running oscillator's time. Steering added after that time only moves the capture that the beam
+  sequencer predicted, not the donor, and a phase taken later, at the record's arrival or its last wrap, steps with
+  every change of osc_corr and is read as drift. For example, -100 ppb held for one frame of 1,228,800 cycles adds
+  +0.123 cycles to phi. Without phi the fit sees the steered rate, finds almost no drift once the steering works, and
+  the absolute correction withdraws the steering. Frame corrections are not subtracted from positions, because they
+  move only the frame timer and never the timeline.
 * The SSB pattern is configured, not detected. CONTROL.PATTERN (case A, B or C) is read wherever an SSB index is
   turned into a symbol position, in the timing loop and in the reference model. The beam sequencer needs no pattern,
   because it predicts each beam from that beam's own peak one SSB period earlier. At 30 kHz the PSS, SSS and DMRS
