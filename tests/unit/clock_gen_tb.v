@@ -8,16 +8,17 @@ module clock_gen_tb;
     reg scan_mode = 0;
     reg rst_core_n = 0;
     reg rate_request = 0;
-    wire clk_core, clk_dfe_tree, clk_ring_tree, clk_core_out, rate_active;
+    wire clk_core, clk_dfe_tree, clk_ring_tree, clk_core_out, rate_active, pll_rst_n;
 
     always #470.588 clk_pll = ~clk_pll;
     always #5000 clk_scan = ~clk_scan;
     always #4069.0105 clk_dfe = ~clk_dfe;
     always #10000 clk_ring = ~clk_ring;
 
-    // Core side: reset synchronizer and the RATE register on clk_core
+    // Core side: reset synchronizer, cleared until the generator has released its own, and the RATE register
     wire core_rst_n;
-    reset_sync u_core_reset (.clk(clk_core), .rst_n_async(rst_core_n), .rst_n(core_rst_n));
+    wire core_clear_n = rst_core_n & pll_rst_n;
+    reset_sync u_core_reset (.clk(clk_core), .rst_n_async(core_clear_n), .rst_n(core_rst_n));
     reg control_rate;
     always @(posedge clk_core) begin
         if (!core_rst_n) control_rate <= 1'b0;
@@ -28,7 +29,19 @@ module clock_gen_tb;
         .clk_pll(clk_pll), .clk_scan(clk_scan), .clk_dfe(clk_dfe), .clk_ring(clk_ring),
         .scan_mode(scan_mode), .rst_core_n(rst_core_n), .rate_select(control_rate),
         .clk_core(clk_core), .clk_dfe_tree(clk_dfe_tree), .clk_ring_tree(clk_ring_tree),
-        .clk_core_out(clk_core_out), .rate_active(rate_active));
+        .clk_core_out(clk_core_out), .rate_active(rate_active), .pll_rst_n(pll_rst_n));
+
+    // The generator leaves reset first, at every release
+    realtime pll_release = -1.0;
+    integer releases = 0;
+    always @(posedge pll_rst_n) pll_release = $realtime;
+    always @(posedge core_rst_n) begin
+        releases = releases + 1;
+        if (pll_rst_n !== 1'b1 || pll_release < 0.0 || pll_release >= $realtime) begin
+            errors = errors + 1;
+            $display("ERROR %0t: core reset released before the generator's", $realtime);
+        end
+    end
 
     // Phase checker at the mux output
     realtime last_edge = 0;
@@ -116,11 +129,16 @@ module clock_gen_tb;
 
         // Requests at random times, some shorter than a switch
         for (k = 0; k < 200; k = k + 1) begin
-            #($urandom(seed) % 20000);
+            #($unsigned($random(seed)) % 20000);
             rate_request = ~rate_request;
             switches = switches + 1;
         end
-        rate_request = 0; wait_active(0); measure_period(941.176);
+
+        // A request that came shortly before may still be switching while rate_active reads 0, so we give it the
+        // 200 clk_pll cycles that wait_active allows before measuring
+        rate_request = 0;
+        #(200 * 941.176);
+        wait_active(0); measure_period(941.176);
 
         // Core reset at 100 ps steps across a clk_div2 period in n15
         for (step = 0; step < 19; step = step + 1) begin
@@ -169,8 +187,8 @@ module clock_gen_tb;
             end
         end
 
-        $display("edges %0d switches %0d shortest high %0.3f ps shortest low %0.3f ps longest phase %0.3f ps",
-                 edges, switches, shortest_high, shortest_low, longest_gap);
+        $display("edges %0d switches %0d releases %0d shortest high %0.3f ps shortest low %0.3f ps longest phase %0.3f ps",
+                 edges, switches, releases, shortest_high, shortest_low, longest_gap);
         if (errors == 0) $display("PASS clock_gen_tb");
         else $display("FAIL clock_gen_tb errors=%0d", errors);
         $finish;

@@ -18,6 +18,7 @@ module report_stream_tb;
     reg  [31:0] ssb_peak_time;
     reg  [31:0] ssb_power;
     reg  [15:0] ssb_quality;
+    reg         ssb_stored;
     reg  [7:0]  ssb_burst;
     reg         pbch_valid = 1'b0;
     wire        pbch_ready;
@@ -41,7 +42,7 @@ module report_stream_tb;
         .ssb_valid (ssb_valid), .ssb_ready (ssb_ready), .ssb_nid2 (ssb_nid2), .ssb_nid1 (ssb_nid1),
         .ssb_index (ssb_index), .ssb_half_frame (ssb_half_frame), .ssb_hf_known (ssb_hf_known),
         .ssb_freq (ssb_freq), .ssb_rate (ssb_rate), .ssb_peak_time (ssb_peak_time), .ssb_power (ssb_power),
-        .ssb_quality (ssb_quality), .ssb_burst (ssb_burst),
+        .ssb_quality (ssb_quality), .ssb_stored (ssb_stored), .ssb_burst (ssb_burst),
         .pbch_valid (pbch_valid), .pbch_ready (pbch_ready), .pbch_last (pbch_last), .pbch_data (pbch_data),
         .pbch_burst (pbch_burst), .pbch_nid2 (pbch_nid2), .pbch_nid1 (pbch_nid1), .pbch_index (pbch_index),
         .corr_report_valid (corr_report_valid), .corr_report_ready (corr_report_ready),
@@ -76,7 +77,7 @@ module report_stream_tb;
             end
             if (ssb_valid && ssb_ready) begin
                 expected[expect_write] = {4'h1, ssb_burst, ssb_nid2, ssb_nid1, ssb_index, ssb_half_frame,
-                                          ssb_hf_known, ssb_freq, ssb_rate, 13'd0, ssb_quality};
+                                          ssb_hf_known, ssb_freq, ssb_rate, ssb_stored, 12'd0, ssb_quality};
                 expected[expect_write + 1] = {ssb_peak_time, ssb_power};
                 expect_write = expect_write + 2;
                 ssb_reports = ssb_reports + 1;
@@ -146,6 +147,7 @@ module report_stream_tb;
             ssb_peak_time <= $random(seed);
             ssb_power <= $random(seed);
             ssb_quality <= $random(seed);
+            ssb_stored <= $random(seed);
             ssb_burst <= $random(seed);
         end
         if (!corr_report_valid || corr_report_ready) begin

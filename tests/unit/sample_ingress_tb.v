@@ -54,7 +54,7 @@ module sample_ingress_tb;
             port_cycle[next_seq[15:0]] = cycle;
             next_seq = next_seq + 1;
             since_sample = 0;
-            spacing_jitter = ($urandom(seed) % 8 == 0) ? ($urandom(seed) % 40) : 0;
+            spacing_jitter = ($unsigned($random(seed)) % 8 == 0) ? ($unsigned($random(seed)) % 40) : 0;
         end else begin
             sample_valid <= 0;
         end
@@ -89,6 +89,11 @@ module sample_ingress_tb;
                 wrap_open = 0;
                 last_write_cycle = cycle - 1;
             end
+
+            // A frame start that the writer cannot take with a sample is lost, and so is one still waiting for
+            // a sample when a core reset reaches the writer, because the loop must see only frame starts that
+            // come after the release
+            if (!dut.writer_link) wrap_open = 0;
         end
     end
 
@@ -130,7 +135,7 @@ module sample_ingress_tb;
             received = received + 1;
         end
     end
-    always @(negedge clk_core) smp_pop <= smp_avail && !stall && ($urandom(seed) % 3 == 0);
+    always @(negedge clk_core) smp_pop <= smp_avail && !stall && ($unsigned($random(seed)) % 3 == 0);
 
     reg settled = 0;
     always @(posedge clk_core) if (settled && (smp_avail === 1'bx || drop_overflow === 1'bx)) begin
@@ -147,9 +152,9 @@ module sample_ingress_tb;
 
         // Overflow: long stalls of the core side, every loss must be counted
         repeat (6) begin
-            #(2000 + $urandom(seed) % 2000);
+            #(2000 + $unsigned($random(seed)) % 2000);
             stall = 1;
-            #(3000 + $urandom(seed) % 3000);
+            #(3000 + $unsigned($random(seed)) % 3000);
             stall = 0;
         end
         #3000;
@@ -162,13 +167,13 @@ module sample_ingress_tb;
         // Lone resets, entries in flight
         drops_before = lost_full;
         for (round = 0; round < 200; round = round + 1) begin
-            #(300 + $urandom(seed) % 600);
+            #(300 + $unsigned($random(seed)) % 600);
             // fill the FIFO part way without overflowing it
             stall = 1;
-            #(100 + $urandom(seed) % (SAMPLE_EVERY * 50));
+            #(100 + $unsigned($random(seed)) % (SAMPLE_EVERY * 50));
             stall = 0;
             if (dut.write_gray != dut.read_gray_sync || dut.head_valid) resets_in_flight = resets_in_flight + 1;
-            hold = 5 + $urandom(seed) % 150;
+            hold = 5 + $unsigned($random(seed)) % 150;
             if (round % 2 == 0) begin
                 rst_dfe_async = 0; #(hold); rst_dfe_async = 1;
             end else begin

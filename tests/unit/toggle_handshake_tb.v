@@ -47,7 +47,7 @@ module toggle_handshake_tb;
         end
     end
     always @(negedge src_clk) begin
-        src_start <= traffic && ($urandom(seed) % 4 != 0);
+        src_start <= traffic && ($unsigned($random(seed)) % 4 != 0);
         src_request <= next_seq;
     end
 
@@ -78,7 +78,7 @@ module toggle_handshake_tb;
             end
             last_received = dst_request;
             delivered = delivered + 1;
-            pending_delay = $urandom(seed) % 4;
+            pending_delay = $unsigned($random(seed)) % 4;
             pending_value = dst_request;
         end
     end
@@ -123,10 +123,10 @@ module toggle_handshake_tb;
         settled = 1;
         traffic = 1;
         for (round = 0; round < 400; round = round + 1) begin
-            #(50 + $urandom(seed) % 400);
+            #(50 + $unsigned($random(seed)) % 400);
             // Reset while a transfer is in flight after an odd number of toggles
             if (dut.request_toggle == 1'b0 && dut.request_toggle != dut.ack_sync) odd_in_flight = odd_in_flight + 1;
-            hold = 2 + ($urandom(seed) % 80);
+            hold = 2 + ($unsigned($random(seed)) % 80);
             resets = resets + 1;
             if (round % 2 == 0) begin
                 src_rst_async = 0; #(hold); src_rst_async = 1;
