@@ -39,6 +39,7 @@ REG_PEAK_THRESHOLD = 0x05
 REG_HOLDOVER_FRAMES = 0x06
 REG_CORR_DEADBAND = 0x07
 REG_HF_TIMEOUT = 0x09
+REG_STORE_RATIO = 0x0B
 REG_SAMPLE_COUNT = 0x10
 REG_BUSY_CYCLES = 0x11
 REG_DROP_COUNT = 0x12
@@ -55,13 +56,15 @@ ANSWER_HALF_FRAME = 0x101
 AT_END = 0xFFFFFFFF
 
 TAIL_SAMPLES = 32
+MAX_WRAP_PHASE = 31
 CAPTURE_MARGIN = 40
 SWITCH_DOWN_SAMPLE = 64
 RECORD_MARGIN = 100
 WINDOW_MARGIN = 150
 FADE_DB = -10.0
 ENABLE_LATENCY = 4
-FRAME_TOLERANCE = 4
+# Frame errors and corrections are exact integers in the block and here
+FRAME_TOLERANCE = 0
 OSC_TOLERANCE = 100
 THRESHOLD_RATIO = 2.5
 
@@ -96,13 +99,20 @@ CASES = [
          seed=16),
     # holdover's peaks lie late in their windows, so that the timeline crosses 65,536 while the sequencer waits for
     # the capture of burst 3
-    dict(name="holdover", title="donor at -500 ppm, correction in mid-history, one burst lost, 7.68 Msps",
+    dict(name="holdover",
+         title="donor at -500 ppm, correction in mid-history, one burst lost, one SSB not stored, 7.68 Msps",
          spacing=16, pattern=2, lmax=4, nid1=5, nid2=2, beams=[(0, 0.0, -7.5e3)], half_samples=1296,
-         period="half", windows=7, first_peak=410, snr_db=14.0, drift_ppm=-500.0, corr_from_window=2,
-         fade_window=4, holdover_frames=1, deadband=100, seed=17),
+         period="half", windows=8, first_peak=410, snr_db=14.0, drift_ppm=-500.0, corr_from_window=2,
+         fade_window=4, ratio_writes=[(6, 3), (7, 1)], holdover_frames=1, deadband=100,
+         seed=17),
     dict(name="rate_switch", title="stationary case A donor, 7.68 to 3.84 to 7.68 Msps", spacing=16, pattern=0,
          lmax=4, nid1=268, nid2=1, beams=[(0, 0.0, 15e3)], half_cycles=36864, period="half",
          frame_error=-5, snr_db=10.0, seed=18, rate_switch=True),
+    # A cell of the same NID2 2 dB below the donor in window 2 halves the SSS ratio and leaves the DMRS ratio above 2
+    dict(name="interferer", title="a second cell of the same NID2 in one window, SSS ratio below K, 7.68 Msps",
+         spacing=16, pattern=2, lmax=4, nid1=123, nid2=1, beams=[(0, 0.0, 0.0)], half_samples=1296, period="half",
+         windows=3, first_peak=240, snr_db=14.0, interferer=dict(nid1=200, window=2, power_db=-2.0, seed=31),
+         seed=21),
 ]
 
 
@@ -168,21 +178,24 @@ def layout(case):
     ssb_period = half_cycles if case["period"] == "half" else frame_cycles * case.get("frame_period", 1)
     grid = 32 if case.get("rate_switch") else spacing
 
-    # The start phase P places sample 0 so that the local wrap lies P + 1 cycles before it, and the donor frame
-    # boundary D = e - 1 - P must stay on the sample grid, so that peak times are exact.
+    # Sample 0 is on sample_data in the cycle in which the frame counter reads the start phase P, so the local wrap
+    # (the frame-start cycle, counter 0) lies P cycles before it. The donor frame boundary D = e - P must stay on the
+    # sample grid, so that peak times are exact, and P must fit the 5-bit wrap phase.
     if "first_peak" in case:
         first = min(case["beams"], key=lambda beam: nr.peak_offset_samples(case["pattern"], beam[0], spacing))
         second_half = case.get("half_frames") == "second"
         boundary = (case["first_peak"] - nr.peak_offset_samples(case["pattern"], first[0], spacing)) * spacing \
             - second_half * half_cycles
-        start_phase = grid - 1 if grid > 2 else grid + 1
-        frame_error = rx.wrap_error(boundary + 1 + start_phase, frame_cycles)
+        start_phase = grid - 1
+        frame_error = rx.wrap_error(boundary + start_phase, frame_cycles)
     else:
         frame_error = case["frame_error"]
-        start_phase = (frame_error - 1) % grid
+        start_phase = frame_error % grid
         while start_phase < 2:
             start_phase += grid
-    frame_offset = frame_error - 1 - start_phase
+    if start_phase > MAX_WRAP_PHASE:
+        raise ValueError(f"{case['name']}: start phase {start_phase} does not fit the wrap phase")
+    frame_offset = frame_error - start_phase
     plan = {"spacing": spacing, "half_cycles": half_cycles, "frame_cycles": frame_cycles,
             "ssb_period": ssb_period, "frame_offset": frame_offset, "start_phase": start_phase,
             "frame_error": frame_error, "segments": [(0, spacing)], "enable": [(0, None)], "writes": [],
@@ -333,6 +346,32 @@ def enable_corrections(case, plan, config, outcome, times):
     config.corr_enable = [(int(times[index + ENABLE_LATENCY]), True)]
 
 
+def store_ratio_writes(case, plan, outcome, times):
+    """STORE_RATIO is written halfway between the last record before a window and the end of that window's first
+    capture, where the FFT takes the value. Returns the (sample, shift) writes in order."""
+    writes = []
+    for window, shift in case.get("ratio_writes", []):
+        before = [c["record_time"] for c in outcome["captures"] if c["burst"] < window]
+        starts = [c["first_sample"] + rx.CAPTURE_SAMPLES for c in outcome["captures"] if c["burst"] == window]
+        if not before or not starts:
+            raise ValueError(f"{case['name']}: no records around window {window} for the STORE_RATIO write")
+        record = int(np.searchsorted(times, max(before)))
+        index = (record + min(starts)) // 2
+        if min(index - record, min(starts) - index) < RECORD_MARGIN:
+            raise ValueError(f"{case['name']}: STORE_RATIO write at sample {index} too close to a record or capture")
+        plan["writes"].append((index, REG_STORE_RATIO, shift))
+        writes.append((index, shift))
+    return writes
+
+
+def ratio_shift_at(writes, sample):
+    shift = fx.STORE_RATIO_RESET
+    for index, value in writes:
+        if index < sample:
+            shift = value
+    return shift
+
+
 def check_record_margins(case, outcome, loop):
     """The model places a record a fixed time after its capture, so no local wrap may lie close to a record."""
     for capture in outcome["captures"]:
@@ -350,25 +389,81 @@ def loop_state_at(loop, time):
     return state
 
 
+def add_unstored_checks(plan, outcome, loop, times):
+    """An SSB that is not stored in holdover must leave the loop there, so STATUS is read after its record."""
+    for capture in outcome["captures"]:
+        index = int(np.searchsorted(times, capture["record_time"])) + RECORD_MARGIN
+        if not capture["stored"] and index < plan["count"] and \
+                loop_state_at(loop, capture["record_time"]) == "holdover":
+            plan["checks"].append(("holdover", index))
+
+
 def check_states(case, plan, loop, times):
     for name, index in plan["checks"]:
         if name == "holdover" and loop_state_at(loop, int(times[index])) != "holdover":
             raise ValueError(f"{case['name']}: the model's loop is not in holdover at sample {index}")
 
 
-def fit_tolerance(loop, frame_cycles, spacing):
-    """Largest change of the fitted drift when one record moves by a sample, plus a fixed margin."""
+def fit_tolerance(case, loop, frame_cycles, spacing):
+    """Largest change of the fitted drift when one record moves by a sample, plus a fixed margin.
+
+    DRIFT keeps the value of the last fit that updated, so the records are taken up to that fit. A history that has
+    dropped records cannot be cut back that way, and a move that stops the fit from updating would leave an older
+    value that the margin does not cover, so both stop the case with an error.
+    """
     records = loop.records
+    while len(records) >= 4 and rx.fit_drift(records, frame_cycles) is None:
+        records = records[:-1]
     if len(records) < 4:
         return OSC_TOLERANCE
+    if len(records) < len(loop.records) and len(loop.records) == rx.HISTORY_RECORDS:
+        raise ValueError(f"{case['name']}: the last fit's history is no longer held, no drift tolerance")
     base = rx.fit_drift(records, frame_cycles)
     worst = 0
     for position in range(len(records)):
         for step in (-spacing, spacing):
             moved = [dict(r) for r in records]
             moved[position]["x"] += step
-            worst = max(worst, abs(rx.fit_drift(moved, frame_cycles) - base))
+            drift = rx.fit_drift(moved, frame_cycles)
+            if drift is None:
+                raise ValueError(f"{case['name']}: moving record {position} by {step} cycles stops the drift fit")
+            worst = max(worst, abs(drift - base))
     return worst + OSC_TOLERANCE
+
+
+def add_interferer(case, plan, spacings, iq):
+    """Add a second cell with the donor's NID2 and frame timing, heard in one window only. Its SSS competes with the
+    donor's, while its DMRS, another cell's sequence, is only noise to the donor's hypotheses.
+
+    The cell is generated almost free of noise, scaled to its power against the donor and added before the sum is
+    clipped to 8 bits again."""
+    other = case["interferer"]
+    cell = dict(case, nid1=other["nid1"], snr_db=60.0, seed=other["seed"], beams=[(0, 0.0, case["beams"][0][2])])
+    interference, truth, _ = dn.generate(make_donor(cell, plan["frame_cycles"], plan["frame_offset"]), spacings)
+    bursts = peaks_in_window(truth, plan, other["window"])
+    if len(bursts) != 1:
+        raise ValueError(f"{case['name']}: the interferer has {len(bursts)} bursts in window {other['window']}")
+    heard = np.zeros(len(iq), dtype=bool)
+    heard[bursts[0]["first_sample"]:bursts[0]["last_sample"] + 1] = True
+    gain = 10 ** (other["power_db"] / 20) / math.sqrt(1.0 + 10 ** (-case["snr_db"] / 10))
+    summed = iq + np.where(heard[:, None, None], np.round(interference * gain), 0)
+    return np.clip(summed, -128, 127).astype(np.int64)
+
+
+def check_interfered(case, outcome, exacts, writes):
+    """The interfered SSB must fail the storage rule on its SSS metrics alone, or the case shows nothing."""
+    window = case["interferer"]["window"]
+    for capture, exact in zip(outcome["captures"], exacts):
+        if capture["burst"] != window:
+            continue
+        shift = ratio_shift_at(writes, capture["first_sample"] + rx.CAPTURE_SAMPLES)
+        sss = exact["sss_best"] > exact["sss_second"] << shift
+        dmrs = exact["dmrs_best"] > exact["dmrs_second"] << shift
+        if sss or not dmrs:
+            raise ValueError(f"{case['name']}: interfered SSB has SSS ratio {metric_ratio(exact, 'sss'):.2f} and "
+                             f"DMRS ratio {metric_ratio(exact, 'dmrs'):.2f} against K = {1 << shift}")
+        return
+    raise ValueError(f"{case['name']}: no capture in the interferer's window {window}")
 
 
 def exact_window(iq, capture, config):
@@ -393,6 +488,8 @@ def build_case(case, replica, replica_source, acc_shift):
     cycles = cycles_from(spacings)
     donor = make_donor(case, plan["frame_cycles"], plan["frame_offset"], plan["fades"])
     iq, truth, _ = dn.generate(donor, spacings)
+    if "interferer" in case:
+        iq = add_interferer(case, plan, spacings, iq)
     words = dn.pack_words(iq)
     if not np.array_equal(dn.unpack_words(words), iq):
         raise AssertionError("sample packing does not round-trip")
@@ -419,13 +516,24 @@ def build_case(case, replica, replica_source, acc_shift):
     check_capture_margins(case, outcome)
     if case.get("corr_from_window") is not None:
         enable_corrections(case, plan, config, outcome, times)
-    first_wrap = rx.TIMELINE_FIRST_SPACING - plan["start_phase"] - 1
+
+    # Only captures that meet the storage rule become records of the loop
+    ratio_writes = store_ratio_writes(case, plan, outcome, times)
+    exacts = [exact_window(iq, capture, config) for capture in outcome["captures"]]
+    for capture, exact in zip(outcome["captures"], exacts):
+        shift = ratio_shift_at(ratio_writes, capture["first_sample"] + rx.CAPTURE_SAMPLES)
+        capture["stored"] = fx.meets_storage_rule(exact, shift)
+    if "interferer" in case:
+        check_interfered(case, outcome, exacts, ratio_writes)
+
+    first_wrap = rx.TIMELINE_FIRST_SPACING - plan["start_phase"]
     loop = rx.run_loop(outcome, config, first_wrap, int(times[-1]))
     check_record_margins(case, outcome, loop)
+    add_unstored_checks(plan, outcome, loop, times)
     check_states(case, plan, loop, times)
 
     ssb_records = []
-    for capture, result in zip(outcome["captures"], outcome["results"]):
+    for capture, result, exact in zip(outcome["captures"], outcome["results"], exacts):
         match = min(truth, key=lambda t: abs(t["peak_sample"] - int(np.searchsorted(times, capture["peak_time"]))))
         low, high = freq_range(match["cfo_hz"], offsets)
         found = (result["nid1"], result["ssb_index"], result["half_frame"])
@@ -433,7 +541,6 @@ def build_case(case, replica, replica_source, acc_shift):
         if found != wanted or not low <= capture["f_idx"] <= high:
             raise ValueError(f"{case['name']}: model decoded {found} f_idx {capture['f_idx']}, "
                              f"truth {wanted} f_idx {low}..{high}")
-        exact = exact_window(iq, capture, config)
         if (exact["nid1"], exact["i_bar"]) != (result["nid1"], result["i_bar"]):
             raise ValueError(f"{case['name']}: fixed-point model decoded NID1 {exact['nid1']} i_bar "
                              f"{exact['i_bar']}, floating point {result['nid1']} i_bar {result['i_bar']}")
@@ -443,8 +550,8 @@ def build_case(case, replica, replica_source, acc_shift):
     # A drift counts only when it can move a peak by a sample within the run.
     displacement = abs(case.get("drift_ppm", 0.0)) * 1e-6 * int(cycles[-1])
     drifting = displacement > plan["spacing"] / 4
-    drift_tolerance = fit_tolerance(loop, plan["frame_cycles"], plan["spacing"]) if drifting else OSC_TOLERANCE
-    frame_tolerance = FRAME_TOLERANCE + (plan["spacing"] if drifting else 0)
+    drift_tolerance = fit_tolerance(case, loop, plan["frame_cycles"], plan["spacing"]) if drifting else OSC_TOLERANCE
+    frame_tolerance = FRAME_TOLERANCE
     return {"case": case, "plan": plan, "words": words, "truth": truth, "outcome": outcome, "loop": loop,
             "ssb": ssb_records, "threshold": threshold, "levels": levels, "config": config,
             "replica_source": replica_source, "acc_shift": acc_shift, "spacings": spacings, "times": times,
@@ -509,7 +616,7 @@ def write_expected(path, built):
         lines.append(record(1, capture["burst"], capture["nid2"], result["nid1"], result["ssb_index"], half_frame,
                             result["hf_known"], entry["freq"][0], entry["freq"][1], rate, entry["peak_time"],
                             capture["spacing"]))
-        lines.append(record(6, capture["power"], entry["exact"]["quality"]))
+        lines.append(record(6, capture["power"], entry["exact"]["quality"], int(capture["stored"])))
         if pbch:
             lines.append(record(2, capture["burst"], capture["nid2"], result["nid1"], result["ssb_index"], 576,
                                 fx.pbch_checksum(entry["exact"]["pbch"])))
@@ -589,15 +696,21 @@ def write_meta(path, built):
             lines.append(f"# at sample {index}: register {address:02X} <= {hex32(data)}")
     for first, last, gain_db in plan["fades"]:
         lines.append(f"# donor faded by {gain_db:+.0f} dB over samples {first}..{last}")
+    if "interferer" in case:
+        other = case["interferer"]
+        lines.append(f"# interferer: NID1 {other['nid1']}, NID2 {case['nid2']}, {other['power_db']:+.1f} dB against "
+                     f"the donor, same frame timing, in window {other['window']} only, seed {other['seed']}")
     lines.append("# captures (burst, beam, first sample, f_idx) and decoded results:")
     for entry in built["ssb"]:
         capture = entry["capture"]
         result = entry["result"]
         lines.append(f"#   burst {capture['burst']}, SSB {result['ssb_index']}, half frame "
                      f"{entry['truth']['half_frame']}, capture from sample {capture['first_sample']}, f_idx "
-                     f"{capture['f_idx']}, peak at sample {entry['truth']['peak_sample']}, SSS margin "
-                     f"{result['sss_margin']:.2f}, DMRS margin {result['dmrs_margin']:.2f}, frame error "
-                     f"{capture.get('frame_error', 0):+d}, quality {entry['exact']['quality']}")
+                     f"{capture['f_idx']}, peak at sample {entry['truth']['peak_sample']}, SSS ratio "
+                     f"{metric_ratio(entry['exact'], 'sss'):.2f} ({metric_pair(entry['exact'], 'sss')}), DMRS ratio "
+                     f"{metric_ratio(entry['exact'], 'dmrs'):.2f} ({metric_pair(entry['exact'], 'dmrs')}), "
+                     + (f"frame error {capture['frame_error']:+d}" if capture["stored"] else "not stored")
+                     + f", quality {entry['exact']['quality']}")
     for correction in loop.corrections:
         lines.append(f"# correction at time {correction['time']}: frame {correction['frame_corr']:+d} cycles, "
                      f"oscillator {correction['osc_corr']:+d} ppb")
@@ -606,6 +719,7 @@ def write_meta(path, built):
     for entry in built["ssb"]:
         capture = entry["capture"]
         words = rx.ssb_report_words(capture, entry["result"], entry["exact"]["quality"])
+        words[0] |= int(capture["stored"]) << 28
         if case["lmax"] == 8:
             words.append(rx.pbch_header_word(capture, entry["result"]))
         events.append((capture["record_time"], words))
@@ -624,12 +738,25 @@ def write_meta(path, built):
         handle.write("\n".join(lines) + "\n")
 
 
+def metric_ratio(exact, search):
+    return exact[f"{search}_best"] / max(exact[f"{search}_second"], 1)
+
+
+def metric_pair(exact, search):
+    return f"{exact[f'{search}_best']} / {exact[f'{search}_second']}"
+
+
 def case_notes(case):
     if case["name"] == "holdover":
         return ["The drift is exaggerated so that the donor moves by several samples within the run. CORR_DEADBAND",
                 "is raised so that only the acquisition error asks for a correction, because the bench cannot steer",
                 "the sample clock and a correction with an oscillator term would add steering that the samples",
-                "never follow. The faded burst is decoded but schedules no capture, so the loop misses one record."]
+                "never follow. The faded burst is decoded but schedules no capture, so the loop misses one record.",
+                "STORE_RATIO is raised to 3 (K = 8) for the SSB of window 6, which is reported with the stored bit",
+                "clear and leaves the loop in holdover until the record of window 7."]
+    if case["name"] == "interferer":
+        return ["The interferer's SSS gives the second best SSS metric, so the SSB of window 2 fails the storage rule",
+                "on its SSS ratio alone while its DMRS ratio meets it, and it is reported with the stored bit clear."]
     if case["name"] == "rate_switch":
         return ["PEAK_THRESHOLD is raised to its maximum for the windows around the switch back, so that no capture",
                 "is scheduled from peak times measured at the old rate."]

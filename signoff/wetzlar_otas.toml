@@ -165,3 +165,62 @@ to_ns = "workload_end_ns"
 top = "wetzlar_otas_tb"
 files = ["tb/wetzlar_otas_tb.v"]
 plusargs = ["+test=hf_timeout"]
+
+# Closed loop, false alarms in holdover and a fading donor, with the donor placed by the bench (WETZLAR-OTAS testbench, section loop_tb)
+[[extra_bench]]
+top = "loop_tb"
+files = ["tb/loop_tb.v"]
+plusargs = ["+test=closed_loop"]
+
+[[extra_bench]]
+top = "loop_tb"
+files = ["tb/loop_tb.v"]
+plusargs = ["+test=false_alarm"]
+
+[[extra_bench]]
+top = "loop_tb"
+files = ["tb/loop_tb.v"]
+plusargs = ["+test=fade"]
+
+# Top-level runs for the mutants that the twelve left alive, and the core reset release count (WETZLAR-OTAS testbench, section Runs)
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=peak_table"]
+
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=metric_tie"]
+
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=reset_record"]
+
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=frame_limit"]
+
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=reset_release"]
+
+# An SSB that fails the storage rule on its SSS ratio alone, and a frame start inside a held core reset (WETZLAR-OTAS testbench, section Runs)
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=interferer"]
+
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=reset_frame_start"]
+
+# Register map through the ring ports (WETZLAR-OTAS testbench, section register_tb)
+[[extra_bench]]
+top = "register_tb"
+files = ["tb/register_tb.v"]
+plusargs = ["+test=registers"]

@@ -15,6 +15,7 @@ module wetzlar_otas_tb;
     localparam [7:0] REG_DEADBAND       = 8'h07;
     localparam [7:0] REG_HALF_FRAME     = 8'h08;
     localparam [7:0] REG_HF_TIMEOUT     = 8'h09;
+    localparam [7:0] REG_STORE_RATIO    = 8'h0B;
     localparam [7:0] REG_SAMPLE_COUNT   = 8'h10;
     localparam [7:0] REG_BUSY_CYCLES    = 8'h11;
     localparam [7:0] REG_DROP_COUNT     = 8'h12;
@@ -195,7 +196,11 @@ module wetzlar_otas_tb;
     // its pin falls and run again from the fifth edge after it rises. Edges are
     // numbered from the first one that sees the pin low (assert) or high
     // (release), so the registers are held at edges assert + 2 to release + 3.
+    // The core domain waits for the clock generator's own synchronizer. In a
+    // zero-delay simulation it runs again from the ninth clk_core edge after the
+    // rise, so it is held at edges release to release + 7.
     // ------------------------------------------------------------------
+    localparam integer CORE_RUN_EDGE = 9;
     integer ring_cycle = 0;
     integer dfe_cycle = 0;
     integer core_cycle = 0;
@@ -577,6 +582,10 @@ module wetzlar_otas_tb;
     integer samples_sent = 0;
     reg [63:0] idle_pattern = 64'h0123_4567_89AB_CDEF;
 
+    // The port changes an input delay after each clk_dfe edge, so that the block takes the value at the next edge and
+    // the bench knows the frame counter's value at every sample
+    localparam real DFE_INPUT_DELAY_NS = 1.0;
+
 
 
     // Idle cycles on the sample port
@@ -614,9 +623,12 @@ module wetzlar_otas_tb;
     integer corr_applied = 0;
     integer corr_lost_allowed = 0;
 
+    real core_edge_time [0:4095];
+
     always @(posedge clk_core_out) begin : report_side
         reg core_held;
         core_cycle = core_cycle + 1;
+        core_edge_time[core_cycle % 4096] = $realtime;
         if (!rst_core_n && !core_pin_seen) begin
             core_assert_edge = core_cycle;
         end
@@ -624,14 +636,15 @@ module wetzlar_otas_tb;
             core_release_edge = core_cycle;
         end
         core_pin_seen = !rst_core_n;
-        core_held = core_cycle >= core_assert_edge + 3 && (core_pin_seen || core_cycle <= core_release_edge + 3);
+        core_held = core_cycle >= core_assert_edge + 3 &&
+                    (core_pin_seen || core_cycle <= core_release_edge + CORE_RUN_EDGE - 2);
         if (core_held) begin
             core_armed = 1'b1;
         end
 
         // Handshake rules
         if (core_armed) begin
-            if (stall_seen && rst_core_n && core_cycle > core_release_edge + 4) begin
+            if (stall_seen && rst_core_n && core_cycle > core_release_edge + CORE_RUN_EDGE - 1) begin
                 if (!report_valid) begin
                     fail("report_valid fell before the word was taken");
                 end else if (report_data !== stall_data) begin
@@ -690,8 +703,8 @@ module wetzlar_otas_tb;
                     4'h1: begin
                         report_left = 1;
                         ssb_reports = ssb_reports + 1;
-                        if (word[28:16] != 13'd0) begin
-                            fail("SSB report word 0 bits 28:16 are not zero");
+                        if (word[27:16] != 12'd0) begin
+                            fail("SSB report word 0 bits 27:16 are not zero");
                         end
                     end
                     4'h2: begin
@@ -809,9 +822,13 @@ module wetzlar_otas_tb;
         end
     endtask
 
+    real    dfe_edge_time [0:1023];
+    integer frame_start_edge [0:15];
+
     always @(posedge clk_dfe) begin : timing_side
         reg in_reset;
         dfe_cycle = dfe_cycle + 1;
+        dfe_edge_time[dfe_cycle % 1024] = $realtime;
         if (!rst_dfe_n && !dfe_pin_seen) begin
             dfe_assert_edge = dfe_cycle;
         end
@@ -848,6 +865,7 @@ module wetzlar_otas_tb;
             end
             if (timing_frame_start) begin
                 frames_seen = frames_seen + 1;
+                frame_start_edge[frames_seen % 16] = dfe_cycle;
                 if (last_wrap >= 0) begin
                     if (dfe_cycle - last_wrap != next_length && dfe_cycle - last_wrap != next_length_alt &&
                         !(frame_write_window(0) &&
@@ -910,6 +928,9 @@ module wetzlar_otas_tb;
     localparam integer ANSWER_HALF_FRAME = 32'h101;
     localparam [31:0] AT_END = 32'hFFFF_FFFF;
     localparam integer MAX_RECORDS = 256;
+    // Frame errors and frame corrections are integers from the same sample times in block and model, so they must
+    // match exactly, whatever tolerance the case file gives
+    localparam integer FRAME_TOLERANCE = 0;
 
     // Register writes: before the first sample, then at given samples
     reg  [7:0]  config_address [0:MAX_CONFIG-1];
@@ -1173,6 +1194,9 @@ module wetzlar_otas_tb;
                             if (e + 1 < expect_count && expect_type[e + 1] == 4'h6 && head[15:0] != field_of(e + 1, 1)) begin
                                 bad = bad | 8192;
                             end
+                            if (e + 1 < expect_count && expect_type[e + 1] == 4'h6 && head[28] != field_of(e + 1, 2)) begin
+                                bad = bad | 32768;
+                            end
                         end else begin
                             if (head[34:16] != 0 || head[15:0] != field_of(e, 4)) bad = bad | 1024;
                             if (got_length[g] != 577) bad = bad | 2048;
@@ -1182,11 +1206,12 @@ module wetzlar_otas_tb;
                             $display("  record %0d (type %0h): report %016h %016h, mismatch mask %0h", e, expect_type[e],
                                      head, second, bad);
                             if (expect_type[e] == 4'h1) begin
-                                $display("    expected burst %0d nid2 %0d nid1 %0d ssb %0d hf %0d known %0d freq %0d..%0d rate %0d time %0d +- %0d power %0d quality %0d",
+                                $display("    expected burst %0d nid2 %0d nid1 %0d ssb %0d hf %0d known %0d freq %0d..%0d rate %0d time %0d +- %0d power %0d quality %0d stored %0d",
                                          field_of(e, 0), field_of(e, 1), field_of(e, 2), field_of(e, 3), field_of(e, 4),
                                          field_of(e, 5), field_of(e, 6), field_of(e, 7), field_of(e, 8), field_of(e, 9),
                                          field_of(e, 10), expect_type[e + 1] == 4'h6 ? field_of(e + 1, 0) : 0,
-                                         expect_type[e + 1] == 4'h6 ? field_of(e + 1, 1) : 0);
+                                         expect_type[e + 1] == 4'h6 ? field_of(e + 1, 1) : 0,
+                                         expect_type[e + 1] == 4'h6 ? field_of(e + 1, 2) : 0);
                             end else begin
                                 $display("    expected burst %0d nid2 %0d nid1 %0d ssb %0d count %0d word CRC %08h, received %0d words with CRC %08h",
                                          field_of(e, 0), field_of(e, 1), field_of(e, 2), field_of(e, 3), field_of(e, 4),
@@ -1210,12 +1235,12 @@ module wetzlar_otas_tb;
                         head = got_head[g];
                         bad = 0;
                         if (field_of(e, 0) != 32'hF && head[59:58] != field_of(e, 0)) bad = bad | 1;
-                        if (!close_to(head[31:0], field_of(e, 1), field_of(e, 2))) bad = bad | 2;
+                        if (!close_to(head[31:0], field_of(e, 1), FRAME_TOLERANCE)) bad = bad | 2;
                         if (!close_to({{8{head[55]}}, head[55:32]}, field_of(e, 3), field_of(e, 4))) bad = bad | 4;
                         if (head[57:56] != 0) bad = bad | 8;
                         if (bad != 0) begin
                             $display("  record %0d: correction report %016h (frame %0d, osc %0d), expected frame %0d +- %0d, osc %0d +- %0d, mismatch mask %0h",
-                                     e, head, $signed(head[31:0]), $signed(head[55:32]), $signed(field_of(e, 1)), field_of(e, 2),
+                                     e, head, $signed(head[31:0]), $signed(head[55:32]), $signed(field_of(e, 1)), FRAME_TOLERANCE,
                                      $signed(field_of(e, 3)), field_of(e, 4), bad);
                             fail("correction report differs from the reference model");
                         end
@@ -1232,10 +1257,12 @@ module wetzlar_otas_tb;
         reg [31:0] data;
         reg [31:0] mask;
         reg [31:0] value;
+        reg [31:0] tolerance;
         integer shift;
         integer width;
         begin
             mask = field_of(e, 2);
+            tolerance = field_of(e, 1) == REG_FRAME_ERROR ? FRAME_TOLERANCE : field_of(e, 5);
             ring_read(field_of(e, 1), data);
             shift = 0;
             while (shift < 31 && !mask[shift]) shift = shift + 1;
@@ -1246,11 +1273,11 @@ module wetzlar_otas_tb;
                 value = value | (32'hFFFF_FFFF << width);
             end
             $display("register %02h at %0t: field %0d, expected %0d +- %0d", field_of(e, 1), $time, $signed(value),
-                     $signed(field_of(e, 4)), field_of(e, 5));
-            if (!close_to(value, field_of(e, 4), field_of(e, 5))) begin
+                     $signed(field_of(e, 4)), tolerance);
+            if (!close_to(value, field_of(e, 4), tolerance)) begin
                 $display("  register %02h at %0s: field %0d (raw %08h), expected %0d +- %0d", field_of(e, 1),
                          field_of(e, 0) == AT_END ? "the end" : "a sample", $signed(value), data,
-                         $signed(field_of(e, 4)), field_of(e, 5));
+                         $signed(field_of(e, 4)), tolerance);
                 fail("register differs from the reference model");
             end
         end
@@ -1305,6 +1332,7 @@ module wetzlar_otas_tb;
             ring_expect(REG_DEADBAND, 32'd8, 32'hFFFF_FFFF);
             ring_expect(REG_HALF_FRAME, 32'd0, 32'hFFFF_FFFF);
             ring_expect(REG_HF_TIMEOUT, 32'd4, 32'hFFFF_FFFF);
+            ring_expect(REG_STORE_RATIO, 32'd1, 32'hFFFF_FFFF);
             ring_expect(REG_SAMPLE_COUNT, 32'd0, 32'hFFFF_FFFF);
             ring_expect(REG_BUSY_CYCLES, 32'd0, 32'hFFFF_FFFF);
             ring_expect(REG_DROP_COUNT, 32'd0, 32'hFFFF_FFFF);
@@ -1460,6 +1488,7 @@ module wetzlar_otas_tb;
     task play_idle_cycle;
         begin
             @(posedge clk_dfe);
+            #(DFE_INPUT_DELAY_NS);
             sample_valid <= 1'b0;
             idle_pattern = {idle_pattern[62:0], idle_pattern[63] ^ idle_pattern[62] ^ idle_pattern[60] ^ idle_pattern[59]};
             sample_data <= idle_pattern;
@@ -1471,6 +1500,7 @@ module wetzlar_otas_tb;
         input [63:0] data;
         begin
             @(posedge clk_dfe);
+            #(DFE_INPUT_DELAY_NS);
             sample_valid <= 1'b1;
             sample_data <= data;
             samples_sent = samples_sent + 1;
@@ -1864,6 +1894,13 @@ module wetzlar_otas_tb;
             "wrap_phase":   run_wrap_phase;
             "rate_switch":  run_rate_switch;
             "hf_timeout":   run_hf_timeout;
+            "peak_table":   run_peak_table;
+            "metric_tie":   run_metric_tie;
+            "reset_record": run_reset_record;
+            "frame_limit":  run_frame_limit;
+            "reset_release": run_reset_release;
+            "interferer":   run_whole_case("interferer", 0);
+            "reset_frame_start": run_reset_frame_start;
             default: begin
                 $display("BENCH FAIL unknown test %0s", test_name);
                 $finish;
@@ -2281,6 +2318,8 @@ module wetzlar_otas_tb;
             ring_write(8'h7F, 32'h2222_2222);
             ring_expect(8'h7F, 32'd0, 32'hFFFF_FFFF);
             ring_expect(8'h0A, 32'd0, 32'hFFFF_FFFF);
+            ring_write(8'h0C, 32'h3333_3333);
+            ring_expect(8'h0C, 32'd0, 32'hFFFF_FFFF);
             ring_expect(8'h1A, 32'd0, 32'hFFFF_FFFF);
             ring_expect(8'hF1, 32'd0, 32'hFFFF_FFFF);
             ring_write(REG_CONTROL, 32'hFFFF_FF80);
@@ -2290,6 +2329,10 @@ module wetzlar_otas_tb;
             ring_write(REG_HALF_FRAME, 32'h0000_0301);
             ring_expect(REG_HALF_FRAME, 32'd0, 32'hFFFF_FFFF);
             ring_expect(REG_HF_DISCARDS, 32'd0, 32'hFFFF_FFFF);
+            ring_write(REG_STORE_RATIO, 32'hFFFF_FFFC);
+            ring_expect(REG_STORE_RATIO, 32'd0, 32'hFFFF_FFFF);
+            ring_write(REG_STORE_RATIO, 32'h8000_0003);
+            ring_expect(REG_STORE_RATIO, 32'd3, 32'hFFFF_FFFF);
 
             // Core in reset: 11 and no access, RING_STATUS still 01, other nodes' frames pass
             #3.1;
@@ -2312,6 +2355,7 @@ module wetzlar_otas_tb;
             repeat (8) @(posedge clk_ring);
             ring_expect(REG_DEADBAND, 32'd8, 32'hFFFF_FFFF);
             ring_expect(REG_HOLDOVER, 32'd8, 32'hFFFF_FFFF);
+            ring_expect(REG_STORE_RATIO, 32'd1, 32'hFFFF_FFFF);
             ring_expect(REG_RING_STATUS, 32'd4, 32'hFFFF_FFFF);
 
             // FIFO overflow: counted drops, sticky STATUS bit cleared by writing 1
@@ -2444,6 +2488,662 @@ module wetzlar_otas_tb;
             end
             ring_expect(REG_HF_DISCARDS, 32'd1, 32'hFFFF_FFFF);
             check_corrections_applied;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Stimulus built from a case
+    // ------------------------------------------------------------------
+    // A PSS block is BLOCK_LENGTH samples of wrap_phase around the peak of its first window, which lies BLOCK_PEAK
+    // samples into the block. The correlator sees the same 128 samples before the peak as in the case, so the
+    // block's peak power is the power word of the case's first SSB report.
+    localparam integer BLOCK_LENGTH = 530;
+    localparam integer BLOCK_PEAK = 300;
+    localparam integer CAPTURE_LEAD = 135;
+    localparam integer CAPTURE_LENGTH = 1280;
+    reg  [63:0] block_words [0:BLOCK_LENGTH-1];
+    reg  [31:0] block_power;
+
+    task load_pss_block;
+        integer e;
+        integer k;
+        integer peak;
+        reg [31:0] period;
+        begin
+            load_case("wrap_phase");
+            period = 32'd2457600;
+            for (k = 0; k < config_count; k = k + 1) begin
+                if (config_address[k] == REG_SSB_PERIOD && config_sample[k] < 0) begin
+                    period = config_data[k];
+                end
+            end
+
+            // The first report's capture was scheduled by the peak one SSB period earlier
+            e = 0;
+            while (e < expect_count && expect_type[e] != 4'h1) begin
+                e = e + 1;
+            end
+            peak = ($signed(field_of(e, 9)) - 63 - $signed(period)) / case_spacing;
+            block_power = field_of(e + 1, 0);
+            for (k = 0; k < BLOCK_LENGTH; k = k + 1) begin
+                block_words[k] = samples[peak - BLOCK_PEAK + k];
+            end
+            $display("PSS block from wrap_phase sample %0d, peak %0d samples in, power %0d", peak - BLOCK_PEAK,
+                     BLOCK_PEAK, block_power);
+            expect_count = 0;
+            expected_reports = -1;
+        end
+    endtask
+
+    // I and Q of every antenna times 3/4, rounded toward zero
+    function [63:0] scaled_word;
+        input [63:0] word;
+        integer k;
+        integer part;
+        begin
+            for (k = 0; k < 8; k = k + 1) begin
+                part = $signed(word[8*k +: 8]) * 3;
+                part = part / 4;
+                scaled_word[8*k +: 8] = part[7:0];
+            end
+        end
+    endfunction
+
+    task clear_samples;
+        input integer count;
+        integer k;
+        begin
+            for (k = 0; k < count; k = k + 1) begin
+                samples[k] = 64'd0;
+                sample_gap[k] = 16;
+            end
+            sample_total = count;
+            extend_watchdog((1.3 * 16.0 * count) * dfe_period_ns + 400000.0);
+        end
+    endtask
+
+    // Registers of a built stimulus: the case's frame length and threshold, no corrections, Lmax 4 and case C
+    task start_built;
+        input [31:0] ssb_period;
+        begin
+            reset_all;
+            control_value = 32'd0;
+            case_write(REG_FRAME_CYCLES, SETUP_FRAME_CYCLES);
+            case_write(REG_SSB_PERIOD, ssb_period);
+            case_write(REG_PEAK_THRESHOLD, case_threshold);
+            case_write(REG_CONTROL, 32'h0000_0021);
+            core_rate = 0;
+            align_to_frame(case_lead, case_frame_cycles(0));
+        end
+    endtask
+
+    // The first SSB report after the samples, or none within the time that its FFT job takes
+    task wait_first_ssb_report;
+        output integer slot;
+        real started;
+        begin
+            started = $realtime;
+            extend_watchdog(300000.0);
+            while (ssb_reports == 0 && $realtime - started < 150000.0) begin
+                #1000;
+            end
+            slot = 0;
+            while (slot < got_reports && got_type[slot] != 4'h1) begin
+                slot = slot + 1;
+            end
+            if (ssb_reports == 0) begin
+                fail("no SSB report from the capture");
+                slot = -1;
+            end else begin
+                $display("first SSB report: burst %0d, nid2 %0d, nid1 %0d, SSB index %0d, half frame %0d (known %0d), freq %0d, rate %0d, quality %0d, peak time %0d, power %0d",
+                         got_head[slot][59:52], got_head[slot][51:50], got_head[slot][49:41], got_head[slot][40:35],
+                         got_head[slot][34], got_head[slot][33], got_head[slot][32:30], got_head[slot][29],
+                         got_head[slot][15:0], got_second[slot][63:32], got_second[slot][31:0]);
+            end
+        end
+    endtask
+
+    // Nine NID2 0 peaks in one window, 530 samples apart so that none merges with another. The first is 3/4 of the
+    // others' amplitude. The ninth finds the table full and, being stronger than the weakest entry, replaces the
+    // first, so the first capture of the next window is the second peak's, one SSB period later.
+    localparam integer TABLE_PEAKS = 9;
+    localparam integer TABLE_WINDOW = 4640;
+    task run_peak_table;
+        integer k;
+        integer j;
+        integer slot;
+        reg [31:0] want_time;
+        begin
+            load_pss_block;
+            clear_samples(TABLE_WINDOW + BLOCK_LENGTH + BLOCK_PEAK - CAPTURE_LEAD + CAPTURE_LENGTH + 32);
+            for (j = 0; j < TABLE_PEAKS; j = j + 1) begin
+                for (k = 0; k < BLOCK_LENGTH; k = k + 1) begin
+                    samples[j * BLOCK_LENGTH + k] = (j == 0) ? scaled_word(block_words[k]) : block_words[k];
+                end
+            end
+            want_time = 63 + 16 * (BLOCK_LENGTH + BLOCK_PEAK) + 16 * TABLE_WINDOW;
+            start_built(16 * TABLE_WINDOW);
+            play_samples(0, sample_total);
+            wait_first_ssb_report(slot);
+            if (slot >= 0) begin
+                if (got_head[slot][59:52] != 8'd1 || got_head[slot][51:50] != 2'd0) begin
+                    fail("first SSB report is not of burst 1 and NID2 0");
+                end
+                if (!close_to(got_second[slot][63:32], want_time, 16)) begin
+                    $display("  peak time %0d, expected %0d (second peak), the first peak would give %0d",
+                             got_second[slot][63:32], want_time, want_time - 16 * BLOCK_LENGTH);
+                    fail("full NID2 0 table: the stronger ninth peak did not replace the weakest entry");
+                end
+                if (got_second[slot][31:0] != block_power) begin
+                    fail("SSB report power is not the strongest peak of the window");
+                end
+            end
+            drain_reports(5000.0);
+            if (corr_reports != 0) begin
+                fail("correction report with CONTROL.CORR_ENABLE at 0");
+            end
+        end
+    endtask
+
+    // One PSS block, then a constant I = Q = 9 on every antenna over the whole capture. Every FFT output but bin 0
+    // is exactly zero, and bin 0 (k = 120) saturates at 127 in I and Q. It is SSS element 64 and, for NID mod 4 = 0,
+    // a DMRS element of symbols 1 and 3, so every NID1 and every i_bar scores the same. The first hypothesis must
+    // win both searches: NID1 0, then i_bar 0, with a quality of 0. No best metric exceeds K times the second, so the
+    // SSB is reported unstored and gives no record.
+    localparam integer TIE_WINDOW = 600;
+    localparam integer TIE_LEVEL_FROM = 700;
+    localparam [63:0] TIE_WORD = 64'h0909_0909_0909_0909;
+    task run_metric_tie;
+        integer k;
+        integer slot;
+        reg [31:0] want_time;
+        begin
+            load_pss_block;
+            clear_samples(TIE_WINDOW + BLOCK_PEAK - CAPTURE_LEAD + CAPTURE_LENGTH + 32);
+            for (k = 0; k < sample_total; k = k + 1) begin
+                if (k < BLOCK_LENGTH) begin
+                    samples[k] = block_words[k];
+                end else if (k >= TIE_LEVEL_FROM) begin
+                    samples[k] = TIE_WORD;
+                end
+            end
+            want_time = 63 + 16 * BLOCK_PEAK + 16 * TIE_WINDOW;
+            start_built(16 * TIE_WINDOW);
+            play_samples(0, sample_total);
+            wait_first_ssb_report(slot);
+            if (slot >= 0) begin
+                if (got_head[slot][32:30] != 3'd1) begin
+                    fail("PSS block did not give the 0 kHz offset that the equal metrics need");
+                end
+                if (got_head[slot][59:52] != 8'd1 || got_head[slot][51:50] != 2'd0 ||
+                    !close_to(got_second[slot][63:32], want_time, 16) || got_second[slot][31:0] != block_power) begin
+                    fail("SSB report of the capture has the wrong burst, NID2, peak time or power");
+                end
+                if (got_head[slot][49:41] != 9'd0 || got_head[slot][15:0] != 16'd0) begin
+                    fail("equal SSS metrics: NID1 is not the first hypothesis or the quality is not 0");
+                end
+                if (got_head[slot][40:35] != 6'd0 || got_head[slot][34] != 1'b0 || got_head[slot][33] != 1'b1) begin
+                    fail("equal DMRS metrics: the SSB index and half frame are not those of i_bar 0");
+                end
+                if (got_head[slot][28] !== 1'b0) begin
+                    fail("equal metrics: the SSB is reported as stored, although no best metric exceeds K times the second");
+                end
+            end
+            drain_reports(5000.0);
+            ring_expect(REG_SSB_COUNT, 32'd1, 32'hFFFF_FFFF);
+            ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+        end
+    endtask
+
+    // Core reset alone after the loop has seen a wrap, held for a ring read. The frame under way is first stretched
+    // to 1,228,800 cycles, the reset value, so that no frame start comes before the record whether or not the reset
+    // sends the reset value to the frame timer. The case is played again from sample 0, and the record of its first
+    // capture arrives before the next frame start, so the loop must drop it: RECORD_COUNT, FRAME_ERROR, DRIFT and
+    // OSC_CORR stay 0, the loop stays in search and no correction is requested.
+    task run_reset_record;
+        integer played;
+        integer slot;
+        integer frames_at_release;
+        reg [31:0] data;
+        begin
+            start_case("workload_n30");
+            play_samples(0, 16);
+            dfe_idle(40);
+            case_write(REG_FRAME_CYCLES, 32'd1228800);
+
+            @(posedge clk_ring);
+            #2.3;
+            rst_core_n = 1'b0;
+            repeat (6) @(posedge clk_ring);
+            ring_access(1'b0, REG_RECORD_COUNT, 32'd0, ST_REFUSED, data);
+            #3.1;
+            rst_core_n = 1'b1;
+            frames_at_release = frames_seen;
+            repeat (8) @(posedge clk_ring);
+            ring_expect(REG_FRAME_CYCLES, 32'd1228800, 32'hFFFF_FFFF);
+            ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+
+            // The case again from its first sample, without its FRAME_CYCLES
+            partial_case = 1'b1;
+            clear_bench_counts;
+            configure_case(1'b1);
+            played = 1401 + CAPTURE_LENGTH + 16;
+            play_samples(0, played);
+            wait_first_ssb_report(slot);
+            #2000;
+            if (frames_seen != frames_at_release) begin
+                fail("bench did not place the record before the first frame start after the core reset");
+            end
+            if (slot >= 0 && got_head[slot][28] !== 1'b1) begin
+                fail("SSB of the replayed case did not meet the storage rule, so the run tests nothing");
+            end
+            ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+            ring_expect(REG_FRAME_ERROR, 32'd0, 32'hFFFF_FFFF);
+            ring_expect(REG_DRIFT, 32'd0, 32'hFFFF_FFFF);
+            ring_expect(REG_OSC_CORR, 32'd0, 32'hFFFF_FFFF);
+            ring_expect(REG_STATUS, 32'd0, 32'h6);
+            ring_expect(REG_SSB_COUNT, 32'd1, 32'hFFFF_FFFF);
+            drain_reports(5000.0);
+            if (corr_reports != 0) begin
+                fail("correction requested before the first frame start after a core reset");
+            end
+            ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+            ring_expect(REG_SAMPLE_COUNT, played, 32'hFFFF_FFFF);
+            check_reports;
+            check_corrections_applied;
+        end
+    endtask
+
+    // Core reset across a frame start. The writer side of the FIFO must lose that frame start, so the loop has no
+    // wrap until the first frame start after the release. After the reset the frame under way is stretched to
+    // 1,228,800 cycles and workload_n30 is played from sample 0 without alignment, so its first record arrives
+    // before any frame start and must be dropped. The case's FRAME_CYCLES is then written, which ends the long
+    // frame at once. The second record is measured against that frame start and asks for a correction of its
+    // error, which the bench derives from the model's error against the case's own wrap.
+    real last_frame_start_time = -1.0;
+    real first_sample_time = -1.0;
+
+    always @(posedge clk_dfe) begin
+        if (timing_frame_start) begin
+            last_frame_start_time = $realtime;
+        end
+    end
+
+    task run_reset_frame_start;
+        integer seen;
+        integer in_reset;
+        integer released;
+        integer wrap_offset;
+        integer model_error;
+        integer expected_error;
+        integer e;
+        integer case_length;
+        begin
+            load_case("workload_n30");
+            case_length = case_frame_cycles(0);
+            reset_all;
+            control_value = 32'd0;
+            case_write(REG_FRAME_CYCLES, SETUP_FRAME_CYCLES);
+            configure_case(1'b1);
+            seen = frames_seen;
+            while (frames_seen == seen) begin
+                @(posedge clk_dfe);
+            end
+
+            // Reset from early in a setup frame until just after the next frame start
+            @(posedge clk_ring);
+            #2.3;
+            rst_core_n = 1'b0;
+            in_reset = frames_seen;
+            while (frames_seen == in_reset) begin
+                @(posedge clk_dfe);
+            end
+            repeat (6) @(posedge clk_ring);
+            #3.1;
+            rst_core_n = 1'b1;
+            released = frames_seen;
+            if (released != in_reset + 1) begin
+                fail("bench did not place exactly one frame start inside the core reset");
+            end
+            repeat (8) @(posedge clk_ring);
+            case_write(REG_FRAME_CYCLES, 32'd1228800);
+            configure_case(1'b1);
+
+            fork
+                play_samples(0, sample_total);
+                begin
+                    @(posedge clk_dfe);
+                    while (sample_valid !== 1'b1) begin
+                        @(posedge clk_dfe);
+                    end
+                    first_sample_time = $realtime;
+                end
+                begin
+                    while (ssb_reports == 0) begin
+                        #1000;
+                    end
+                    #2000;
+                    if (frames_seen != released) begin
+                        fail("bench did not place the first record before the first frame start after the release");
+                    end
+                    ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+                    ring_expect(REG_FRAME_ERROR, 32'd0, 32'hFFFF_FFFF);
+                    if (corr_reports != 0) begin
+                        fail("correction requested before the first frame start after a core reset");
+                    end
+                    case_write(REG_FRAME_CYCLES, case_length);
+                    while (frames_seen == released) begin
+                        @(posedge clk_dfe);
+                    end
+                    if (corr_reports != 0) begin
+                        fail("correction requested before the first frame start after a core reset");
+                    end
+                    ring_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF);
+                end
+            join
+
+            // The model's error is against the wrap lead cycles before sample 0, and this frame start lies wrap_offset after it
+            wrap_offset = $rtoi((last_frame_start_time - first_sample_time) / dfe_period_ns + 0.5);
+            model_error = 0;
+            for (e = 0; e < expect_count; e = e + 1) begin
+                if (expect_type[e] == 4'h3) begin
+                    model_error = $signed(field_of(e, 1));
+                end
+            end
+            expected_error = (model_error - case_lead - wrap_offset) % case_length;
+            if (expected_error < 0) begin
+                expected_error = expected_error + case_length;
+            end
+            if (expected_error >= case_length / 2) begin
+                expected_error = expected_error - case_length;
+            end
+            $display("first frame start after the release %0d cycles after sample 0, expected frame error %0d",
+                     wrap_offset, expected_error);
+            for (e = 0; e < expect_count; e = e + 1) begin
+                if (expect_type[e] == 4'h3) begin
+                    expect_field[e * 11 + 1] = expected_error;
+                end
+            end
+
+            wait_samples_processed(sample_total, 200);
+            drain_reports(5000.0);
+            check_reports;
+            ring_expect(REG_RECORD_COUNT, 32'd1, 32'hFFFF_FFFF);
+            ring_expect(REG_FRAME_ERROR, expected_error, 32'hFFFF_FFFF);
+            ring_expect(REG_SSB_COUNT, 32'd2, 32'hFFFF_FFFF);
+            ring_expect(REG_SAMPLE_COUNT, sample_total, 32'hFFFF_FFFF);
+            ring_expect(REG_DROP_COUNT, 32'd0, 32'hFFFF_FFFF);
+            ring_expect(REG_STATUS, 32'd0, 32'h6);
+            check_corrections_applied;
+        end
+    endtask
+
+    // FRAME_CYCLES write to the frame timer's limit. Counted from the clk_core edge at which the write takes effect
+    // (W), the frame timer must use the new length from the fifth or the sixth clk_dfe edge on in a zero-delay
+    // simulation, and between one clk_core cycle plus four and plus six clk_dfe cycles after W. A frame that is
+    // already longer ends at that edge, and the bench sees timing_frame_start two edges later. The ports do not show W, so the run takes it from the ring access path of the RTL: byte 7 of the write
+    // arrives at ring edge R0, the node starts the request at R0 + 2, and the write is made at the fourth clk_core
+    // edge after that. Each write resumes clk_pll and clk_ring LIMIT_STEP_NS later against clk_dfe than the one
+    // before, which moves W across a whole clk_dfe period, so that some writes find a clk_dfe edge within one
+    // clk_core cycle after W and others do not.
+    localparam integer LIMIT_TRIALS = 17;
+    localparam real    LIMIT_STEP_NS = 0.5;
+    localparam integer LIMIT_LONG = 2048;
+    localparam integer LIMIT_SHORT = 64;
+    localparam integer LIMIT_RING_WAIT = 26;
+    localparam integer RING_EDGES_TO_REQUEST = 2;
+    localparam integer CORE_EDGES_TO_WRITE = 4;
+    localparam integer LIMIT_FIRST_EDGE = 5;
+    localparam integer LIMIT_LAST_EDGE = 6;
+
+    // Number of the first edge of a clock after a time, from the edges kept
+    function integer core_edge_after;
+        input real at;
+        integer c;
+        begin
+            core_edge_after = -1;
+            for (c = core_cycle; c > core_cycle - 4095 && c > 0; c = c - 1) begin
+                if (core_edge_time[c % 4096] > at) begin
+                    core_edge_after = c;
+                end
+            end
+        end
+    endfunction
+
+    function integer dfe_edge_after;
+        input real at;
+        integer d;
+        begin
+            dfe_edge_after = -1;
+            for (d = dfe_cycle; d > dfe_cycle - 1023 && d > 0; d = d - 1) begin
+                if (dfe_edge_time[d % 1024] > at) begin
+                    dfe_edge_after = d;
+                end
+            end
+        end
+    endfunction
+
+    task run_frame_limit;
+        integer trial;
+        integer index;
+        integer seen;
+        integer write_edge;
+        integer first_dfe;
+        integer cut;
+        integer used;
+        integer near;
+        integer far;
+        integer counts [0:15];
+        reg [63:0] answer;
+        real request_time;
+        real write_time;
+        real core_period;
+        real used_time;
+        begin
+            reset_all;
+            extend_watchdog(LIMIT_TRIALS * (LIMIT_LONG + 400) * dfe_period_ns + 200000.0);
+            case_write(REG_FRAME_CYCLES, LIMIT_LONG);
+            near = 0;
+            far = 0;
+            for (used = 0; used < 16; used = used + 1) begin
+                counts[used] = 0;
+            end
+            for (trial = 0; trial < LIMIT_TRIALS; trial = trial + 1) begin
+                seen = frames_seen;
+                pll_running = 1'b0;
+                ring_running = 1'b0;
+                while (frames_seen == seen) begin
+                    @(posedge clk_dfe);
+                end
+                #(trial * LIMIT_STEP_NS);
+                pll_running = 1'b1;
+                ring_running = 1'b1;
+                repeat (LIMIT_RING_WAIT) @(posedge clk_ring);
+
+                // A write that finds the frame under way already longer than the new value
+                frame_cycles_announce(LIMIT_SHORT);
+                seen = frames_seen;
+                ring_queue_frame(ring_frame_bytes(NODE_ID, 1'b1, REG_FRAME_CYCLES, LIMIT_SHORT), 8, index);
+                ring_wait_answer(index, answer);
+                if (answer[9:8] !== ST_DONE) begin
+                    fail("FRAME_CYCLES write not answered 01");
+                end
+                frame_cycles_written(LIMIT_SHORT);
+                while (frames_seen == seen) begin
+                    @(posedge clk_dfe);
+                end
+                cut = frame_start_edge[(seen + 1) % 16];
+
+                request_time = rin_time[(tx_sent[(index + 7) % 4096] + RING_EDGES_TO_REQUEST) % 4096];
+                write_edge = core_edge_after(request_time) + CORE_EDGES_TO_WRITE - 1;
+                write_time = core_edge_time[write_edge % 4096];
+                core_period = core_edge_time[(write_edge + 1) % 4096] - write_time;
+                first_dfe = dfe_edge_after(write_time);
+                used = cut - 1 - first_dfe;
+                if (dfe_edge_time[first_dfe % 1024] - write_time <= core_period) begin
+                    near = near + 1;
+                end else begin
+                    far = far + 1;
+                end
+                $display("FRAME_CYCLES write %0d: first clk_dfe edge %0.3f ns after the write, new length used from clk_dfe edge %0d after it",
+                         trial, dfe_edge_time[first_dfe % 1024] - write_time, used);
+                if (used >= 0 && used < 16) begin
+                    counts[used] = counts[used] + 1;
+                end
+                if (used < LIMIT_FIRST_EDGE || used > LIMIT_LAST_EDGE) begin
+                    fail("FRAME_CYCLES write not used from the fifth or sixth clk_dfe edge after it");
+                end
+                used_time = used >= 1 && used < 64 ? dfe_edge_time[(first_dfe + used - 1) % 1024] - write_time : 0.0;
+                if (used_time < core_period + 4.0 * dfe_period_ns - 0.001 ||
+                    used_time > core_period + 6.0 * dfe_period_ns + 0.001) begin
+                    $display("  new length used %0.3f ns after the write", used_time);
+                    fail("FRAME_CYCLES write not used between one clk_core cycle plus four and plus six clk_dfe cycles after it");
+                end
+                case_write(REG_FRAME_CYCLES, LIMIT_LONG);
+            end
+            $display("FRAME_CYCLES latency: %0d writes, %0d from the fifth clk_dfe edge, %0d from the sixth, %0d with a clk_dfe edge within a clk_core cycle of the write; %0d frames judged",
+                     LIMIT_TRIALS, counts[5], counts[6], near, frames_judged);
+            if (near == 0 || far == 0) begin
+                fail("bench did not place writes both near and far from a clk_dfe edge");
+            end
+        end
+    endtask
+
+    // Core reset release, one sample access per reset. The core's state at clk_core edge `access` (counted from the
+    // rise of rst_core_n) reaches the writer side of the FIFO at the next two clk_dfe edges, and the sample taken at
+    // the second of them is the access. The first lies between clk_core edges access and access + 1. The sample is
+    // processed only if the core runs at edge access, which in a zero-delay simulation means from the ninth edge on,
+    // and the sample one clk_dfe cycle later must be processed in every case. The rise is placed at
+    // RELEASE_POSITIONS points of a clk_pll period, with the block in n30 or n15 before the reset.
+    localparam integer RELEASE_POSITIONS = 4;
+    localparam real    RELEASE_MARGIN_NS = 0.1;
+    integer release_failures = 0;
+
+    task core_release_access;
+        input integer rate;
+        input integer position;
+        input integer access;
+        real    fraction;
+        real    pll_period;
+        real    dfe_period;
+        real    last_pll;
+        real    target;
+        real    pll_edge;
+        real    rise_time;
+        real    slack;
+        integer steps;
+        integer edges;
+        integer c;
+        reg [31:0] count;
+        reg [31:0] drops;
+        begin
+            fraction = 0.15 + 0.7 * position / (RELEASE_POSITIONS - 1);
+            control_value = 32'd0;
+            if (rate) begin
+                set_rate(1);
+            end
+            @(posedge clk_ring);
+            #2.3;
+            rst_core_n = 1'b0;
+            repeat (6) @(posedge clk_ring);
+
+            // Edge times from the free-running clocks
+            @(posedge clk_pll);
+            last_pll = $realtime;
+            @(posedge clk_pll);
+            pll_period = $realtime - last_pll;
+            last_pll = $realtime;
+            @(posedge clk_dfe);
+            target = $realtime;
+            @(posedge clk_dfe);
+            dfe_period = $realtime - target;
+            target = $realtime + 2.0 * dfe_period;
+            steps = 0;
+            slack = 0.0;
+            while (steps == 0) begin
+                target = target + dfe_period;
+                pll_edge = last_pll;
+                while (pll_edge + (access + 1) * pll_period <= target) begin
+                    pll_edge = pll_edge + pll_period;
+                end
+                slack = target - (pll_edge + access * pll_period);
+                if (pll_edge > $realtime + 0.5 && slack > RELEASE_MARGIN_NS && slack < pll_period - RELEASE_MARGIN_NS) begin
+                    steps = 1;
+                end
+            end
+            rise_time = pll_edge + fraction * pll_period;
+
+            fork
+                begin
+                    #(rise_time - $realtime);
+                    rst_core_n = 1'b1;
+                end
+                // The port changes an input delay after each clk_dfe edge, so that the edge after it takes the value
+                begin
+                    while ($realtime < target - 0.01) begin
+                        @(posedge clk_dfe);
+                    end
+                    #(DFE_INPUT_DELAY_NS);
+                    sample_valid <= 1'b1;
+                    sample_data <= samples[0];
+                    @(posedge clk_dfe);
+                    #(DFE_INPUT_DELAY_NS);
+                    sample_data <= samples[1];
+                    @(posedge clk_dfe);
+                    #(DFE_INPUT_DELAY_NS);
+                    sample_valid <= 1'b0;
+                end
+            join
+
+            // The placement: clk_core edges between the rise and the first clk_dfe edge
+            edges = 0;
+            for (c = core_cycle; c > core_cycle - 4095 && c > 0; c = c - 1) begin
+                if (core_edge_time[c % 4096] > rise_time && core_edge_time[c % 4096] < target) begin
+                    edges = edges + 1;
+                end
+            end
+            if (edges != access) begin
+                $display("  %0d clk_core edges between the rise and the clk_dfe edge, wanted %0d", edges, access);
+                fail("bench did not place the sample access at the intended clk_core edge");
+            end
+
+            dfe_idle(64);
+            ring_read(REG_SAMPLE_COUNT, count);
+            ring_read(REG_DROP_COUNT, drops);
+            $display("core release in %0s, rise %0.2f into a clk_pll period, access at clk_core edge %0d: %0s (%0d processed)",
+                     rate ? "n15" : "n30", fraction, access, count == 2 ? "taken" : "dropped", count);
+            if (drops != 0) begin
+                fail("sample dropped at a core reset counted in DROP_COUNT");
+            end
+            if (count == 0) begin
+                fail("sample one clk_dfe cycle after the access was not processed");
+            end
+            if (access < CORE_RUN_EDGE && count != 1) begin
+                release_failures = release_failures + 1;
+                fail("sample taken while the core domain is still in reset");
+            end
+            if (access >= CORE_RUN_EDGE && count != 2) begin
+                release_failures = release_failures + 1;
+                fail("sample after the core domain's release was dropped");
+            end
+        end
+    endtask
+
+    task run_reset_release;
+        integer rate;
+        integer position;
+        begin
+            reset_all;
+            extend_watchdog(200000.0);
+            samples[0] = 64'h0102_0304_0506_0708;
+            samples[1] = 64'hF1F2_F3F4_F5F6_F7F8;
+            for (rate = 0; rate < 2; rate = rate + 1) begin
+                for (position = 0; position < RELEASE_POSITIONS; position = position + 1) begin
+                    core_release_access(rate, position, 5);
+                    core_release_access(rate, position, CORE_RUN_EDGE - 1);
+                    core_release_access(rate, position, CORE_RUN_EDGE);
+                end
+            end
         end
     endtask
 
