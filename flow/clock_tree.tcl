@@ -35,10 +35,25 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: [expr {[llength $sram_pins] / 2}] SRAM clock pins taken off"
 
+# Clock gates
+# An ICGx1 took 36 ps into its gated tree's first buffer. The gates are sized up in SLVT before the tree is built
+# around them. The divider flop stays x1: the x3 flop took 67 ps from clock to QN against 60 at this light load.
+set db [ord::get_db]
+set gate_master ICGx3_ASAP7_75t_SL
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $gate_master]
+        incr gates
+    }
+}
+puts "clock_tree: $gates clock gates on $gate_master"
+
 # Root buffer beside the rate mux
 # The mux's NAND3x1 drove the first tree buffers 20 um away, 7 fF in all, and gave them 100 ps of slew at SS.
 # One small buffer next to it keeps that gate's load close to the n30 leg gate's, which the duty cycle needs too.
-set db [ord::get_db]
+# Its master is chosen with the rate mux's duty cycle in view and is set here only.
+set mux_buffer_master BUFx4_ASAP7_75t_SL
 set mux [$block findInst u_clock_gen.u_mux_out_nand]
 set core_net [[$mux findITerm Y] getNet]
 set root_net [odb::dbNet_create $block clk_core_root]
@@ -49,37 +64,61 @@ foreach load [$core_net getITerms] {
         $load connect $root_net
     }
 }
-set root_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] clkroot_clk_core]
+set root_buffer [odb::dbInst_create $block [$db findMaster $mux_buffer_master] clkroot_clk_core]
 [$root_buffer findITerm A] connect $core_net
 [$root_buffer findITerm Y] connect $root_net
 set mux_box [$mux getBBox]
 $root_buffer setLocation [$mux_box xMax] [$mux_box yMin]
 $root_buffer setPlacementStatus PLACED
 
+# Generator cells held in place
+# The builder moves the cell that drives a tree's root to the tree's centre. It took the clk_dfe mux's output gate
+# 60 um from the gate ahead of it, which then drove that wire at 282 ps of slew (clk_dfe 358 ps). The generator's
+# cells are put back after the tree, and each one that drives a tree gets a BUFx12 beside it for the wire to the
+# tree's first buffer. With that first buffer moved beside the gate instead, the clk_dfe skew went from 29 to 65 ps.
+set generator_places [dict create]
+foreach inst [$block getInsts] {
+    if {[string match u_clock_gen.* [$inst getName]]} {
+        dict set generator_places [$inst getName] [$inst getLocation]
+    }
+}
+
 # Trees
 # Clusters of 20 registers within 40 um and a buffer every 80 um gave the fewest levels at the same skew. The
 # clock gates count as macros here, and clusters of two within 40 um keep their leaves off 40 fF of wire.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set leaf_diameter 40
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
+    -sink_clustering_size 20 -sink_clustering_max_diameter $leaf_diameter -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
     -distance_between_buffers 80 -macro_clustering_size 2 -macro_clustering_max_diameter 40 -balance_levels \
     -repair_clock_nets -apply_ndr none
 
-# First buffers beside the root buffer
-# The builder puts the first buffer of the clock-gate branch at that branch's centre, 55 um from the mux, and the
-# small root buffer then drove 14 fF. Moved next to it, each first buffer drives its own long wire.
-set root_box [$root_buffer getBBox]
-set offset 0
-foreach load [$root_net getITerms] {
-    if {![$load isInputSignal]} {
+# Generator cells put back
+set restored 0
+dict for {name place} $generator_places {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] eq $place} {
         continue
     }
-    set inst [$load getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-        $inst setLocation [expr {[$root_box xMax] + $offset}] [$root_box yMin]
-        incr offset [[$inst getMaster] getWidth]
+    $inst setLocation {*}$place
+    incr restored
+    set tree_net [[$inst getFirstOutput] getNet]
+    if {[$tree_net getSigType] ne "CLOCK"} {
+        continue
     }
+    set gate_net [odb::dbNet_create $block [$tree_net getName]_gate]
+    $gate_net setSigType CLOCK
+    [$inst getFirstOutput] disconnect
+    [$inst getFirstOutput] connect $gate_net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkroot_[$tree_net getName]]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $tree_net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "clock_tree: [$inst getName] put back, [$buffer getName] beside it"
 }
+puts "clock_tree: $restored generator cells put back"
 
 # Delay buffers ahead of the register tree
 # The builder pads the register branch until it matches its estimate for the clock-gate branch, and overshoots:
@@ -133,6 +172,23 @@ foreach load [$root_net getITerms] {
     }
 }
 puts "clock_tree: $pads delay buffers taken off the register branch"
+
+# First buffers beside the root buffer
+# The builder puts the first buffer of each branch at that branch's centre, up to 55 um from the mux, and the
+# small root buffer then drove 14 fF. Moved next to it, each first buffer drives its own long wire. This follows
+# the bypass above, whose register-tree buffer had stayed 27 um away.
+set root_box [$root_buffer getBBox]
+set offset 0
+foreach load [$root_net getITerms] {
+    if {![$load isInputSignal]} {
+        continue
+    }
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setLocation [expr {[$root_box xMax] + $offset}] [$root_box yMin]
+        incr offset [[$inst getMaster] getWidth]
+    }
+}
 
 # clk_pll unbuffered
 # The builder gives clk_pll's eleven synchronizer and divider flops a register tree, and its first two buffers
@@ -201,6 +257,151 @@ $pll_sync_buffer setLocation [[$pll_pin getBBox] xMin] [[$pll_pin getBBox] yMax]
 $pll_sync_buffer setPlacementStatus PLACED
 puts "clock_tree: clk_pll drives $found and clkbuf_pll_sync, which drives [llength [$pll_sync_net getITerms]] pins"
 
+# Leaf diameter
+# The builder's cluster diameter is only a target. It put ring-node flops up to 156 um apart on one leaf, whose
+# slew at TT reached 104 ps. A leaf whose register sinks lie further apart than 90% of the diameter is split by
+# halving along its longer side, and each part after the largest gets a buffer of the leaf's own master, fed from
+# the leaf's input net and placed by the sink nearest the part's centre. The margin leaves room for legalization
+# before the check at the end of this stage.
+proc leaf_sinks {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend points [list $iterm $x $y]
+    }
+    return $points
+}
+
+proc leaf_span {points} {
+    set span 0
+    foreach a $points {
+        foreach b $points {
+            set span [expr {max($span, abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2]))}]
+        }
+    }
+    return $span
+}
+
+proc halve {points limit} {
+    if {[llength $points] < 2 || [leaf_span $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [halve [lrange $sorted 0 [expr {$middle - 1}]] $limit] [halve [lrange $sorted $middle end] $limit]]
+}
+
+proc wide_leaves {limit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set span [leaf_span [leaf_sinks $net]]
+        if {$span > $limit} {
+            lappend found [list $inst $span]
+        }
+    }
+    return $found
+}
+
+# Location of the sink nearest the sinks' centre, which is clear of macros and their halos
+proc leaf_spot {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 1]
+        incr y [lindex $point 2]
+    }
+    set x [expr {$x / [llength $points]}]
+    set y [expr {$y / [llength $points]}]
+    set best ""
+    foreach point $points {
+        set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set spot [lrange $point 1 2]
+        }
+    }
+    return $spot
+}
+
+set units [$block getDbUnitsPerMicron]
+set split_limit [expr {round(0.9 * $leaf_diameter * $units)}]
+set splits 0
+foreach entry [wide_leaves $split_limit] {
+    lassign $entry leaf span
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
+        [halve [leaf_sinks [[$leaf findITerm Y] getNet]] $split_limit]]
+    set feed [[$leaf findITerm A] getNet]
+    lassign [leaf_spot [lindex $groups 0]] x y
+    $leaf setLocation $x $y
+    foreach group [lrange $groups 1 end] {
+        set name clkbuf_split_[incr splits]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [leaf_spot $group] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    puts [format "clock_tree: %s split in %d, sinks %.1f um apart" [$leaf getName] [llength $groups] \
+        [expr {$span / double($units)}]]
+}
+puts "clock_tree: $splits leaf buffers added for the leaf diameter"
+
+# Where the centre of a cluster falls on a macro or its halo, the builder puts the leaf buffer outside, and one
+# such leaf at the NE macro row drove sinks 31 to 62 um away (64 ps of slew at TT). A leaf buffer further than
+# half the diameter from its nearest sink moves to the sink nearest the centre.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set points [leaf_sinks $net]
+    if {[llength $points] == 0} {
+        continue
+    }
+    lassign [$inst getLocation] bx by
+    set nearest [tcl::mathfunc::min {*}[lmap point $points {
+        expr {abs([lindex $point 1] - $bx) + abs([lindex $point 2] - $by)}
+    }]]
+    if {$nearest > $leaf_diameter * $units / 2} {
+        lassign [leaf_spot $points] x y
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "clock_tree: $moved leaf buffers moved to their sinks"
+
 # Leaf buffers of each register tree, by the root net reached through buffers only
 proc buffer_root {inst} {
     set net [[$inst findITerm A] getNet]
@@ -245,8 +446,8 @@ foreach inst [$block getInsts] {
 
 # SRAM clock pins on leaves of their own
 # An SRAM clock pin is 25 fF, as much as 50 flops, and two of them on one register leaf gave the latest arrival of
-# the tree. Each pin gets a BUFx12 at the macro edge, fed from the net that feeds the nearest leaf, so that it
-# arrives with the leaves.
+# the tree. Each pin gets a BUFx24 at the macro edge, fed from the net that feeds the nearest leaf, so that it
+# arrives with the leaves. A BUFx12 there took 48 ps and made the SRAMs the latest sinks.
 set sram_leaf 0
 foreach {pin root} $sram_pins {
     if {![dict exists $leaves $root]} {
@@ -270,7 +471,7 @@ foreach {pin root} $sram_pins {
     }
     set feed [[$best findITerm A] getNet]
     set name clkbuf_sram_[incr sram_leaf]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] $name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] $name]
     set leaf_net [odb::dbNet_create $block ${name}_net]
     $leaf_net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -309,9 +510,10 @@ $divider_buffer setLocation [$divider_box xMax] [$divider_box yMin]
 $divider_buffer setPlacementStatus PLACED
 
 # Late gated trees
-# The builder places each gated tree's first buffer at that tree's centre, so an ICGx1 drives up to 7 fF of wire
+# The builder places each gated tree's first buffer at that tree's centre, so an ICGx1 drove up to 7 fF of wire
 # (50 ps at SS). Where a gated tree's latest register arrives after the register tree's latest, that buffer is
-# moved next to the clock gate, which takes about 25 ps off. Earlier gated trees are left as built.
+# moved next to the clock gate, which takes about 25 ps off, and the delay buffers that the builder put ahead of
+# the gate for balance are taken out (24 ps in r3a). Earlier gated trees are left as built.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -364,6 +566,14 @@ foreach gate [$block getInsts] {
     set gate_latest [dict get $latest [$gate getName]]
     if {$gate_latest <= $tree_latest} {
         continue
+    }
+    set feed [[$gate findITerm CLK] getNet]
+    set driver [$feed getFirstOutput]
+    while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]] && \
+            [llength [$feed getITerms]] == 2} {
+        bypass_buffer [$driver getInst]
+        set feed [[$gate findITerm CLK] getNet]
+        set driver [$feed getFirstOutput]
     }
     set gate_box [$gate getBBox]
     set offset 0
@@ -436,6 +646,9 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# The rate mux's n30 path stays out of every repair from here on
+source [file join $flow_dir clock_mux.tcl]
+
 # Repair at both corners
 detailed_placement
 estimate_parasitics -placement
@@ -450,5 +663,15 @@ puts [format "clock_tree: setup_wns_ps %.1f hold_wns_ps %.1f" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Leaf diameter after legalization
+set wide [wide_leaves [expr {$leaf_diameter * $units}]]
+foreach entry $wide {
+    lassign $entry leaf span
+    puts [format "clock_tree: leaf %s has sinks %.1f um apart" [$leaf getName] [expr {$span / double($units)}]]
+}
+if {[llength $wide]} {
+    error "clock_tree: [llength $wide] leaves wider than $leaf_diameter um"
+}
 
 write_db $out/cts.odb

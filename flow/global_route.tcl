@@ -71,4 +71,7 @@ estimate_parasitics -global_routing
 puts [format "global_route: after repair setup_wns_ps %.1f hold_wns_ps %.1f" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# clk_pll's guides onto the M6 trunk, after the last incremental route
+source [file join $flow_dir clock_mux.tcl]
+
 write_db $out/grt.odb

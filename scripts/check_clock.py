@@ -6,12 +6,13 @@ import sys
 from pathlib import Path
 
 MODES = ("n30", "n15", "shift")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "FF", "TT")
 CLOCKS = ("clk_core", "clk_dfe", "clk_ring")
 
-# Limits in ns
+# Limits in ns; clock slew at the register clock pins is judged at TT, as in sign-off
 INSERTION_LIMITS = {"clk_core": 0.420, "clk_dfe": 0.350}
 SKEW_LIMIT = 0.080
+CLOCK_SLEW_LIMIT = 0.060
 
 NUMBER = r"(-?\d+\.\d+)"
 
@@ -37,6 +38,11 @@ def read_report(path, mode, corner):
             figures[(clock, "skew")] = float(match.group(1))
         else:
             problems.append(f"{path}: no skew for {clock}")
+        match = re.search(rf"^clock_slew {clock} {mode} {corner} max {NUMBER} \S+$", text, re.MULTILINE)
+        if match:
+            figures[(clock, "slew")] = float(match.group(1))
+        else:
+            problems.append(f"{path}: no clock slew for {clock}")
     for check in ("setup_wns", "hold_wns"):
         match = re.search(rf"^slack {mode} {corner} {check} {NUMBER}$", text, re.MULTILINE)
         if match:
@@ -68,6 +74,11 @@ def check(folder):
                 spread = figures[(clock, "max")] - figures[(clock, "min")]
                 if abs(spread - value) > 0.0015:
                     misses.append(f"{where}: {clock} skew {value:.3f} ns disagrees with insertion {spread:.3f}")
+            if corner == "TT":
+                for clock in CLOCKS:
+                    value = figures[(clock, "slew")]
+                    if value > CLOCK_SLEW_LIMIT:
+                        misses.append(f"{where}: {clock} clock slew {value:.4f} ns over {CLOCK_SLEW_LIMIT:.3f}")
             if corner == "SS" and figures["setup_wns"] < 0:
                 misses.append(f"{where}: setup WNS {figures['setup_wns']:.3f} ns")
             if corner == "FF" and figures["hold_wns"] < 0:
