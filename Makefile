@@ -41,8 +41,26 @@ define run_stage
 	fi
 endef
 
-# reports(stage): timing in every mode, then area and cell counts
-reports = for mode in $(MODES); do REPORT_STAGE=$(1) REPORT_MODE=$$mode $(OPENROAD) $(REPORT) || exit 1; done
+# side_by_side(jobs): run each line of standard input as a shell command, at most jobs at a time. xargs exits
+# non-zero when any line fails, and every line still runs.
+side_by_side = xargs -r -d '\n' -P $(1) -I{} sh -c {}
+
+# session(log, command): one line for side_by_side, with its own log, whose end is printed if it fails
+session = echo "( $(2) ) > $(1) 2>&1 || { tail -n 20 $(1); echo 'failed, log in $(1)'; exit 1; }"
+
+# require(files): a report that a session did not write fails the stage
+require = for file in $(1); do [ -s $$file ] || { echo "missing $$file"; exit 1; }; done
+
+# Report sessions are single-threaded, so up to THREADS of them run at once. Views sessions take two threads.
+VIEWS_JOBS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
+
+# reports(stage): timing in every mode, one session each, and area and cell counts from the n30 one
+report_files = $(BUILD_DIR)/$(1)/design.rpt $(foreach mode,$(MODES),$(BUILD_DIR)/$(1)/timing_$(mode).rpt)
+reports = rm -f $(report_files) && \
+	for mode in $(MODES); do \
+		$(call session,$(BUILD_DIR)/$(1)/report_$$mode.log,REPORT_STAGE=$(1) REPORT_MODE=$$mode $(OPENROAD) $(REPORT)); \
+	done | $(call side_by_side,$(THREADS)) && \
+	$(call require,$(report_files))
 
 synth:
 	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl,$(RTL_FILES) $(ABC_DELAY_PS),\
@@ -68,21 +86,30 @@ place: gpl
 	$(call run_stage,place,$(BUILD_DIR)/gpl/gpl.odb $(SETTINGS) flow/detail_place.tcl $(SDC) $(REPORT),,\
 		$(OPENROAD) flow/detail_place.tcl && $(call reports,place))
 
-# routed_reports(stage, spef): timing in every mode at both corners with extracted parasitics
-routed_reports = for mode in $(MODES); do for corner in SS FF; do REPORT_STAGE=$(1) REPORT_MODE=$$mode \
-		REPORT_CORNER=$$corner REPORT_SPEF=$(2) $(OPENROAD) $(REPORT) || exit 1; done; done
+# routed_report_lines(stage, spef): timing in every mode at both corners with extracted parasitics
+routed_report_files = $(BUILD_DIR)/$(1)/design.rpt \
+	$(foreach mode,$(MODES),$(BUILD_DIR)/$(1)/timing_$(mode).rpt $(BUILD_DIR)/$(1)/timing_$(mode)_FF.rpt)
+routed_report_lines = for mode in $(MODES); do for corner in SS FF; do \
+		$(call session,$(BUILD_DIR)/$(1)/report_$${mode}_$$corner.log,REPORT_STAGE=$(1) REPORT_MODE=$$mode \
+		REPORT_CORNER=$$corner REPORT_SPEF=$(2) $(OPENROAD) $(REPORT)); done; done
 
-# clock_reports(stage, spef): insertion, skew and slack in each mode and corner, from the project's clock report
-clock_reports = for mode in $(MODES); do for corner in SS FF; do \
-		CLOCK_DB=$(BUILD_DIR)/$(1)/$(1).odb CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(2) $(OPENROAD) scripts/clock_report.tcl \
-		> $(BUILD_DIR)/$(1)/clock_$${mode}_$${corner}.rpt || exit 1; done; done
+# clock_report_lines(stage, spef): insertion, skew, clock slew and slack in each mode and corner, from the
+# project's clock report; TT is there for the clock slew limit. The report is the session's standard output, and
+# its errors go to the stage log.
+clock_report_files = $(foreach mode,$(MODES),$(foreach corner,SS FF TT,$(BUILD_DIR)/$(1)/clock_$(mode)_$(corner).rpt))
+clock_report_lines = for mode in $(MODES); do for corner in SS FF TT; do \
+		report=$(BUILD_DIR)/$(1)/clock_$${mode}_$${corner}.rpt; \
+		echo "CLOCK_DB=$(BUILD_DIR)/$(1)/$(1).odb CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(2) $(OPENROAD) \
+		scripts/clock_report.tcl > $$report || { tail -n 20 $$report; echo 'failed: $$report'; exit 1; }"; done; done
 
 cts: place
-	$(call run_stage,cts,$(BUILD_DIR)/place/place.odb $(SETTINGS) flow/clock_tree.tcl scripts/clock_report.tcl $(SDC),,\
-		$(OPENROAD) flow/clock_tree.tcl && $(call clock_reports,cts,))
+	$(call run_stage,cts,$(BUILD_DIR)/place/place.odb $(SETTINGS) flow/clock_tree.tcl flow/clock_mux.tcl scripts/clock_report.tcl $(SDC),,\
+		$(OPENROAD) flow/clock_tree.tcl && rm -f $(call clock_report_files,cts) && \
+		{ $(call clock_report_lines,cts,); } | $(call side_by_side,$(THREADS)) && \
+		$(call require,$(call clock_report_files,cts)))
 
 grt: cts
-	$(call run_stage,grt,$(BUILD_DIR)/cts/cts.odb $(SETTINGS) flow/global_route.tcl $(SDC) $(REPORT),,\
+	$(call run_stage,grt,$(BUILD_DIR)/cts/cts.odb $(SETTINGS) flow/global_route.tcl flow/clock_mux.tcl $(SDC) $(REPORT),,\
 		$(OPENROAD) flow/global_route.tcl && $(call reports,grt))
 
 route: grt
@@ -101,11 +128,15 @@ eco: route
 		ECO_STEP=hold ECO_MODE=n30 $(ECO_RUN) && ECO_STEP=hold ECO_MODE=n15 $(ECO_RUN) && \
 		ECO_STEP=hold ECO_MODE=shift $(ECO_RUN) && ECO_STEP=buffer ECO_MODE=n30 $(ECO_RUN))
 
+FINAL_REPORTS = $(call routed_report_files,final) $(call clock_report_files,final)
 final: eco
 	$(call run_stage,final,$(BUILD_DIR)/eco/eco.odb $(SETTINGS) flow/finish.tcl $(SDC) $(REPORT) \
 		scripts/clock_report.tcl,,\
-		$(OPENROAD) flow/finish.tcl && $(call routed_reports,final,$(BUILD_DIR)/final/final.spef) && \
-		$(call clock_reports,final,CLOCK_SPEF=$(BUILD_DIR)/final/final.spef))
+		$(OPENROAD) flow/finish.tcl && rm -f $(FINAL_REPORTS) && \
+		{ $(call routed_report_lines,final,$(BUILD_DIR)/final/final.spef); \
+		$(call clock_report_lines,final,CLOCK_SPEF=$(BUILD_DIR)/final/final.spef); } | \
+		$(call side_by_side,$(THREADS)) && \
+		$(call require,$(FINAL_REPORTS)))
 
 # GDS: cells, pins and supply grid from the final DEF, routed wires from the database, and the kit's cell layouts; the
 # SRAMs have no layout and stay empty, as the kit ships them
@@ -125,28 +156,32 @@ gds: final
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd black_boxes="fakeram7_128x64 fakeram_256x64 fakeram_256x128")
 
 # Hand-off views from the routed database: abstract and netlists, parasitics, a standalone SDC of each mode at each
-# corner, and timing models of both rate modes. Each session loads one corner and runs on two threads.
+# corner, and timing models of both rate modes. Each session loads one corner and runs on two threads. The abstract
+# runs beside the extraction, then each mode and corner beside the others, its model after its own SDC.
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODELS := n30 n15
 VIEWS_RUN = VIEWS_DB=$(BUILD_DIR)/final/final.odb VIEWS_DIR=$(BUILD_DIR)/views THREADS=2
+VIEWS_FILES = $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(MODES),$(BUILD_DIR)/views/wetzlar_otas_$(mode)_$(corner).sdc) \
+	$(foreach mode,$(VIEWS_MODELS),$(BUILD_DIR)/views/wetzlar_otas_$(mode)_$(corner).lib) \
+	$(BUILD_DIR)/views/wetzlar_otas_$(corner).spef) $(BUILD_DIR)/views/wetzlar_otas.lef $(BUILD_DIR)/views/wetzlar_otas.v
+views_lines = for corner in $(VIEWS_CORNERS); do for mode in $(MODES); do \
+		model=; \
+		case " $(VIEWS_MODELS) " in *" $$mode "*) model="&& VIEWS_STEP=model $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl";; esac; \
+		$(call session,$(BUILD_DIR)/views/logs/$${mode}_$$corner.log,export VIEWS_MODE=$$mode VIEWS_CORNER=$$corner; \
+		VIEWS_SPEF=$(BUILD_DIR)/views/wetzlar_otas_$$corner.spef \
+		VIEWS_SDC=$(BUILD_DIR)/views/wetzlar_otas_$${mode}_$$corner.sdc $(VIEWS_RUN) \
+		$(OPENROAD) scripts/gen_views_sdc.tcl $$model); done; done
 .PHONY: views
 views: gds
 	$(call run_stage,views,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/gds/wetzlar_otas.gds $(SETTINGS) $(SDC) \
 		scripts/write_views.tcl scripts/gen_views_sdc.tcl,$(VIEWS_CORNERS) $(VIEWS_MODELS),\
+		rm -f $(VIEWS_FILES) && mkdir -p $(BUILD_DIR)/views/logs && \
 		cp $(BUILD_DIR)/gds/wetzlar_otas.gds $(BUILD_DIR)/views/ && \
-		VIEWS_STEP=abstract $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl && \
-		VIEWS_STEP=parasitics $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl && \
-		for corner in $(VIEWS_CORNERS); do \
-			for mode in $(MODES); do \
-				VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(BUILD_DIR)/views/wetzlar_otas_$$corner.spef \
-				VIEWS_SDC=$(BUILD_DIR)/views/wetzlar_otas_$${mode}_$$corner.sdc $(VIEWS_RUN) \
-				$(OPENROAD) scripts/gen_views_sdc.tcl || exit 1; \
-			done; \
-			for mode in $(VIEWS_MODELS); do \
-				VIEWS_STEP=model VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_RUN) \
-				$(OPENROAD) scripts/write_views.tcl || exit 1; \
-			done; \
-		done)
+		{ $(call session,$(BUILD_DIR)/views/logs/abstract.log,VIEWS_STEP=abstract $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl); \
+		$(call session,$(BUILD_DIR)/views/logs/parasitics.log,VIEWS_STEP=parasitics $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl); } | \
+		$(call side_by_side,2) && \
+		{ $(views_lines); } | $(call side_by_side,$(VIEWS_JOBS)) && \
+		$(call require,$(VIEWS_FILES)))
 
 # The IR analysis's feed points, regenerated from the power grid and compared with the committed file
 .PHONY: feed-points
@@ -154,25 +189,46 @@ feed-points: pdn
 	FEED_DB=$(BUILD_DIR)/pdn/pdn.odb FEED_FILE=$(BUILD_DIR)/pdn/feed_points.toml $(OPENROAD) scripts/feed_points.tcl
 	diff -u signoff/feed_points.toml $(BUILD_DIR)/pdn/feed_points.toml
 
-# Sign-off: the layout from a clean checkout, the sign-off command, then the project's own checks
+# Sign-off: the layout from a clean checkout, then the sign-off command beside the project's own checks. The checks
+# take four of THREADS (half of them below eight) and sign-off the rest; its output is printed when both are done.
+CHECK_THREADS = $(shell echo $$(( $(THREADS) >= 8 ? 4 : ($(THREADS) + 1) / 2 )))
+SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) - $(CHECK_THREADS) > 0 ? $(THREADS) - $(CHECK_THREADS) : 1 )))
 signoff: gds feed-points views
-	@status=0; \
-	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(THREADS) || status=1; \
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \
+	@mkdir -p $(BUILD_DIR)/signoff; \
+	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) \
+		> $(BUILD_DIR)/signoff/full.log 2>&1 & \
+	signoff_job=$$!; \
+	status=0; \
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(CHECK_THREADS) bash scripts/project_checks.sh || status=1; \
+	wait $$signoff_job || status=1; \
+	cat $(BUILD_DIR)/signoff/full.log; \
 	exit $$status
 
-# CI: the flow through global placement, then its constraint, macro and supply checks and the floorplan check
+# CI: the flow through global placement, then its constraint, macro and supply checks in each mode beside the
+# floorplan check
 ci-flow: gpl
-	@for mode in $(MODES); do \
-		CHECK_MODE=$$mode $(OPENROAD) flow/ci_check.tcl > $(BUILD_DIR)/gpl/ci_check_$$mode.log 2>&1; \
-		status=$$?; \
+	@rm -f $(BUILD_DIR)/gpl/ci_check_*.status $(BUILD_DIR)/gpl/check_floorplan.log; \
+	for mode in $(MODES); do \
+		( CHECK_MODE=$$mode $(OPENROAD) flow/ci_check.tcl > $(BUILD_DIR)/gpl/ci_check_$$mode.log 2>&1; \
+		echo $$? > $(BUILD_DIR)/gpl/ci_check_$$mode.status ) & \
+	done; \
+	FLOORPLAN_DB=$(BUILD_DIR)/scan/scan.odb PLACED_DB=$(BUILD_DIR)/gpl/gpl.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(BUILD_DIR)/gpl/check_floorplan.log 2>&1; \
+	floorplan_status=$$?; \
+	wait; \
+	status=0; \
+	for mode in $(MODES); do \
 		if grep -E '\[(WARNING|ERROR) STA-[0-9]+\]' $(BUILD_DIR)/gpl/ci_check_$$mode.log; then \
-			echo "ci-flow: the constraints warn in $$mode"; exit 1; \
+			echo "ci-flow: the constraints warn in $$mode"; status=1; \
 		fi; \
 		grep '^ci_check' $(BUILD_DIR)/gpl/ci_check_$$mode.log; \
-		if [ $$status -ne 0 ]; then tail -n 20 $(BUILD_DIR)/gpl/ci_check_$$mode.log; exit 1; fi; \
-	done
-	@FLOORPLAN_DB=$(BUILD_DIR)/scan/scan.odb PLACED_DB=$(BUILD_DIR)/gpl/gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
+		if [ "$$(cat $(BUILD_DIR)/gpl/ci_check_$$mode.status 2>/dev/null)" != 0 ]; then \
+			tail -n 20 $(BUILD_DIR)/gpl/ci_check_$$mode.log; status=1; \
+		fi; \
+	done; \
+	cat $(BUILD_DIR)/gpl/check_floorplan.log; \
+	[ $$floorplan_status -eq 0 ] || status=1; \
+	exit $$status
 
 check-floorplan: place
 	@FLOORPLAN_DB=$(BUILD_DIR)/scan/scan.odb PLACED_DB=$(BUILD_DIR)/place/place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -24,33 +24,54 @@ record() {
     fi
 }
 
-# Generated cases match their generator
-python3 model/gen_cases.py --check > "$logs/cases.log" 2>&1
-record cases $?
+# Thread counts are pinned: the function checks take up to six jobs, the flow four threads, the arming guard's
+# build two, the unit benches and the cases one each. The flow through global placement is the longest branch, so
+# the rest runs beside it.
 
-# The testbench's arming guard, silent on a good run and firing on a bad one
-BUILD_DIR="$build" bash scripts/arming_guard_check.sh > "$logs/arming_guard.log" 2>&1
-record arming_guard $?
-
-# Function checks with coverage and the flow through global placement side by side
+# Function checks with coverage
 signoff run signoff/wetzlar_otas.toml --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_function" \
     -j $((threads > 6 ? 6 : threads)) > "$logs/function.log" 2>&1 &
 function_job=$!
-make ci-flow BUILD_DIR="$build" THREADS=4 > "$logs/flow.log" 2>&1
-flow_status=$?
+
+# Generated cases match their generator
+python3 model/gen_cases.py --check > "$logs/cases.log" 2>&1 &
+cases_job=$!
+
+# Unit testbenches
+bash tests/unit/run_unit_benches.sh "$build/unit" > "$logs/unit.log" 2>&1 &
+unit_job=$!
+
+# The testbench's arming guard, silent on a good run and firing on a bad one
+BUILD_DIR="$build" bash scripts/arming_guard_check.sh > "$logs/arming_guard.log" 2>&1 &
+guard_job=$!
+
+# The flow through global placement, then its checks beside the early sign-off of the placed database
+make gpl BUILD_DIR="$build" THREADS=4 > "$logs/flow.log" 2>&1
+gpl_status=$?
+if [ $gpl_status -eq 0 ]; then
+    signoff run signoff/wetzlar_otas.toml --early "$build/gpl/gpl.odb" --out "$build/signoff/ci_early" \
+        -j $((threads > 4 ? threads - 4 : 1)) > "$logs/early.log" 2>&1 &
+    early_job=$!
+    make ci-flow BUILD_DIR="$build" THREADS=4 >> "$logs/flow.log" 2>&1
+    flow_status=$?
+    wait $early_job
+    early_status=$?
+else
+    flow_status=$gpl_status
+    echo "the flow failed, so the early sign-off cannot run" > "$logs/early.log"
+    early_status=1
+fi
+
+wait $cases_job
+record cases $?
+wait $unit_job
+record unit $?
+wait $guard_job
+record arming_guard $?
 wait $function_job
 record function $?
 record flow $flow_status
-
-# Constraints and taps on the placed database (ci-flow has held it to the floorplan and scan targets)
-if [ $flow_status -eq 0 ]; then
-    signoff run signoff/wetzlar_otas.toml --early "$build/gpl/gpl.odb" --out "$build/signoff/ci_early" \
-        -j "$threads" > "$logs/early.log" 2>&1
-    record early $?
-else
-    echo "the flow failed, so the early sign-off cannot run" > "$logs/early.log"
-    record early 1
-fi
+record early $early_status
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

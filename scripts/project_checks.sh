@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's own checks on the finished layout; each is counted, and one that cannot run counts as failed
+# The project's own checks on the finished layout, side by side; each is counted, and one that cannot run counts as failed
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,64 +7,98 @@ build=${BUILD_DIR:-build}
 threads=${THREADS:-4}
 logs=$build/checks
 mkdir -p "$logs"
-passed=0
-failed=0
 
-run_check() {
+# Most checks hold an OpenROAD session on two threads or one simulator, so each job is counted as two threads.
+jobs=$((threads > 3 ? threads / 2 : 1))
+names=()
+
+# check(name, command): one check, whose exit status is left beside its log
+check() {
     local name=$1
     shift
-    if "$@" > "$logs/$name.log" 2>&1; then
+    "$@" > "$logs/$name.log" 2>&1
+    echo $? > "$logs/$name.status"
+}
+
+# start(names, function and arguments): run in the background once a job is free
+start() {
+    local name
+    for name in $1; do
+        names+=("$name")
+        rm -f "$logs/$name.status"
+    done
+    shift
+    while [ "$(jobs -pr | wc -l)" -ge "$jobs" ]; do
+        wait -n
+    done
+    "$@" &
+}
+
+# Rate switch on the routed netlist with its extracted delays, at SS and FF; the simulation needs the SDF first
+rate_switch() {
+    local corner=$1 column=$2
+    check "rate_switch_sdf_$corner" env SDF_DB="$build/final/final.odb" SDF_SPEF="$build/final/final.spef" \
+        SDF_CORNER="$corner" SDF_DIR="$build/ratesim/$corner" THREADS=2 openroad -no_init -exit scripts/write_sdf.tcl
+    check "rate_switch_$corner" env RATESIM_DIR="$build/ratesim/$corner/run" bash scripts/rate_switch_sim.sh \
+        "$build/ratesim/$corner/netlist.v" "$build/ratesim/$corner/delays.sdf" "$column"
+}
+echo "checks: running, $jobs at a time, logs in $logs"
+start "rate_switch_sdf_ss rate_switch_ss" rate_switch ss max
+start "rate_switch_sdf_ff rate_switch_ff" rate_switch ff min
+
+# No unknown control output after reset: RTL, synthesized and final netlists
+export RESETSIM_DIR=$build/resetsim SCANSIM_DIR=$build/scansim
+start reset_rtl check reset_rtl bash scripts/reset_x_sim.sh rtl
+start reset_synth check reset_synth bash scripts/reset_x_sim.sh "$build/synth/synth.v"
+start reset_final check reset_final bash scripts/reset_x_sim.sh "$build/final/final.v"
+
+# Scan shift through every chain of the final netlist
+start scan_shift check scan_shift bash scripts/scan_shift_sim.sh "$build/final/final.v" "$build/gpl/scan_chains.rpt"
+
+# Hand-off views: the abstract against the database, each SDC against sign-off's, each model against flat timing
+views=$build/views
+for corner in SS TT FF; do
+    for mode in n30 n15 shift; do
+        start "views_sdc_${mode}_$corner" check "views_sdc_${mode}_$corner" python3 scripts/check_views_sdc.py \
+            --db "$build/final/final.odb" --spef "$views/wetzlar_otas_$corner.spef" \
+            --sdc "$views/wetzlar_otas_${mode}_$corner.sdc" --mode $mode --corner $corner --work "$logs/views"
+    done
+    for mode in n30 n15; do
+        start "views_liberty_${mode}_$corner" check "views_liberty_${mode}_$corner" python3 scripts/check_views_liberty.py \
+            --db "$build/final/final.odb" --spef "$views/wetzlar_otas_$corner.spef" \
+            --sdc "$views/wetzlar_otas_${mode}_$corner.sdc" --lib "$views/wetzlar_otas_${mode}_$corner.lib" \
+            --corner $corner --work "$logs/views"
+    done
+done
+start views_lef check views_lef env VIEWS_DB="$build/final/final.odb" VIEWS_LEF="$views/wetzlar_otas.lef" \
+    openroad -no_init -exit scripts/check_views_lef.tcl
+
+# Clock trees in every mode and corner
+start clock_cts check clock_cts python3 scripts/check_clock.py "$build/cts"
+start clock_final check clock_final python3 scripts/check_clock.py "$build/final"
+
+# SLVT share and starting utilization
+start layout check layout env LAYOUT_DB="$build/final/final.odb" FLOORPLAN_DB="$build/scan/scan.odb" \
+    openroad -no_init -exit scripts/check_layout.tcl
+
+wait
+
+# Results in a fixed order; a check without a status did not finish
+passed=0
+failed=0
+failures=""
+for name in "${names[@]}"; do
+    if [ "$(cat "$logs/$name.status" 2>/dev/null)" = 0 ]; then
         passed=$((passed + 1))
         echo "checks: $name passed"
     else
         failed=$((failed + 1))
+        failures="$failures $name"
         echo "checks: $name FAILED (log in $logs/$name.log)"
-        tail -n 15 "$logs/$name.log"
+        tail -n 15 "$logs/$name.log" 2>/dev/null
     fi
-}
-
-
-# Clock trees in every mode and corner
-run_check clock_cts python3 scripts/check_clock.py "$build/cts"
-run_check clock_final python3 scripts/check_clock.py "$build/final"
-
-# SLVT share and starting utilization
-run_check layout env LAYOUT_DB="$build/final/final.odb" FLOORPLAN_DB="$build/scan/scan.odb" \
-    openroad -no_init -exit scripts/check_layout.tcl
-
-# Scan shift through every chain of the final netlist
-run_check scan_shift bash scripts/scan_shift_sim.sh "$build/final/final.v" "$build/gpl/scan_chains.rpt"
-
-# No unknown control output after reset: RTL, synthesized and final netlists
-run_check reset_rtl bash scripts/reset_x_sim.sh rtl
-run_check reset_synth bash scripts/reset_x_sim.sh "$build/synth/synth.v"
-run_check reset_final bash scripts/reset_x_sim.sh "$build/final/final.v"
-
-# Rate switch on the routed netlist with its extracted delays, at SS and FF
-for corner in ss ff; do
-    column=$([ "$corner" = ss ] && echo max || echo min)
-    run_check "rate_switch_sdf_$corner" env SDF_DB="$build/final/final.odb" SDF_SPEF="$build/final/final.spef" \
-        SDF_CORNER=$corner SDF_DIR="$build/ratesim/$corner" THREADS=2 openroad -no_init -exit scripts/write_sdf.tcl
-    run_check "rate_switch_$corner" env RATESIM_DIR="$build/ratesim/$corner/run" bash scripts/rate_switch_sim.sh \
-        "$build/ratesim/$corner/netlist.v" "$build/ratesim/$corner/delays.sdf" $column
-done
-
-# Hand-off views: the abstract against the database, each SDC against sign-off's, each model against flat timing
-views=$build/views
-run_check views_lef env VIEWS_DB="$build/final/final.odb" VIEWS_LEF="$views/wetzlar_otas.lef" \
-    openroad -no_init -exit scripts/check_views_lef.tcl
-for corner in SS TT FF; do
-    for mode in n30 n15 shift; do
-        run_check "views_sdc_${mode}_$corner" python3 scripts/check_views_sdc.py --db "$build/final/final.odb" \
-            --spef "$views/wetzlar_otas_$corner.spef" --sdc "$views/wetzlar_otas_${mode}_$corner.sdc" \
-            --mode $mode --corner $corner --work "$logs/views"
-    done
-    for mode in n30 n15; do
-        run_check "views_liberty_${mode}_$corner" python3 scripts/check_views_liberty.py --db "$build/final/final.odb" \
-            --spef "$views/wetzlar_otas_$corner.spef" --sdc "$views/wetzlar_otas_${mode}_$corner.sdc" \
-            --lib "$views/wetzlar_otas_${mode}_$corner.lib" --corner $corner --work "$logs/views"
-    done
 done
 
 echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] || echo "checks: failed:$failures"
 [ "$failed" -eq 0 ]

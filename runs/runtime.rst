@@ -1,0 +1,257 @@
+Run time of make signoff and CI
+===============================
+
+``make signoff`` has to rebuild the layout of record from a clean checkout and finish sign-off and the project
+checks within one working session (about five hours on 14 cores), and CI aims at 20 minutes. Before this work the
+serial time was about 8 hours for ``make signoff`` and CI took 32 minutes. Two things cost most of it: OpenROAD
+sessions that ran one after another although they are independent, and two repair commands in the global-route
+stage that route the design again after every buffer they insert.
+
+The measurements below come from this machine on 21 December, with other builds running beside them (load 11 to 14
+on 15 cores), so single figures can vary by 10 to 20%. The development layout dev1 ran the committed Makefile at 6
+threads; the runs in the scratch folder used at most 4 threads. Timing figures rest on the SRAMs' typical-only
+Liberty and are estimates.
+
+Sessions side by side
+---------------------
+
+Every stage report, clock report and view session loads the whole database and is timed on one mode and one corner,
+so they do not depend on each other. The Makefile now feeds them to ``xargs -P``. Each session writes its own log,
+a failed one prints the end of its log and fails the stage, and every report that a stage promises is checked for
+after the sessions end, so a session that exits cleanly without its report still fails the stage. Report sessions
+are single-threaded and run up to THREADS at once. View sessions run on two threads each, so THREADS/2 of them run
+at once, the abstract beside the extraction and then each mode and corner, with its timing model after its own SDC.
+
+The clock reports were the largest serial block. On dev1 the nine clock-report sessions of the clock-tree stage took
+29.4 minutes one after another (3.1 to 3.5 minutes each), as long as the tree itself::
+
+    clock_n30_SS.rpt 13:34:31    clock_n30_FF.rpt 13:37:34    ...    clock_shift_TT.rpt 14:01:00
+
+``make signoff`` runs ``signoff run`` beside ``scripts/project_checks.sh``. With 8 or more THREADS the checks get 4
+threads and sign-off the rest (10 jobs at THREADS=14), and sign-off's output is printed once both have ended. The
+project checks now run side by side too, THREADS/2 checks at a time since most of them hold a two-thread OpenROAD
+session. The rate-switch simulation still waits for its own SDF, every check keeps its log, and the results are
+listed in a fixed order with the count and the names of the failed checks. A check that leaves no status (killed,
+crashed or never started) counts as failed. The reset and scan simulations now write under BUILD_DIR.
+
+The changed targets were run with a stand-in for openroad and klayout that writes empty products, which checked
+that a failing session, a session that writes no report, a failed SDC session (its model then never starts) and a
+failed extraction each fail their stage, and that ``make signoff`` fails when sign-off or a check fails. The
+project checks were run on an empty build folder: 27 checks, 26 failed for their missing inputs and the RTL reset
+simulation passed, two at a time in 44 seconds.
+
+CI
+--
+
+``scripts/ci.sh`` keeps its five checks. The function checks (6 jobs), the case check and the arming guard (whose
+build takes two threads) now start together, beside the flow through global placement (4 threads). Once
+``gpl.odb`` exists, the early sign-off runs beside the ci-flow checks, and ci-flow runs its three constraint checks
+beside the floorplan check.
+
+Measured at 4 threads with the new Makefile (``make ci-flow``, 1,925 s in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - dev1, committed Makefile, 6 threads (s)
+     - new Makefile, 4 threads (s)
+   * - synth
+     - 76
+     - 110
+   * - floorplan
+     - 69
+     - 50
+   * - scan
+     - 76
+     - 53
+   * - pdn
+     - 93
+     - 69
+   * - gpl
+     - 1,748
+     - 1,612
+
+The three report sessions of each stage take 25 to 30 seconds each, so the early stages gain about 20 to 25 seconds
+each. Global placement is 84% of the flow branch, and 19 of its 23 minutes are the timing-driven rebuffer pass, which
+this work did not change. The early sign-off has grown as well. On this run's placed database it took 1,150 s at 2 jobs. Its nine sta
+sessions took 36 to 50 s each, but its three audit sessions ran one after another (254 s in n30, 257 s in n15 and
+411 s in shift), so more jobs would save little. It also failed, on the working tree's SDC, which sets no driving cell
+on clk_pll in any mode (another change in progress)::
+
+    FAIL  sdc          29 of 32 items passed, 1148 s
+            fail driver/n30: clk_pll: no set_driving_cell for both edges, min and max
+
+On this tree the flow branch of CI is therefore about 3.5 minutes to the power grid, 27 of global placement and 16
+of early sign-off, against 16 minutes of function checks beside it. CI cannot reach 20 minutes while global
+placement keeps its rebuffer pass, and the early sign-off's audits now add a quarter of an hour after it. The full
+``make ci`` was not run, because it needs more than 4 cores.
+
+Stage times
+-----------
+
+Minutes from an empty build to the end of ``make signoff``. "Before" is dev1's measured time where it got that far
+(committed Makefile, 6 threads) and the earlier serial estimate for the rest. "After" is measured where a stage ran
+with the new Makefile, and otherwise estimated from dev1's session times, marked (est).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before
+     - After
+     - What changed
+   * - synth
+     - 1.3
+     - 1.8
+     - nothing (4 threads against 6)
+   * - floorplan, scan, pdn
+     - 4.0
+     - 2.9
+     - three report sessions side by side
+   * - gpl
+     - 29.1
+     - 26.9
+     - reports side by side, rebuffer pass unchanged
+   * - place
+     - 7.3
+     - 6.5 (est)
+     - reports side by side
+   * - cts
+     - 59.9
+     - 34 (est)
+     - nine clock reports side by side (29.4 minutes of them serial)
+   * - grt
+     - 124
+     - 124
+     - unchanged, see below
+   * - route, eco
+     - 74
+     - 74
+     - nothing
+   * - final
+     - 25
+     - 10 (est)
+     - six routed and nine clock reports side by side
+   * - views
+     - 22
+     - 7 (est)
+     - sessions side by side, two threads each
+   * - sign-off and project checks
+     - 130
+     - 80 (est)
+     - side by side, checks two at a time
+   * - total
+     - 476 (7.9 h)
+     - 367 (6.1 h, est)
+     -
+
+That is still more than the five hours. The two repairs of the global-route stage below are the largest part
+left: about 75 minutes of hold repair and 35 of the 42 minutes of ``repair_design``.
+
+Global routing: repair after every buffer
+-----------------------------------------
+
+We profiled both commands with ``perf`` while they ran on dev1's clock-tree database. In 40 s of
+``repair_timing -hold`` and 30 s of ``repair_design``, three quarters of the samples or more fell in the global
+router, and the timer took a few percent::
+
+    53.1%  std::_Rb_tree_increment                (called from FastRouteCore::run and getOverflow2D*)
+     8.1%  grt::FastRouteCore::getOverflow3D
+     6.9%  grt::FastRouteCore::check2DEdgesUsage
+     3.3%  grt::FastRouteCore::getOverflow2Dmaze
+     2.8%  grt::FastRouteCore::getOverflow2D
+     1.4%  sta::Tag::matchCmp
+
+With global-route parasitics, the estimator routes the changed nets again after every buffer, before the next
+endpoint is timed, and each such incremental route counts the overflow of the whole grid. Every change therefore
+costs about a second, whatever its size. ``repair_timing -hold`` mends one endpoint at a time and puts 1.1 to 1.4
+buffers on each. In run R2 (default ``repair_design``, no setup repair, 1 thread) it found 5,084 endpoints below the
+15 ps margin and mended 2,150 of them in 31 minutes (2,369 buffers), 0.88 s an endpoint. Almost every endpoint it
+reached was a scan SI pin. Of the 9,814 paths below the margin after global routing (one per endpoint and corner),
+9,084 ended at an SI pin, and the worst hold slack was -8.2 ps at the fast corner.
+
+``repair_design`` is slow for the same reason, and the flow's settings multiply the work. At the default settings
+(runs R and R2, 1 thread) it found 132 slew violations and buffered 132 nets in 3 to 4 minutes. With the flow's fanout cap of 20
+and its slew and load margins (run A, 3 threads) it found 496 slew, 1,177 fanout and 1 capacitance violation and
+inserted 3,434 buffers in 1,512 nets in 41.6 minutes, and setup fell from -94.5 ps to -267.8 ps (TNS -104,059 ps)
+before the setup repair brought it back to +0.2 ps in 11.5 minutes. The fanout cap, not the design, makes most of
+those 42 minutes.
+
+The clock-tree stage shows the same pattern with placement parasitics. Its ``repair_timing -hold -hold_margin 10``
+found 4,678 endpoints and inserted 7,860 hold buffers, and on dev1 its log reached the repair at 13:15 while the
+database was written at 13:31, half of the stage's 30 minutes.
+
+A delay cell at each scan input
+-------------------------------
+
+The candidate step goes after the setup repair. It lists the SI pins below the 15 ps margin, gives each one delay
+cell sized by its shortfall as the ECO's hold step does (BUFx2 up to 8 ps, HB2xp67 up to 14 ps, HB3xp67 up to 22
+ps, HB4xp67 beyond), skips a pin with less than 150 ps of setup slack, and places the cells at their pins. One
+detailed placement and one incremental route follow, the parasitics are estimated again, and ``repair_timing
+-hold`` handles the rest.
+
+Database edits in this stage have a hazard. The estimator keeps a list of nets whose parasitics are out of
+date, fed by database callbacks that the first ``estimate_parasitics`` registers and every resizer command removes
+when it ends. An edit made while they are registered leaves nets on that list, a full ``estimate_parasitics`` does
+not clear it, and the next repair stops with ``[ERROR EST-0104] inconsistent parasitics state``. That happened in a
+first test on the placed database (estimate, edit, repair). After a resizer command, as here after the setup repair,
+the edit is safe, and a test with ``repair_timing -hold -max_passes 0`` ahead of the edits repaired without error.
+
+The step was not measured through to the end of the stage, so ``flow/global_route.tcl`` is unchanged. Run A
+carried it after the flow's own repairs and stopped at the setup repair's end (see below). Run P, on the shorter
+path, crashed inside the step (signal 11): it read each SI pin's setup slack while the hold paths from
+``find_timing_paths`` were still in use, and the setup query freed them. The setup slack must be read only after the
+hold paths are no longer used. Run P3 then took the fixed step straight after global routing (no repair_design, with a
+``repair_timing -hold -max_passes 0`` ahead of the edits) and was stopped at the start of its hold repair::
+
+    global_route: 4682 delay cells at scan inputs
+    measure figures prepass slow setup_wns_ps -94.5 setup_tns_ps -5795.0 hold_wns_ps 15.1 hold_tns_ps 0.0
+    measure figures prepass fast setup_wns_ps 209.4 setup_tns_ps 0.0 hold_wns_ps -8.2 hold_tns_ps -14.8
+    [INFO RSZ-0046] Found 406 endpoints with hold violations.
+
+The step took about 4 minutes (edits, detailed placement, incremental route and estimate), left setup at SS where
+it was (TNS -5,797.6 ps before), and left 406 endpoints for the hold repair instead of 5,084, about 6 minutes at the
+measured pace. The worst hold endpoint (an SRAM ce_in pin, -8.2 ps) is not a scan input and stays for the repair.
+
+Measured so far, for the same database after global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Unchanged stage
+     - With the scan-input step
+   * - Endpoints below 15 ps at the hold repair
+     - 5,084 (R2)
+     - 406 (P3), after 4,682 delay cells in about 4 minutes
+   * - Hold repair
+     - 0.89 s an endpoint at 1 thread, 4,090 endpoints and 4,254 buffers in 61 minutes (R2), about 75 minutes in
+       the earlier profile
+     - not run to its end (about 6 minutes at the same pace)
+   * - repair_design, flow settings / default
+     - 41.6 min (A, 3 threads) / 3 to 4 min (R, R2)
+     -
+   * - Setup WNS and TNS at SS after the setup repair
+     - +0.2 ps, 0 (A)
+     - not measured
+   * - Hold WNS at FF after the setup repair
+     - -8.2 ps, TNS -31.8 ps (A)
+     - not measured
+
+What was not measured
+---------------------
+
+* The full ``make signoff`` and ``make ci`` with the new Makefile and scripts. The stage times of the later
+  stages under "after" are estimates from dev1's session times, and CI needs more than 4 cores.
+* The parallel clock, routed and view sessions on real databases; only the three-mode stage reports ran for real
+  (floorplan to global placement). Their memory at THREADS=14 was not measured (a clock-report session on dev1 held
+  under 1 GB when it was sampled).
+* Sign-off at 10 jobs beside the checks, against 12 jobs alone.
+* The unchanged global-route stage to its end. dev1 runs it at 6 threads and was still in ``repair_design`` at the
+  time of writing (global routing 2 min 32 s).
+* The scan-input step inside the full stage. Run A, which had it after the flow's own repair_design and setup repair,
+  stopped after 65 minutes at the setup repair's end, because its script was edited while it ran (OpenROAD reads the
+  script as it goes). Run P crashed in the step, and P3 was stopped at the start of its hold repair. Setup and hold after the step, the number of
+  hold buffers and the stage time with the step are therefore open.
+* Moving the fanout cap ahead of global routing, and the scan-input step in the clock-tree stage.
