@@ -4,7 +4,7 @@ WETZLAR-OTAS design review
 
 The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets.
 Every finding below has a failing case, and the architecture was fixed before the RTL. A second review of the revised
-architecture gave DR-14 to DR-19. Bench runs, unit testbenches and project scripts are named as in the WETZLAR-OTAS
+architecture gave DR-14 to DR-19, and a review of the changes planned for closure gave CR-1 to CR-4. Bench runs, unit testbenches and project scripts are named as in the WETZLAR-OTAS
 design specification (section Verification), and flow stages as in its section Implementation flow.
 
 A case is closed by test when the bench runs, unit testbenches or project scripts named under Covered by check its
@@ -149,9 +149,13 @@ routed netlist is the part still open.
        about 0 ppb and the absolute correction withdrew the steering, and an incremental reading overshot instead.
      - Each record stores the accumulated phase of the loop's own steering, and the fit runs on x = T + phi, the
        free-running oscillator's time. Frame corrections are not subtracted from positions.
-     - timing_loop_tb (closed loop, the loop's own steering applied to the timeline). The holdover run covers the top
-       level with zero steering only
-     - closed by test at unit level
+     - timing_loop_tb (closed loop, the loop's own steering applied to the timeline) and loop_tb's closed_loop run at
+       the top level, whose donor follows the block's own corrections. That run first overshot to -1,369,043 ppb for
+       a +1,000,000 ppb error, because the phase was taken at the wrap before the record and not at the measured
+       peak (the record's peak time minus SSB_PERIOD). With the phase taken at the peak, OSC_CORR stays within
+       30,601 ppb of the error from the seventh record on. The run uses 1000 ppm, since 1 ppm needs about 220 ms of
+       simulated time
+     - closed by test at the top level
    * - DR-15
      - high
      - The pattern was taken from the donor's signals, but at 30 kHz the PSS, SSS and DMRS cannot tell case B from
@@ -174,7 +178,8 @@ routed netlist is the part still open.
      - Positions counted in samples change scale by two at a rate switch, so a stationary donor looked like a drift of
        about 50% to the fit.
      - Positions are kept in clk_dfe cycles in both rates, and the timeline advances by each sample's own spacing.
-     - rate_switch
+     - rate_switch, and loop_tb's closed_loop run, whose drift reads 982,878 ppb before an N30 to N15 switch and
+       969,399 ppb after it
      - closed by test
    * - DR-18
      - high
@@ -195,3 +200,40 @@ routed netlist is the part still open.
      - rate_switch, clock_gen_tb (n30 to n15 to n30), and scripts/rate_switch_sim.sh on the routed netlists of r2
        and r3: no sample lost and every frame 64 clk_dfe cycles, at SS and FF
      - closed by test, phases open under DR-11
+   * - CR-1
+     - high
+     - Resizing the rate-mux gates cannot meet 470 ps at both corners. On r3a the high phase was 2.41 ps short at SS
+       and 0.96 ps long at FF, and every resize moves both corners the same way.
+     - The rise and fall of each part of the n30 path were taken from r3a's SS and FF delay files
+       (runs/rate_switch_phase.rst). The clk_pll net driven by the SDC's BUFx2 model and the timer's worst-arc slews
+       at the mux gates set the sign change. The SDC now states the clk_pll transition (8 to 14 ps) with no driving
+       cell, and flow/clock_mux.tcl keeps the n30 path out of every repair and guides clk_pll on M6 to its loads.
+     - scripts/rate_switch_sim.sh on a routed layout of this flow at SS and FF, at both stated transitions
+     - open until that run
+   * - CR-2
+     - high
+     - A storage threshold on the SSS margin grows with received power, so it cannot separate a noise burst from a
+       weak donor, and a stored false alarm ends holdover and can request a correction of up to half a frame.
+     - A capture is stored only when its best SSS and DMRS metrics are each more than 2^n times the second
+       (STORE_RATIO, n = 1 at reset). Noise gave ratios of 1.00 to 1.21 and a 0 dB donor 1.88 to 3.42 in the
+       reference model. A capture that fails is reported with the stored bit clear and never reaches the loop.
+     - loop_tb false_alarm (bursts at +10 to +40 dB in holdover: no record, no correction, still in holdover) and
+       fade (a locked donor fading by 10 dB keeps storing), holdover (an unstored SSB at n = 3), metric_tie
+     - closed by test
+   * - CR-3
+     - medium
+     - The core reset gate makes a clk_pll to clk_core release path whose removal check fails by about one clock
+       tree's insertion, and hold repair would pad the reset net.
+     - The SDC drops the removal check of exactly that path in n30 and n15 with its reason, and recovery stays timed.
+     - report_checks before and after on layout dev1 at the clock-tree stage (runs/reset_gate.rst): removal -274.4
+       to -337.5 ps without the exception, no path with it, recovery over +1 ns. The 19-point reset sweep at SS and
+       FF on a routed layout of the gated RTL has not been run
+     - open until the routed sweep
+   * - CR-4
+     - low
+     - With the gate, the core leaves reset at about the eighth or ninth clk_core edge after rst_core_n rises, not
+       the fifth.
+     - The interface specification's Resets section states the count and its reason.
+     - reset_release (samples placed at the fifth, eighth and ninth edge for several positions of the rise against
+       clk_pll), reset_core, clock_gen_tb, and scripts/reset_x_sim.sh on the RTL
+     - closed by test on the RTL
