@@ -2,10 +2,12 @@
 // Each SSB record gives the donor frame boundary on the timeline, which is
 // compared with the latest local wrap to give the frame error and, after the
 // loop's own oscillator steering up to the measured peak is taken out, stored
-// as a position in the 256-record history. A least-squares fit over the
-// history gives the drift of the free-running oscillator, and frame
-// corrections with the matching oscillator correction go to the frame timer
-// through the correction handshake.
+// as a position in the 256-record history. The steering phase at the measured
+// peak is worked out by a small serial unit while the record is taken in, so a
+// waiting record keeps only that phase. A least-squares fit over the history
+// gives the drift of the free-running oscillator, and frame corrections with
+// the matching oscillator correction go to the frame timer through the
+// correction handshake.
 module timing_loop (
     input  wire        clk,
     input  wire        rst_n,
@@ -67,12 +69,13 @@ module timing_loop (
     localparam [1:0]  CORR_SETTLE = 2'd3;
 
     localparam [31:0] ONE_BILLION   = 32'd1000000000;
-    localparam [29:0] HALF_BILLION  = 30'd500000000;
-    localparam [23:0] FIVE_POW_NINE = 24'd1953125;
+    localparam [31:0] HALF_BILLION  = 32'd500000000;
+    localparam [21:0] FIVE_POW_NINE = 22'd1953125;
 
-    // The phase sum carries a bias of 2^25 * 10^9 so that the divider sees a positive dividend; its bits
-    // [55:31] are this constant and its low 31 bits are zero.
-    localparam [24:0] PHASE_BIAS_HIGH = 25'd15625000;
+    localparam [1:0] PHASE_STEPS    = 2'd0;
+    localparam [1:0] PHASE_SIGN     = 2'd1;
+    localparam [1:0] PHASE_SUM      = 2'd2;
+    localparam [1:0] PHASE_SUM_HIGH = 2'd3;
 
     localparam [5:0] ENGINE_IDLE            = 6'd0;
     localparam [5:0] ENGINE_TIME            = 6'd1;
@@ -112,9 +115,6 @@ module timing_loop (
     localparam [5:0] ENGINE_APPLY           = 6'd35;
     localparam [5:0] ENGINE_DECIDE          = 6'd36;
     localparam [5:0] ENGINE_PHASE           = 6'd37;
-    localparam [5:0] ENGINE_PHASE_DIVIDE    = 6'd38;
-    localparam [5:0] ENGINE_PHASE_SUM       = 6'd39;
-    localparam [5:0] ENGINE_PHASE_SUM_HIGH  = 6'd40;
 
     // Local copies of the configuration
     reg  [31:0] frame_length;
@@ -150,8 +150,6 @@ module timing_loop (
     reg         steer_cycles_carry;
     reg         steer_up;
     reg         steer_down;
-    reg  [30:0] steer_rounding;
-    reg         steer_rounding_carry;
     reg         strobe_wrap;
     reg  [31:0] strobe_time;
     reg  [4:0]  strobe_phase;
@@ -175,7 +173,7 @@ module timing_loop (
     reg  [31:0] log_start [0:3];
     reg  [31:0] log_time [0:3];
     reg  [31:0] log_cycles [0:3];
-    reg  [30:0] log_rest [0:3];
+    reg  [29:0] log_rest [0:3];
     reg  [23:0] log_osc [0:3];
 
     // Record intake pipeline
@@ -198,7 +196,7 @@ module timing_loop (
     reg         select_found;
     wire [3:0]  select_sign;
     reg  [31:0] intake_cycles;
-    reg  [30:0] intake_rest;
+    reg  [29:0] intake_rest;
     reg  [23:0] intake_osc;
     reg  [15:0] intake_reference_high;
     reg  [31:0] intake_delta;
@@ -213,15 +211,35 @@ module timing_loop (
     wire [19:0] intake_offset;
     wire        intake_store;
 
+    // Phase unit
+    reg         phase_busy;
+    reg  [1:0]  phase_stage;
+    reg  [4:0]  phase_bit;
+    reg  [2:0]  phase_slot;
+    reg  [31:0] phase_quotient_minus;
+    reg  [15:0] phase_low;
+    reg  [15:0] phase_high;
+    reg  [1:0]  phase_carry;
+    reg         phase_below_zero;
+    reg         phase_sum_carry;
+    reg         phase_negate;
+    reg  [31:0] phase_addend;
+    wire        phase_up;
+    wire        phase_down;
+    wire        phase_carry_in;
+    wire [31:0] phase_constant;
+    wire [17:0] phase_low_sum;
+    wire [15:0] phase_high_sum;
+    wire [31:0] phase_quotient;
+    wire [15:0] phase_result_high;
+    wire        phase_write;
+
     // Record slots
     reg  [7:0]  slot_valid;
     reg  [7:0]  slot_resolved;
     reg  [7:0]  slot_half_frame;
     reg  [31:0] slot_boundary [0:7];
-    reg  [31:0] slot_cycles [0:7];
-    reg  [30:0] slot_rest [0:7];
-    reg  [23:0] slot_osc [0:7];
-    reg  [31:0] slot_delta [0:7];
+    reg  [31:0] slot_phase [0:7];
     reg  [15:0] slot_quality [0:7];
     reg  [7:0]  slot_burst [0:7];
     reg  [7:0]  window_seen;
@@ -241,13 +259,8 @@ module timing_loop (
     reg  [5:0]  engine_state;
     reg         operation_started;
     reg  [31:0] record_boundary;
-    reg  [31:0] record_cycles;
-    reg  [30:0] record_rest;
-    reg  [23:0] record_osc;
-    reg  [31:0] record_delta;
     reg  [31:0] record_phase;
-    reg         record_phase_carry;
-    reg  [55:0] phase_sum;
+    reg         record_phase_wait;
     reg  [15:0] record_quality;
     reg         record_half_frame;
     reg  [15:0] record_frame;
@@ -301,8 +314,9 @@ module timing_loop (
     reg  [41:0] sum_uy;
     reg         sum_u_carry;
     reg         sum_y_carry;
-    reg  [55:0] fit_denominator;
-    reg  [55:0] fit_numerator;
+    // N <= 256, -1023 <= u <= 0 and |y| <= 2^23 bound D below 2^36 and |M| below 2^50
+    reg  [35:0] fit_denominator;
+    reg  [50:0] fit_numerator;
     reg         numerator_flipped;
     reg  [33:0] slope_magnitude;
     reg  [43:0] scaled_slope;
@@ -318,7 +332,7 @@ module timing_loop (
     reg         mac_negate;
     reg  [55:0] mac_addend;
     reg  [41:0] mac_a;
-    reg  [23:0] mac_b;
+    reg  [21:0] mac_b;
     wire        mac_done;
     wire [55:0] mac_result;
     reg         divider_start;
@@ -442,19 +456,14 @@ module timing_loop (
                         steer_down      <= 1'b0;
                     end
                 end
-                // Remainder plus one half, for the rounding of the log's phases
                 if (phase_step == 4'd10) begin
                     {steer_cycles_carry, steer_cycles[15:0]} <= {1'b0, steer_cycles[15:0]} +
                                                                 {1'b0, steer_cycles_step};
-                    {steer_rounding_carry, steer_rounding[15:0]} <= {1'b0, steer_remainder[15:0]} +
-                                                                    {1'b0, HALF_BILLION[15:0]};
                 end
                 if (phase_step == 4'd11) begin
-                    steer_cycles[31:16]   <= steer_cycles[31:16] + {16{steer_down}} + {15'd0, steer_cycles_carry};
-                    steer_rounding[30:16] <= {1'b0, steer_remainder[29:16]} + {1'b0, HALF_BILLION[29:16]} +
-                                             {14'd0, steer_rounding_carry};
-                    wrap_event            <= strobe_wrap;
-                    phase_step            <= 4'd0;
+                    steer_cycles[31:16] <= steer_cycles[31:16] + {16{steer_down}} + {15'd0, steer_cycles_carry};
+                    wrap_event          <= strobe_wrap;
+                    phase_step          <= 4'd0;
                 end
             end
         end
@@ -486,7 +495,7 @@ module timing_loop (
             log_open      <= 4'b0001;
             log_time[0]   <= 32'd0;
             log_cycles[0] <= 32'd0;
-            log_rest[0]   <= {1'b0, HALF_BILLION};
+            log_rest[0]   <= 30'd0;
             log_osc[0]    <= 24'd0;
         end else if (wrap_event) begin
             if (apply_pending) begin
@@ -504,7 +513,7 @@ module timing_loop (
             end
             log_time[0]   <= strobe_time;
             log_cycles[0] <= steer_cycles;
-            log_rest[0]   <= steer_rounding;
+            log_rest[0]   <= steer_remainder;
         end
     end
 
@@ -660,19 +669,6 @@ module timing_loop (
                                               (log_open[select_entry] || !select_sign[select_entry]);
             end
         end
-        if (select_step == 3'd3) begin
-            intake_found          <= select_found;
-            intake_cycles         <= log_cycles[select_index];
-            intake_rest           <= log_rest[select_index];
-            intake_osc            <= log_osc[select_index];
-            intake_reference_high <= log_time[select_index][31:16];
-            {intake_delta_borrow, intake_delta[15:0]} <= {1'b0, intake_measured[15:0]} -
-                                                         {1'b0, log_time[select_index][15:0]};
-        end
-        if (select_step == 3'd4) begin
-            intake_delta[31:16] <= intake_measured[31:16] - intake_reference_high -
-                                   {15'd0, intake_delta_borrow};
-        end
     end
 
     // Sign of the measured peak minus each segment's start, from the upper half
@@ -686,6 +682,102 @@ module timing_loop (
             assign select_sign[segment] = difference_high[15];
         end
     endgenerate
+
+    // Phase unit. The phase at the measured peak, P_r + floor((R_r + 5 * 10^8 + c * delta) / 10^9), is built
+    // MSB first over the 32 bits of delta, one bit a cycle, as a quotient with digits -1, 0 and 1 and a
+    // remainder that stays within +-6 * 10^8. The remainder leaves the carry out of its lower half pending for
+    // the next step, and the digit is picked from the top bits of the upper half alone (+-2^28), so no step
+    // needs more than a 16-bit add. The thresholds leave room for that carry, the lower half and c. The bits of
+    // R_r and of 5 * 10^8 enter at their own weight, through bit 0 of the doubled remainder and the carry
+    // input. The quotient shifts into delta's register as delta shifts out, beside a copy that holds the
+    // quotient minus one, so a digit of -1 needs no carry. The floor is the quotient, or one less if the
+    // remainder ends below 0. The addend c or -c of the next step is registered one step ahead.
+    assign phase_up       = !phase_high[15] && phase_high[14:12] != 3'b000;
+    assign phase_down     = phase_high[15] && phase_high[14:12] != 3'b111;
+    assign phase_constant = phase_up ? ~ONE_BILLION + 32'd1 : phase_down ? ONE_BILLION : 32'd0;
+    assign phase_carry_in = phase_negate || HALF_BILLION[phase_bit];
+    assign phase_low_sum  = {2'b00, phase_low[14:0], intake_rest[29] && phase_bit < 5'd30} +
+                            {2'b00, phase_addend[15:0]} + {2'b00, phase_constant[15:0]} + {17'd0, phase_carry_in};
+    assign phase_high_sum = {phase_high[14:0], phase_low[15]} + {13'd0, phase_carry, 1'b0} +
+                            phase_addend[31:16] + phase_constant[31:16];
+
+    assign phase_quotient    = phase_below_zero ? phase_quotient_minus : intake_delta;
+    assign phase_result_high = intake_cycles[31:16] + phase_quotient[31:16] + {15'd0, phase_sum_carry};
+    assign phase_write       = phase_busy && phase_stage == PHASE_SUM_HIGH;
+
+    // Segment of the record, then its phase
+    always @(posedge clk) begin
+        if (select_step == 3'd3) begin
+            intake_found          <= select_found;
+            intake_cycles         <= log_cycles[select_index];
+            intake_rest           <= log_rest[select_index];
+            intake_osc            <= log_osc[select_index];
+            intake_reference_high <= log_time[select_index][31:16];
+            {intake_delta_borrow, intake_delta[15:0]} <= {1'b0, intake_measured[15:0]} -
+                                                         {1'b0, log_time[select_index][15:0]};
+        end
+        if (select_step == 3'd4) begin
+            intake_delta[31:16] <= intake_measured[31:16] - intake_reference_high -
+                                   {15'd0, intake_delta_borrow};
+        end
+
+        // The sign bit of delta weighs -2^31, so the first step subtracts c
+        if (intake_store) begin
+            phase_quotient_minus <= intake_delta;
+            phase_low            <= 16'd0;
+            phase_high           <= 16'd0;
+            phase_carry          <= 2'd0;
+            phase_negate         <= intake_delta[31];
+            phase_addend         <= {32{intake_delta[31]}} & ~{{8{intake_osc[23]}}, intake_osc};
+        end else if (phase_busy && phase_stage == PHASE_STEPS) begin
+            phase_low    <= phase_low_sum[15:0];
+            phase_carry  <= phase_low_sum[17:16];
+            phase_high   <= phase_high_sum;
+            phase_negate <= 1'b0;
+            phase_addend <= {32{intake_delta[30]}} & {{8{intake_osc[23]}}, intake_osc};
+            if (phase_bit < 5'd30) begin
+                intake_rest <= {intake_rest[28:0], 1'b0};
+            end
+            if (phase_up) begin
+                intake_delta         <= {intake_delta[30:0], 1'b1};
+                phase_quotient_minus <= {intake_delta[30:0], 1'b0};
+            end else if (phase_down) begin
+                intake_delta         <= {phase_quotient_minus[30:0], 1'b1};
+                phase_quotient_minus <= {phase_quotient_minus[30:0], 1'b0};
+            end else begin
+                intake_delta         <= {intake_delta[30:0], 1'b0};
+                phase_quotient_minus <= {phase_quotient_minus[30:0], 1'b1};
+            end
+        end
+
+        // Carry resolved into the upper half, whose sign is the remainder's
+        if (phase_busy && phase_stage == PHASE_SIGN) begin
+            {phase_below_zero, phase_high} <= {phase_high[15], phase_high} + {15'd0, phase_carry};
+        end
+        if (phase_busy && phase_stage == PHASE_SUM) begin
+            {phase_sum_carry, intake_cycles[15:0]} <= {1'b0, intake_cycles[15:0]} + {1'b0, phase_quotient[15:0]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            phase_busy  <= 1'b0;
+            phase_stage <= PHASE_STEPS;
+        end else if (intake_store) begin
+            phase_busy  <= 1'b1;
+            phase_stage <= PHASE_STEPS;
+            phase_bit   <= 5'd31;
+            phase_slot  <= free_slot;
+        end else if (phase_busy) begin
+            phase_bit <= phase_bit - 5'd1;
+            if (phase_stage != PHASE_STEPS || phase_bit == 5'd0) begin
+                phase_stage <= phase_stage + 2'd1;
+            end
+            if (phase_write) begin
+                phase_busy <= 1'b0;
+            end
+        end
+    end
 
     // Slot selection
     always @(*) begin
@@ -763,12 +855,11 @@ module timing_loop (
     always @(posedge clk) begin
         if (intake_store) begin
             slot_boundary[free_slot] <= intake_boundary;
-            slot_cycles[free_slot]   <= intake_cycles;
-            slot_rest[free_slot]     <= intake_rest;
-            slot_osc[free_slot]      <= intake_osc;
-            slot_delta[free_slot]    <= intake_delta;
             slot_quality[free_slot]  <= intake_quality;
             slot_burst[free_slot]    <= intake_burst;
+        end
+        if (phase_write) begin
+            slot_phase[phase_slot] <= {phase_result_high, intake_cycles[15:0]};
         end
     end
 
@@ -785,7 +876,7 @@ module timing_loop (
     // Arithmetic units
     timing_multiplier #(
         .AW (42),
-        .BW (24),
+        .BW (22),
         .PW (56)
     ) u_multiplier (
         .clk          (clk),
@@ -819,46 +910,46 @@ module timing_loop (
         mac_negate       = 1'b0;
         mac_addend       = 56'd0;
         mac_a            = 42'd1;
-        mac_b            = 24'd1;
+        mac_b            = 22'd1;
         divider_dividend = {fit_numerator[49:0], 22'd0};
-        divider_divisor  = fit_denominator[35:0];
+        divider_divisor  = fit_denominator;
         case (engine_state)
             ENGINE_RESIDUAL: begin
                 mac_negate = 1'b1;
                 mac_addend = {{24{fit_position_delta[31]}}, fit_position_delta};
                 mac_a      = {10'd0, frame_length};
-                mac_b      = {{8{fit_u[15]}}, fit_u};
+                mac_b      = {{6{fit_u[15]}}, fit_u};
             end
             ENGINE_SUM_UY: begin
                 mac_addend = {{14{sum_uy[41]}}, sum_uy};
                 mac_a      = {{18{fit_y[23]}}, fit_y};
-                mac_b      = {{8{fit_u[15]}}, fit_u};
+                mac_b      = {{6{fit_u[15]}}, fit_u};
             end
             ENGINE_SUM_UU: begin
                 mac_addend = {28'd0, sum_uu};
                 mac_a      = {{26{fit_u[15]}}, fit_u};
-                mac_b      = {{8{fit_u[15]}}, fit_u};
+                mac_b      = {{6{fit_u[15]}}, fit_u};
             end
             ENGINE_DEN_FIRST: begin
                 mac_a = {14'd0, sum_uu};
-                mac_b = {15'd0, fit_count};
+                mac_b = {13'd0, fit_count};
             end
             ENGINE_DEN_SECOND: begin
                 mac_negate = 1'b1;
-                mac_addend = fit_denominator;
+                mac_addend = {20'd0, fit_denominator};
                 mac_a      = {{22{sum_u[19]}}, sum_u};
-                mac_b      = {{4{sum_u[19]}}, sum_u};
+                mac_b      = {{2{sum_u[19]}}, sum_u};
             end
             ENGINE_NUM_FIRST: begin
                 mac_negate = numerator_flipped;
                 mac_a      = sum_uy;
-                mac_b      = {15'd0, fit_count};
+                mac_b      = {13'd0, fit_count};
             end
             ENGINE_NUM_SECOND: begin
                 mac_negate = !numerator_flipped;
-                mac_addend = fit_numerator;
+                mac_addend = {{5{fit_numerator[50]}}, fit_numerator};
                 mac_a      = {{10{sum_y[31]}}, sum_y};
-                mac_b      = {{4{sum_u[19]}}, sum_u};
+                mac_b      = {{2{sum_u[19]}}, sum_u};
             end
             ENGINE_ROUND_SLOPE: begin
                 mac_addend = {21'd0, divider_quotient};
@@ -873,15 +964,6 @@ module timing_loop (
             ENGINE_DIV_DRIFT: begin
                 divider_dividend = {28'd0, scaled_slope};
                 divider_divisor  = {4'd0, frame_length};
-            end
-            ENGINE_PHASE: begin
-                mac_addend = {PHASE_BIAS_HIGH, record_rest};
-                mac_a      = {{10{record_delta[31]}}, record_delta};
-                mac_b      = record_osc;
-            end
-            ENGINE_PHASE_DIVIDE: begin
-                divider_dividend = {16'd0, phase_sum};
-                divider_divisor  = {4'd0, ONE_BILLION};
             end
             default: begin
                 mac_negate = 1'b0;
@@ -941,6 +1023,7 @@ module timing_loop (
             corr_report_valid   <= 1'b0;
             corr_report_state   <= 2'd0;
             error_actionable    <= 1'b0;
+            record_phase_wait   <= 1'b0;
         end else begin
             mac_start      <= 1'b0;
             divider_start  <= 1'b0;
@@ -990,10 +1073,8 @@ module timing_loop (
                 ENGINE_IDLE: begin
                     if (ready_found) begin
                         record_boundary   <= slot_boundary[ready_slot];
-                        record_cycles     <= slot_cycles[ready_slot];
-                        record_rest       <= slot_rest[ready_slot];
-                        record_osc        <= slot_osc[ready_slot];
-                        record_delta      <= slot_delta[ready_slot];
+                        record_phase      <= slot_phase[ready_slot];
+                        record_phase_wait <= phase_busy && phase_slot == ready_slot && !phase_write;
                         record_quality    <= slot_quality[ready_slot];
                         record_half_frame <= slot_half_frame[ready_slot];
                         engine_state      <= ENGINE_TIME;
@@ -1070,39 +1151,11 @@ module timing_loop (
                     engine_state        <= ENGINE_RANGE;
                 end
 
-                // Steering phase at the measured peak, (rest + c * delta) / 10^9 with the bias taken out
+                // The phase of a record taken in just before may still be on its way
                 ENGINE_PHASE: begin
-                    if (!operation_started) begin
-                        mac_start         <= 1'b1;
-                        operation_started <= 1'b1;
-                    end else if (mac_done) begin
-                        operation_started <= 1'b0;
-                        phase_sum         <= mac_result;
-                        engine_state      <= ENGINE_PHASE_DIVIDE;
+                    if (!record_phase_wait) begin
+                        engine_state <= ENGINE_POSITION;
                     end
-                end
-
-                ENGINE_PHASE_DIVIDE: begin
-                    if (!operation_started) begin
-                        divider_start     <= 1'b1;
-                        operation_started <= 1'b1;
-                    end else if (divider_done) begin
-                        operation_started <= 1'b0;
-                        engine_state      <= ENGINE_PHASE_SUM;
-                    end
-                end
-
-                ENGINE_PHASE_SUM: begin
-                    {record_phase_carry, record_phase[15:0]} <= {1'b0, record_cycles[15:0]} +
-                                                                {1'b0, divider_quotient[15:0]};
-                    engine_state <= ENGINE_PHASE_SUM_HIGH;
-                end
-
-                // The bias of 2^25 leaves the upper half as 2^9
-                ENGINE_PHASE_SUM_HIGH: begin
-                    record_phase[31:16] <= record_cycles[31:16] + divider_quotient[31:16] - 16'h0200 +
-                                           {15'd0, record_phase_carry};
-                    engine_state        <= ENGINE_POSITION;
                 end
 
                 // Position x = T - phase
@@ -1268,7 +1321,7 @@ module timing_loop (
                         operation_started <= 1'b1;
                     end else if (mac_done) begin
                         operation_started <= 1'b0;
-                        fit_denominator   <= mac_result;
+                        fit_denominator   <= mac_result[35:0];
                         engine_state      <= ENGINE_DEN_SECOND;
                     end
                 end
@@ -1279,7 +1332,7 @@ module timing_loop (
                         operation_started <= 1'b1;
                     end else if (mac_done) begin
                         operation_started <= 1'b0;
-                        fit_denominator   <= mac_result;
+                        fit_denominator   <= mac_result[35:0];
                         if (mac_result == 56'd0) begin
                             engine_state <= ENGINE_DECIDE;
                         end else begin
@@ -1294,7 +1347,7 @@ module timing_loop (
                         operation_started <= 1'b1;
                     end else if (mac_done) begin
                         operation_started <= 1'b0;
-                        fit_numerator     <= mac_result;
+                        fit_numerator     <= mac_result[50:0];
                         engine_state      <= ENGINE_NUM_SECOND;
                     end
                 end
@@ -1305,7 +1358,7 @@ module timing_loop (
                         operation_started <= 1'b1;
                     end else if (mac_done) begin
                         operation_started <= 1'b0;
-                        fit_numerator     <= mac_result;
+                        fit_numerator     <= mac_result[50:0];
                         engine_state      <= ENGINE_SIGN;
                     end
                 end
@@ -1313,7 +1366,7 @@ module timing_loop (
                 // A negative numerator is formed again with the signs swapped
                 // rather than negated, which would need a full-width adder.
                 ENGINE_SIGN: begin
-                    if (fit_numerator[55]) begin
+                    if (fit_numerator[50]) begin
                         numerator_flipped <= 1'b1;
                         engine_state      <= ENGINE_NUM_FIRST;
                     end else begin
@@ -1421,6 +1474,12 @@ module timing_loop (
                     engine_state <= ENGINE_IDLE;
                 end
             endcase
+
+            // Phase that the unit finishes for the record in hand
+            if (phase_write && (engine_take ? (phase_slot == ready_slot) : record_phase_wait)) begin
+                record_phase      <= {phase_result_high, intake_cycles[15:0]};
+                record_phase_wait <= 1'b0;
+            end
         end
     end
 
