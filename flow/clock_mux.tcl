@@ -31,6 +31,8 @@ if {![regexp {^BUFx[234]_} $root_master]} {
     error "clock_mux: [$root_inst getName] is $root_master, a BUFx2 to BUFx4 expected on the mux output"
 }
 
+# Supplies go on before dont_touch, which global_connect skips (the root buffer was left without VDD and VSS)
+global_connect
 set mux_insts [list [$block findInst u_clock_gen.u_mux_n30_nand] $mux_out $root_inst]
 foreach inst $mux_insts {
     $inst setDoNotTouch 1
