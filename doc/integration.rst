@@ -497,8 +497,8 @@ Hand-off views
 The SoC receives the block as the views below. ``make views`` builds them from the routed database of record
 (build/final/final.odb) into build/views, and ``make signoff`` builds them first. Each OpenROAD session loads one
 corner and runs on two threads, and the whole target took 22 minutes for run r3a. The LEF and the six timing models
-are also committed under views/, and sign-off's rebuilt check holds them to the ones just built, so a new layout
-needs ``make views`` and a fresh copy of these seven files. The files described here come from run r3a.
+are committed under views/ from the layout of record, and sign-off's rebuilt check then holds them to the ones just
+built. They are not committed yet, since r3a is not that layout. The files described here come from run r3a.
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +509,9 @@ needs ``make views`` and a fresh copy of these seven files. The files described 
    * - wetzlar_otas.gds
      - the layout merged with the kit's cell layouts, the SRAMs left empty as the kit ships them
    * - wetzlar_otas.lef
-     - abstract with pins and obstructions (committed)
+     - abstract with pins and obstructions (committed with the layout of record)
    * - wetzlar_otas_MODE_CORNER.lib
-     - timing model for n30 and n15 at SS, TT and FF (committed)
+     - timing model for n30 and n15 at SS, TT and FF (committed with the layout of record)
    * - wetzlar_otas.v, wetzlar_otas_pg.v
      - routed netlist with the scan chains stitched, without and with supply pins
    * - wetzlar_otas_CORNER.spef

@@ -195,3 +195,47 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      -
      -
      - signoff --only gatesim: 24 of 24 items, 96 of 96 runs; the monitors now arm at reset
+   * - dev1
+     - RTL fe69a7e, flow f0c8160 without the generator put-back
+     - global route, repaired
+     - 0.0 placed; -9.6 after global-route repair
+     - 0 placed
+     - +13.9 after global-route repair (both corners)
+     - 0
+     -
+     - 16,771 placed
+     - clock_tree_r4dev.rst (n15 clk_core 397 ps, TT clock slew 43 ps, clk_dfe 358 ps at the clock-tree stage),
+       reset_gate.rst, runtime.rst; hold repair at global route ran 90 minutes for 5,092 endpoints inside its 15 ps
+       margin and inserted 15 buffers; the root buffer clkroot_clk_core had no supply (027cf8a)
+   * - I
+     - dev1's placement, flow f0c8160
+     - clock-tree stage
+     - 0.0
+     -
+     - +7.8
+     -
+     -
+     -
+     - clock_tree_r4dev.rst: generator gates put back after the tree builder, clk_dfe 261 ps, every clock figure met
+       at the stage
+   * - dev2
+     - RTL 493d2f8 (storage rule, steering log, ingress reset)
+     - detailed placement
+     - +4.4
+     - 0
+     - -7.1
+     -
+     -
+     - 18,058
+     - timing_loop 20,623 cells (13,484 before); the outline from 53% grew to 342.360 x 214.920 um
+   * - dev3
+     - RTL 24fb7b7 (steering phase worked out at intake)
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 15,819 before scan
+     - timing_loop 18,090 cells; L of 53% 339.444 x 213.300 um (72,403 um2) against the 70,600 um2 outline goal
+       (signoff/pending)
