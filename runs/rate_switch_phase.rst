@@ -84,9 +84,11 @@ total comes from two model effects whose weight differs between the corners, and
 Fix
 ---
 
-* The SDC states the clk_pll transition at the pin as an ideal ramp with a smallest and a largest value, and clk_pll
-  no longer has the BUFx2 driving cell. The pin-to-gate rise and fall are then equal (2.50 ps at SS, 2.16 ps at FF on
-  r3a's route).
+* The clk_pll transition at the pin is stated as a range, 8 to 14 ps, in the integration notes, and the rate-switch
+  check judges the phase at each end as an ideal ramp. The pin-to-gate rise and fall are then equal (2.50 ps at SS,
+  2.16 ps at FF on r3a's route). The sign-off SDC keeps the specification's BUFx2 port driver on clk_pll, because
+  sign-off requires the specified driver on every input, clocks included. An SDC that set the range and dropped
+  the driver failed the early sign-off (``clk_pll: no set_driving_cell``) and was taken back.
 * ``flow/clock_mux.tcl`` keeps the n30 gate, the output gate, the root buffer, clk_pll, n30_leg and the mux output
   net out of every repair step (dont_touch), checks that the mux output drives exactly one BUFx2 to BUFx4, and after
   global routing replaces clk_pll's guides by an M6 trunk in the n30 gate's row with stacks down to the three loads.
@@ -95,10 +97,147 @@ Fix
   drive no sink), and r3a's reports confirm that none of them was touched.
 * The clock-tree stage places one BUFx4 (``mux_buffer_master``) beside the mux, which is kept.
 
-Not yet judged
---------------
+Checks on dev1 at the clock-tree stage
+--------------------------------------
 
-The fix has not been through a routed layout yet. It has to be judged with routed extraction at SS and FF, at the
-smallest and the largest stated clk_pll transition, by scripts/rate_switch_sim.sh on the next routed layout. The
-r3a figures above were read from that run's delay files, which are no longer at hand, so the table is kept as it
-was measured.
+``scripts/rate_switch_checks.sh DATABASE SPEF`` judges a layout. It writes four SDFs, SS and FF at each end of the
+stated clk_pll transition range (8 and 14 ps, one value in both columns), and runs the rate-switch bench on each, SS
+on the max column and FF on the min column as before. It then sweeps the core reset over the 19 points at SS on the
+14 ps SDF and at FF on the 8 ps SDF, which give the slowest and the fastest generator, with ten and nine points in
+each simulation. Every run prints one summary line, and a run without a verdict counts as failed.
+
+No routed database with the clock-mux fix was ready in time, so the checks ran on dev1's clock-tree database (RTL
+fe69a7e with the clock-mux fix) with placement parasitics and the clock-tree stage's M5 estimate for clock wires.
+The figures show that the checks work and where the n30 path stands before routing. They are not the routed
+judgement.
+
+.. list-table:: Rate switch on dev1 at the clock-tree stage, placement parasitics
+   :header-rows: 1
+   :widths: 16 14 18 16 16 20
+
+   * - Corner and column
+     - clk_pll transition (ps)
+     - clk_pll pin to mux output (ps)
+     - Shortest high (ps)
+     - Shortest low (ps)
+     - Phase check
+   * - SS, max
+     - 8
+     - 34.963
+     - 452.148
+     - 489.028
+     - FAIL
+   * - SS, max
+     - 14
+     - 35.716
+     - 453.009
+     - 488.167
+     - FAIL
+   * - FF, min
+     - 8
+     - 10.446
+     - 470.642
+     - 470.534
+     - PASS
+   * - FF, min
+     - 14
+     - 10.910
+     - 471.345
+     - 469.831
+     - FAIL
+
+In all four runs the 27 samples were counted (15 at 7.68 Msps, 12 at 3.84 Msps) with DROP_COUNT 0, every one of the
+11 frames had 64 clk_dfe cycles, and the core reset at 0.0 ns released in order.
+
+The SS runs fail on the delay file rather than on the circuit. In the max column the output gate's arc from pin A
+rises in 26.223 ps and falls in 2.909 ps, where the min column gives 10.131 and 6.311 ps with the same load. Those
+are the arcs of a slow edge at pin A, although the clock arc into the n30 gate brings a fast one, which is the
+worst-slew effect described above. The n30 gate's C input comes from ``u_clock_gen.u_scan_mode_inv`` through 34 ps
+of estimated wire and has arcs of 90 to 98 ps, so it is the likely source, but this was not traced further. The
+min column holds the clock arcs. Two further runs of the SS SDFs on their min column, outside the check, gave a high
+phase of 470.259 ps and a low phase of 470.917 ps at 8 ps, and 470.845 ps and 470.331 ps at 14 ps, and passed every
+check. A hand sum of the two gates' rise and fall over the SDF reproduces all six results to 1 fs.
+
+At FF the min column holds, and the 14 ps transition leaves the low phase 0.169 ps short. Going from 8 to 14 ps
+lengthens the high phase by 0.70 ps at FF and, in the SS min column, by 0.59 ps. That is about 0.1 ps per ps, close
+to the 0.13 ps per ps above, so the 6 ps range alone uses the whole 0.59 ps allowance at this stage.
+
+.. list-table:: Core reset sweep on dev1 at the clock-tree stage, times after rst_core_n rises (ns)
+   :header-rows: 1
+   :widths: 20 12 18 18 16 16
+
+   * - Corner, transition and column
+     - Points clean
+     - Generator released
+     - Core's last stage released
+     - Core's first stage after the generator
+     - Core's last stage after the generator
+   * - SS, 14 ps, max
+     - 19 of 19
+     - 3.031 to 3.931
+     - 6.143 to 7.043
+     - 0.274
+     - 3.112
+   * - FF, 8 ps, min
+     - 19 of 19
+     - 2.975 to 3.857
+     - 5.975 to 6.857
+     - 0.170
+     - 3.000
+
+At every point of both corners the generator left reset first, and the gap to each core stage was the same at all
+19 points, as expected now that the order no longer depends on where the reset ends. The FF sweep passed. The SS
+sweep failed only on the phase check of its two simulations, which is the max-column result above.
+
+The first runs counted 28 samples for 27 sent at every corner. The leaf buffers ahead of the core reset
+synchronizer, whose delays the bench annotates, also clock flops of u_correlator, u_capture and u_ingress. Those
+flops were then the only data flops of clk_core with a clock delay, and they raced their zero-delay neighbours. The
+netlist preparation now gives the kept flops their own copies of those buffers, which carry the delays, and leaves
+the shared buffers at zero delay. After that change every run counted 27 of 27, and the phases and reset times
+stayed the same to 1 fs.
+
+Each check was seen to fail on a bad input. For the core reset the gate is bypassed and the generator's release
+is made slower as well, so that the core must come first at the 0.0 ns point that the run covers. The bypassed gate
+alone was not run, because whether its race shows at a given point depends on the layout.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Check
+     - Bad input
+     - Result
+   * - Phase
+     - The FF 8 ps SDF with the n30 gate's rise from pin A 1 ps longer in both columns
+     - shortest low 469.534 ps, exactly 1 ps less, phase check FAIL, the other checks passed
+   * - Core reset
+     - The netlist with the B input of ``u_core_reset_gate`` moved to its A net, so that the gate passes
+       rst_core_n alone, and the SS 14 ps SDF with the release of the generator's last synchronizer stage
+       (``u_clock_gen.u_pll_reset_sync.hold_stage2``) 5 ns slower
+     - reset point 0.0 ns FAIL, the core's last stage 3.378 ns and the generator 8.090 ns after the release. The
+       run also failed on the SS max-column phase and on one SDF reader message, because with A and B on one net
+       Icarus finds no B arc in the gate
+   * - Sweep
+     - Both simulations of the FF sweep stopped after 1 s (RATESIM_TIMEOUT=1)
+     - FAIL, 19 of 19 points without a result and 2 of 2 runs failed
+   * - Whole check
+     - A missing database, a missing SPEF, RATECHECK_JOBS=0
+     - FAIL before any run, each with its reason
+
+The check on dev1 itself ended in ``rate_switch_checks: FAIL (4 of 6 runs)`` after 45 minutes with four jobs.
+
+Not run
+-------
+
+* The routed judgement. dev1's final database and SPEF did not exist when this record was written (dev1 was in
+  global routing), so the phase at SS and FF at both transitions with routed extraction and the routed reset sweep
+  of the gated RTL are still open.
+* The SS result of the max column is not a judgement of the circuit until the side-input slews are kept out of
+  the clock arcs, and the check does not yet do that. The SS min-column runs stand in for it only as far as the min
+  column holds the clock arcs.
+* The first four runs had the old 900 s limit and stopped at about 5.5 us of 8.7 us of simulated time on the loaded
+  machine. A rate-switch run now has 1800 s, and a sweep run 900 s plus 300 s for each point after its first.
+* The runs above read the range from an SDC that stated it. The committed check sets the range itself, since the
+  SDC keeps the BUFx2 driver. Each SDF sets one transition on clk_pll over the driver, so the figures do not
+  change, but the committed script has only been run on a missing database.
+* The phase with the BUFx2 driver model itself (no ideal ramp) was not run.

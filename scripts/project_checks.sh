@@ -34,17 +34,11 @@ start() {
     "$@" &
 }
 
-# Rate switch on the routed netlist with its extracted delays, at SS and FF; the simulation needs the SDF first
-rate_switch() {
-    local corner=$1 column=$2
-    check "rate_switch_sdf_$corner" env SDF_DB="$build/final/final.odb" SDF_SPEF="$build/final/final.spef" \
-        SDF_CORNER="$corner" SDF_DIR="$build/ratesim/$corner" THREADS=2 openroad -no_init -exit scripts/write_sdf.tcl
-    check "rate_switch_$corner" env RATESIM_DIR="$build/ratesim/$corner/run" bash scripts/rate_switch_sim.sh \
-        "$build/ratesim/$corner/netlist.v" "$build/ratesim/$corner/delays.sdf" "$column"
-}
+# Rate switch at SS and FF at both ends of the clk_pll transition range, and the core reset sweep at SS and FF.
+# The check runs RATECHECK_JOBS simulations of its own and is counted here as one job.
 echo "checks: running, $jobs at a time, logs in $logs"
-start "rate_switch_sdf_ss rate_switch_ss" rate_switch ss max
-start "rate_switch_sdf_ff rate_switch_ff" rate_switch ff min
+start rate_switch check rate_switch env RATECHECK_DIR="$build/ratecheck" RATECHECK_JOBS=2 \
+    bash scripts/rate_switch_checks.sh "$build/final/final.odb" "$build/final/final.spef"
 
 # No unknown control output after reset: RTL, synthesized and final netlists
 export RESETSIM_DIR=$build/resetsim SCANSIM_DIR=$build/scansim

@@ -57,7 +57,8 @@ if ! iverilog -g2005 -gspecify -T$column -DSDF_FILE="\"$work/generator.sdf\"" -D
     exit 2
 fi
 
-timeout 900 vvp -n "$work/sim" ${RATESIM_ARGS:-} > "$work/sim.log" 2>&1
+limit=${RATESIM_TIMEOUT:-900}
+timeout "$limit" vvp -n "$work/sim" ${RATESIM_ARGS:-} > "$work/sim.log" 2>&1
 status=$?
 grep -v "^VCD\|^$" "$work/sim.log" | grep -v "SDF WARNING" | head -60
 
@@ -69,7 +70,7 @@ if [ "$sdf_complaints" -ne 0 ]; then
     exit 1
 fi
 if [ $status -ne 0 ]; then
-    echo "rate_switch: FAIL (simulator exit $status, 124 is the time limit)"
+    echo "rate_switch: FAIL (simulator exit $status, 124 is the limit of $limit s)"
     exit 1
 fi
 if ! grep -q "^rate_switch: PASS" "$work/sim.log"; then

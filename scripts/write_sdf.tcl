@@ -1,6 +1,6 @@
 # Netlist and SDF at the slow or fast corner of a placed or routed database for the netlist simulations
 # Environment: SDF_DB (database), SDF_DIR (output folder), SDF_SPEF (optional, extracted parasitics),
-# SDF_CORNER (ss or ff, ss when unset)
+# SDF_CORNER (ss or ff, ss when unset), SDF_PLL_TRANSITION (clk_pll transition in ps, the SDC's range when unset)
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
 foreach name {SDF_DB SDF_DIR} {
@@ -30,6 +30,18 @@ read_db $::env(SDF_DB)
 set ::clock_tree_built 1
 read_constraints func
 
+# One clk_pll transition for both columns replaces the SDC's range, so each end of the range gets its own SDF.
+if {[info exists ::env(SDF_PLL_TRANSITION)] && $::env(SDF_PLL_TRANSITION) ne ""} {
+    set pll_transition $::env(SDF_PLL_TRANSITION)
+    if {![string is double -strict $pll_transition] || $pll_transition <= 0} {
+        error "write_sdf: SDF_PLL_TRANSITION must be a positive number of ps"
+    }
+    set_input_transition $pll_transition [get_ports clk_pll]
+    set pll_transition "$pll_transition ps"
+} else {
+    set pll_transition "sdc range"
+}
+
 # Parasitics
 if {[info exists ::env(SDF_SPEF)] && $::env(SDF_SPEF) ne ""} {
     read_spef $::env(SDF_SPEF)
@@ -50,5 +62,7 @@ set handle [open $out/delays.info w]
 puts $handle "database [file normalize $::env(SDF_DB)]"
 puts $handle "corner [string toupper $corner]"
 puts $handle "parasitics $parasitics"
+puts $handle "clk_pll_transition $pll_transition"
 close $handle
-puts "write_sdf: $out/netlist.v and $out/delays.sdf, [string toupper $corner], parasitics $parasitics"
+puts "write_sdf: $out/netlist.v and $out/delays.sdf, [string toupper $corner], parasitics $parasitics,\
+    clk_pll transition $pll_transition"

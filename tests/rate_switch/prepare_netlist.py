@@ -12,6 +12,7 @@ CELL_SUFFIX = re.compile(r"\b([A-Za-z0-9]+)_ASAP7_75t_(?:SL|L)\b")
 THRESHOLD = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
 GENERATOR = ("u_clock_gen_D_", "u_core_reset_sync_D_")
+RESET_GATE = "u_core_reset_gate"
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 # With the option zero, every flop except those of the generator and the reset synchronizers starts at 0. Netlists
@@ -33,13 +34,15 @@ def plain(name):
     return "".join(SPELLING.get(c, c) for c in name)
 
 
-def netlist(source, target, zero):
-    """Writes the netlist with plain names and kit cell names; returns the instances as name -> (cell, pins)"""
+def netlist(source, zero):
+    """Reads the netlist with plain names and kit cell names; returns its statements and the instances as
+    name -> (cell, pins)"""
     escaped = re.compile(r"\\(\S+)")
     instances = {}
+    statements = []
     statement = []
     started = 0
-    with open(source) as inp, open(target, "w") as out:
+    with open(source) as inp:
         for line in inp:
             line = escaped.sub(lambda m: plain(m.group(1)), line)
             statement.append(line)
@@ -55,15 +58,45 @@ def netlist(source, target, zero):
             if zero and match and FLOP_NAME.search(match.group(2)) and not match.group(2).startswith(STARTING):
                 text = text.replace(" " + match.group(2), " #(.START(1'b0)) " + match.group(2), 1)
                 started += 1
-            out.write(text)
-        out.writelines(statement)
+            statements.append((match.group(2) if match else None, text))
+    statements.append((None, "".join(statement)))
     print(f"prepare_netlist: {started} flops outside the generator and reset synchronizers start at 0")
-    return instances
+    return statements, instances
+
+
+def split_clock_paths(statements, instances, kept, chains, target):
+    """Writes the netlist with a private copy of the clock buffers ahead of the kept flops; returns original -> copy
+
+    The buffers of a clk_core leaf also clock data path flops, which would then be the only ones of the domain with
+    a clock delay and would race their zero-delay neighbours. The kept flops get their own copies, which carry the
+    delays, and the shared buffers stay at zero delay."""
+    copies = {cell: f"{cell}_kept" for chain in chains.values() for cell in chain}
+    drivers = {instances[cell][1]["Y"]: cell for cell in copies}
+    private = {net: f"{net}_kept" for net in drivers}
+    header_done = False
+    with open(target, "w") as out:
+        for name, text in statements:
+            if name in chains and chains[name]:
+                net = instances[name][1]["CLK"]
+                text = re.sub(r"\.CLK\(\s*" + re.escape(net) + r"\s*\)", f".CLK({private[net]})", text, count=1)
+            if text.lstrip().startswith("endmodule"):
+                for cell, copy in sorted(copies.items()):
+                    master, pins = instances[cell]
+                    source = private.get(pins["A"], pins["A"])
+                    master = CELL_SUFFIX.sub(r"\1_ASAP7_75t_R", master)
+                    out.write(f" {master} {copy} (.A({source}),\n    .Y({private[pins['Y']]}));\n")
+            out.write(text)
+            if not header_done and text.lstrip().startswith("module "):
+                out.write("".join(f" wire {net};\n" for net in sorted(private.values())))
+                header_done = True
+    print(f"prepare_netlist: {len(copies)} clock buffers copied for the kept flops' own clock paths")
+    return copies
 
 
 def generator_cells(instances):
-    """The clock generator and core reset synchronizer, the cells on their nets, and the buffers of the clk_pll tree"""
-    kept = {name for name in instances if name.startswith(GENERATOR)}
+    """The clock generator, core reset gate and synchronizer, the cells on their nets, and the buffers of the clk_pll
+    tree"""
+    kept = {name for name in instances if name.startswith(GENERATOR) or name == RESET_GATE}
     for name, (cell, pins) in instances.items():
         if any(net.startswith("u_clock_gen_D_") for net in pins.values()):
             kept.add(name)
@@ -86,16 +119,30 @@ def generator_cells(instances):
     # Clock paths of the kept flops: every buffer or inverter from a flop's clock pin back to the cell that makes
     # the clock (the rate mux for clk_core), so that each flop sees its own tree insertion.
     drivers = {pins["Y"]: name for name, (cell, pins) in instances.items() if "Y" in pins}
-    leaves = set()
-    for name in list(kept):
-        cell, pins = instances[name]
-        net = pins.get("CLK")
+
+    def chain(net):
+        found = []
         while net in drivers and TREE_CELL.match(instances[drivers[net]][0]):
-            leaves.add(drivers[net])
+            found.append(drivers[net])
             net = instances[drivers[net]][1].get("A")
-    print(f"prepare_netlist: {len(leaves - kept - tree)} clock tree cells added on the clock paths of kept flops: "
+        return found
+
+    chains = {name: chain(instances[name][1].get("CLK")) for name in kept if "CLK" in instances[name][1]}
+    leaves = set(cell for cells in chains.values() for cell in cells)
+    print(f"prepare_netlist: {len(leaves - kept - tree)} clock tree cells on the clock paths of kept flops: "
           + " ".join(sorted(leaves - kept - tree)))
-    return kept | tree | leaves, len(tree)
+
+    # Both inputs of the core reset gate, back through the buffers and inverters to the port and the generator's
+    # synchronizer, so that the release order is decided with the delays of both paths.
+    if RESET_GATE not in instances:
+        sys.exit(f"prepare_netlist: no {RESET_GATE} in the netlist")
+    gate_inputs = set()
+    for pin, net in instances[RESET_GATE][1].items():
+        if pin != "Y":
+            gate_inputs.update(chain(net))
+    print(f"prepare_netlist: {len(gate_inputs - kept - tree - leaves)} buffers and inverters added ahead of "
+          f"{RESET_GATE}: " + " ".join(sorted(gate_inputs - kept - tree - leaves)))
+    return kept | tree | gate_inputs, chains, len(tree)
 
 
 def read_senses(cells):
@@ -185,9 +232,11 @@ def latest(old, new):
             for a, b in zip(old, new)]
 
 
-def sdf(source, target, kept, instances):
-    """Writes the IOPATHs of the kept cells with the wire delays to their inputs folded in, and nothing else"""
+def sdf(source, target, kept, instances, copies):
+    """Writes the IOPATHs of the kept cells and the clock buffer copies with the wire delays to their inputs folded
+    in, and nothing else"""
     escaped = re.compile(r"\\(.)")
+    read = kept | set(copies)
     arcs = {}
     wires = {}
     name = None
@@ -205,10 +254,10 @@ def sdf(source, target, kept, instances):
                 match = INTERCONNECT.match(stripped)
                 sink = DIVIDER.split(match.group(2))
                 owner = plain(escaped.sub(r"\1", "/".join(sink[:-1])))
-                if len(sink) > 1 and owner in kept:
+                if len(sink) > 1 and owner in read:
                     wires[(owner, sink[-1])] = values(match.group(3))
                 continue
-            if stripped.startswith("(IOPATH") and name in kept:
+            if stripped.startswith("(IOPATH") and name in read:
                 match = IOPATH.match(stripped[:-1] if conditional else stripped)
                 key = (match.group(1), match.group(2))
                 delay = values(match.group(3))
@@ -242,6 +291,15 @@ def sdf(source, target, kept, instances):
             conditional, delay = arcs[name][key]
             arcs[name][key] = (conditional, fold(delay, wire, senses[cell].get(key, "non_unate")))
         folded += 1
+    unate = sum(1 for (name, pin) in wires for key in arcs.get(name, {})
+                if key[0] == pin and senses[instances[name][0]].get(key, "non_unate") == "non_unate")
+
+    # The copies take the delays of their originals, which keep theirs only where they are kept for another reason.
+    for original, copy in copies.items():
+        instances[copy] = instances[original]
+        arcs[copy] = arcs.get(original, {})
+        if original not in kept:
+            arcs.pop(original, None)
 
     # Icarus reads SDF values in the time unit of the cell models (1 ns) whatever the TIMESCALE line says,
     # so the delays are written in ns.
@@ -257,8 +315,6 @@ def sdf(source, target, kept, instances):
                 out.write(f"    (IOPATH {pin} {output} ({text(delay[0])}) ({text(delay[1])}))\n")
             out.write("   )\n  )\n )\n")
         out.write(")\n")
-    unate = sum(1 for (name, pin) in wires for key in arcs.get(name, {})
-                if key[0] == pin and senses[instances[name][0]].get(key, "non_unate") == "non_unate")
     print(f"prepare_netlist: annotating {len(arcs)} cells, {sum(len(a) for a in arcs.values())} IOPATHs, "
           f"{folded} wire delays folded into them ({unate} on non-unate arcs at their larger value), "
           f"{tied} arcs from tie cells left out")
@@ -270,10 +326,11 @@ def sdf(source, target, kept, instances):
 if __name__ == "__main__":
     if len(sys.argv) not in (5, 6) or sys.argv[5:] not in ([], ["zero"]):
         sys.exit("usage: prepare_netlist.py NETLIST SDF NETLIST_OUT SDF_OUT [zero]")
-    instances = netlist(sys.argv[1], sys.argv[3], sys.argv[5:] == ["zero"])
-    kept, tree = generator_cells(instances)
-    print(f"prepare_netlist: {len(kept)} instances of the clock generator, core reset synchronizer "
+    statements, instances = netlist(sys.argv[1], sys.argv[5:] == ["zero"])
+    kept, chains, tree = generator_cells(instances)
+    print(f"prepare_netlist: {len(kept)} instances of the clock generator, core reset gate and synchronizer "
           f"and clk_pll tree ({tree} tree cells)")
     if tree == 0 or not any(name.startswith("u_clock_gen_D_u_mux_out_nand") for name in kept):
         sys.exit("prepare_netlist: clock generator or clk_pll tree not found")
-    sdf(sys.argv[2], sys.argv[4], kept, instances)
+    copies = split_clock_paths(statements, instances, kept, chains, sys.argv[3])
+    sdf(sys.argv[2], sys.argv[4], kept, instances, copies)

@@ -286,6 +286,7 @@ module rate_switch_tb;
         real released;
         real core_times [0:3];
         real pll_time;
+        reg clean;
         integer i;
         begin
             @(posedge divider_qn);
@@ -322,15 +323,17 @@ module rate_switch_tb;
                 #40.0;
             join
             $display("core reset at %0.1f ns into clk_div2, released at %0.1f ns", offset_ns, released);
+            clean = core_times[0] > released && core_times[1] > core_times[0] && core_times[2] > core_times[1] &&
+                    core_times[3] > core_times[2] && pll_time > released && pll_time < core_times[3] &&
+                    n15_enable === 1'b0 && ^report_data !== 1'bx && report_valid === 1'b0;
+            // Times of -1 - released mean the stage never released within the 40 ns looked at.
+            $display("reset point %0.1f ns: %0s, generator %0.3f ns, core stages %0.3f %0.3f %0.3f %0.3f ns after the release",
+                     offset_ns, clean ? "clean" : "FAIL", pll_time - released, core_times[0] - released,
+                     core_times[1] - released, core_times[2] - released, core_times[3] - released);
             $fflush;
-            if (core_times[0] > released && core_times[1] > core_times[0] && core_times[2] > core_times[1] &&
-                core_times[3] > core_times[2] && pll_time > released && pll_time < core_times[3] &&
-                n15_enable === 1'b0 && ^report_data !== 1'bx && report_valid === 1'b0) begin
+            if (clean) begin
                 resets_clean = resets_clean + 1;
             end else begin
-                $display("  reset at %0.2f ns into clk_div2: core stages %0.3f %0.3f %0.3f %0.3f, generator %0.3f ns",
-                         offset_ns, core_times[0] - released, core_times[1] - released, core_times[2] - released,
-                         core_times[3] - released, pll_time - released);
                 fail("core reset did not release cleanly and in order");
             end
         end
