@@ -126,7 +126,13 @@ if {$tree_built} {
 }
 
 # Port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The rate-switch check drives clk_pll with ideal ramps at the ends of its stated transition range instead, since
+# set_input_transition does not replace a driving cell.
+if {[info exists ::pll_ramp] && $::pll_ramp} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_pll]]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

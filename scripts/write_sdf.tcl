@@ -28,6 +28,7 @@ read_db $::env(SDF_DB)
 
 # Clock tree present, so both rate legs stay timed
 set ::clock_tree_built 1
+set ::pll_ramp [expr {[info exists ::env(SDF_PLL_TRANSITION)] && $::env(SDF_PLL_TRANSITION) ne ""}]
 read_constraints func
 
 # One clk_pll transition for both columns replaces the SDC's range, so each end of the range gets its own SDF.
