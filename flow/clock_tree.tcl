@@ -653,6 +653,10 @@ source [file join $flow_dir clock_mux.tcl]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+puts "clock_tree: [delay_scan_inputs 10.0 cts_hold_scan] delay cells at scan inputs"
+global_connect
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

@@ -215,11 +215,6 @@ switch $step {
 
         set_routing_layers -signal $signal_layers -clock $clock_layers
         global_route -start_incremental
-        # The smallest delay cell that covers the endpoint's shortfall below the margin. A delay cell costs about
-        # two to three times its fast-corner delay in setup at the slow corner, so an HB4xp67 on a pin that lacks a
-        # fraction of a ps can take 135 ps of setup. Fast-corner hold gained after routing, at least: BUFx2 9.5 ps,
-        # HB2xp67 16 ps, HB3xp67 24 ps, HB4xp67 33 ps.
-        set delay_masters {8.0 BUFx2_ASAP7_75t_L 14.0 HB2xp67_ASAP7_75t_L 22.0 HB3xp67_ASAP7_75t_L}
         set changed {}
         set index 0
         foreach pin_name $pins {
@@ -227,26 +222,11 @@ switch $step {
             if {$load eq "NULL"} {
                 error "eco: no pin $pin_name"
             }
-            set outer [$load getNet]
+            lappend changed [$load getNet]
             set shortfall [expr {$hold_margin_ps - [dict get $listed $pin_name]}]
-            set master_name HB4xp67_ASAP7_75t_L
-            foreach {covered name} $delay_masters {
-                if {$shortfall <= $covered} {
-                    set master_name $name
-                    break
-                }
-            }
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "hold_eco_$index"]
-            set inner [odb::dbNet_create $block "hold_eco_net_$index"]
-            $load disconnect
-            $load connect $inner
-            [$buffer findITerm A] connect $outer
-            [$buffer findITerm Y] connect $inner
-            set box [$load getBBox]
-            $buffer setLocation [$box xMin] [$box yMin]
-            $buffer setPlacementStatus PLACED
-            lappend changed $outer
-            puts $report [format "%s hold_eco_%d %s shortfall_ps %.2f" $pin_name $index $master_name $shortfall]
+            set buffer [insert_delay_cell $load $shortfall hold_eco_$index hold_eco_net_$index]
+            puts $report [format "%s hold_eco_%d %s shortfall_ps %.2f" $pin_name $index [[$buffer getMaster] getName] \
+                $shortfall]
             incr index
         }
         global_connect

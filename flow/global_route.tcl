@@ -60,6 +60,12 @@ puts [format "global_route: before repair setup_wns_ps %.1f hold_wns_ps %.1f" \
 set_max_fanout 20 [current_design]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100
+global_route -start_incremental
+puts "global_route: [delay_scan_inputs 15.0 hold_scan] delay cells at scan inputs"
+global_connect
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement

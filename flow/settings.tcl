@@ -107,6 +107,70 @@ proc clock_root {inst} {
     error "no clock root found for [$inst getName]"
 }
 
+# Delay cell for hold ahead of a load pin, the smallest that covers the shortfall below the margin. A delay cell
+# costs about two to three times its fast-corner delay in setup at the slow corner, so an HB4xp67 on a pin that lacks
+# a fraction of a ps can take 135 ps of setup. Fast-corner hold gained after routing, at least: BUFx2 9.5 ps, HB2xp67
+# 16 ps, HB3xp67 24 ps, HB4xp67 33 ps.
+proc insert_delay_cell {load shortfall cell_name net_name} {
+    set master_name HB4xp67_ASAP7_75t_L
+    foreach {covered candidate} {8.0 BUFx2_ASAP7_75t_L 14.0 HB2xp67_ASAP7_75t_L 22.0 HB3xp67_ASAP7_75t_L} {
+        if {$shortfall <= $covered} {
+            set master_name $candidate
+            break
+        }
+    }
+    set block [ord::get_db_block]
+    set outer [$load getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $cell_name]
+    set inner [odb::dbNet_create $block $net_name]
+    $load disconnect
+    $load connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+    set box [$load getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Delay cells at the scan inputs
+# The hold repair mends one endpoint at a time, and on global-route estimates it routes again after every buffer,
+# about a second each. Most hold endpoints are scan SI pins (shift paths, timed in func with scan_en free), so each
+# one below the margin gets a delay cell in a single pass and the repair handles the rest. A pin with less than
+# 150 ps of setup slack is left to the repair. The database is edited directly, so a resizer command must have run
+# since the last estimate_parasitics, or the next repair stops with EST-0104. Returns the number of cells placed.
+proc delay_scan_inputs {margin prefix} {
+    set shortfalls [dict create]
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        set pin [[$end path] pin]
+        set name [get_full_name $pin]
+        set shortfall [expr {$margin - [$end slack] * 1e12}]
+        if {[string match */SI $name] && (![dict exists $shortfalls $name] ||
+                $shortfall > [lindex [dict get $shortfalls $name] 1])} {
+            dict set shortfalls $name [list $pin $shortfall]
+        }
+    }
+
+    # A setup query frees the hold paths above, so setup slack is read only after they are done with.
+    dict for {name item} $shortfalls {
+        lassign $item pin shortfall
+        if {[get_property $pin slack_max] < 150.0} {
+            dict unset shortfalls $name
+        } else {
+            dict set shortfalls $name [list [sta::sta_to_db_pin $pin] $shortfall]
+        }
+    }
+
+    set index 0
+    dict for {name item} $shortfalls {
+        lassign $item load shortfall
+        insert_delay_cell $load $shortfall ${prefix}_$index ${prefix}_net_$index
+        incr index
+    }
+    return $index
+}
+
 proc stage_dir {stage} {
     global build_dir
     file mkdir $build_dir/$stage

@@ -122,9 +122,9 @@ with the new Makefile, and otherwise estimated from dev1's session times, marked
      - 34 (est)
      - nine clock reports side by side (29.4 minutes of them serial)
    * - grt
-     - 124
-     - 124
-     - unchanged, see below
+     - 157
+     - 93 (est)
+     - delay cells at the scan inputs ahead of the hold repair (run G, 90 minutes at 2 threads)
    * - route, eco
      - 74
      - 74
@@ -142,12 +142,13 @@ with the new Makefile, and otherwise estimated from dev1's session times, marked
      - 80 (est)
      - side by side, checks two at a time
    * - total
-     - 476 (7.9 h)
-     - 367 (6.1 h, est)
+     - 510 (8.5 h)
+     - 336 (5.6 h, est)
      -
 
-That is still more than the five hours. The two repairs of the global-route stage below are the largest part
-left: about 75 minutes of hold repair and 35 of the 42 minutes of ``repair_design``.
+The grt row is dev1's measured session, 157 minutes against the 124 estimated before. The total is still more than
+the five hours. The largest part left is the global-route ``repair_design`` with its fanout cap, 46 minutes in run
+G. Moving the cap to placement cut that to 5 minutes in run F, but that change is not in the flow (see below).
 
 Global routing: repair after every buffer
 -----------------------------------------
@@ -198,7 +199,7 @@ not clear it, and the next repair stops with ``[ERROR EST-0104] inconsistent par
 first test on the placed database (estimate, edit, repair). After a resizer command, as here after the setup repair,
 the edit is safe, and a test with ``repair_timing -hold -max_passes 0`` ahead of the edits repaired without error.
 
-The step was not measured through to the end of the stage, so ``flow/global_route.tcl`` is unchanged. Run A
+The step was first tried in three runs that did not reach the end of the stage. Run A
 carried it after the flow's own repairs and stopped at the setup repair's end (see below). Run P, on the shorter
 path, crashed inside the step (signal 11): it read each SI pin's setup slack while the hold paths from
 ``find_timing_paths`` were still in use, and the setup query freed them. The setup slack must be read only after the
@@ -228,16 +229,138 @@ Measured so far, for the same database after global routing:
    * - Hold repair
      - 0.89 s an endpoint at 1 thread, 4,090 endpoints and 4,254 buffers in 61 minutes (R2), about 75 minutes in
        the earlier profile
-     - not run to its end (about 6 minutes at the same pace)
+     - 412 endpoints and 493 buffers in 8.8 minutes at 2 threads (G)
    * - repair_design, flow settings / default
      - 41.6 min (A, 3 threads) / 3 to 4 min (R, R2)
      -
    * - Setup WNS and TNS at SS after the setup repair
      - +0.2 ps, 0 (A)
-     - not measured
+     - +0.2 ps, 0 (G)
    * - Hold WNS at FF after the setup repair
      - -8.2 ps, TNS -31.8 ps (A)
-     - not measured
+     - the same, since the step follows the setup repair
+
+The step in the flow
+--------------------
+
+The step now runs in ``flow/global_route.tcl`` between the setup and the hold repair at the 15 ps margin, and in
+``flow/clock_tree.tcl`` ahead of its hold repair at that stage's 10 ps margin. Both stages call one procedure in
+``flow/settings.tcl``, and the ECO's hold step now takes its delay cell from the same procedure. Every run below
+started from dev1's databases in the scratch folder. Timing was read in two ways: from ``flow/report.tcl``, one
+mode and corner a session as the Makefile runs it (placement estimates), and from the stage's own "after repair"
+line (global-route estimates, both corners loaded). The reports of all three layouts were made with the same flow
+and SDC.
+
+Run G took dev1's clock-tree database through the global-route stage with the step and otherwise dev1's flow (2
+threads). The step placed 4,690 delay cells in about 4 minutes, and the hold repair then found 412 endpoints instead
+of 5,092 and mended them with 493 buffers in 8.8 minutes. On dev1 the hold repair took about an hour and a half and
+ended short of its margin::
+
+    dev1  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    dev1  global_route: after repair setup_wns_ps -9.6 hold_wns_ps 13.9
+    G     global_route: 4690 delay cells at scan inputs
+    G     global_route: after repair setup_wns_ps -10.0 hold_wns_ps 14.6
+
+dev1's log counts 15 hold buffers for that repair although the area grew by 1.3% in it, so the cell count of the
+whole layout is compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage
+     - dev1, unchanged
+     - G, with the step
+   * - Setup WNS (TNS) at SS, n30
+     - -12.1 ps (-53.1 ps)
+     - -11.3 ps (-48.9 ps)
+   * - Setup WNS at SS, n15 and shift
+     - +326.3 and +54.6 ps
+     - +326.3 and +54.6 ps
+   * - Hold WNS at SS, n30 and n15 / shift
+     - +5.9 / -5.9 ps
+     - +6.5 / -5.8 ps
+   * - Hold WNS (TNS) at FF, n30 and n15
+     - -63.5 ps (-28,615 ps)
+     - -63.3 ps (-27,332 ps)
+   * - Hold WNS (TNS) at FF, shift
+     - -50.8 ps (-9,302 ps)
+     - -50.8 ps (-9,280 ps)
+   * - Stage line after repair, setup / hold
+     - -9.6 / +13.9 ps
+     - -10.0 / +14.6 ps
+   * - Cells, cell area
+     - 126,152, 18,444.4 um2
+     - 126,077, 18,439.0 um2
+   * - Stage session
+     - 157 min at 6 threads
+     - 90 min at 2 threads (46 of them ``repair_design``)
+
+The reports, which are what the Makefile reads, put every figure equal or better with the step. The stage's own
+line on global-route estimates has setup 0.4 ps worse, which was not looked into. The FF reports miss hold by 63 ps
+on dev1 and G (44 ps on F) where the stage's two-corner session shows +14 ps. The worst such path is a scan path from
+``u_correlator.u_peak_tracker.g_nid2[0].ring_power[116]`` to ``u_capture.macro_hold0[114]``, whose capture clock
+arrives 141 ps after its launch clock in the one-corner session. That is not caused by the step, and it is left
+to the clock work.
+
+The clock-tree stage was run from dev1's placed database at 1 thread, once with the step (run T) and once without
+(run T0). T0 was stopped 19.5 minutes into its hold repair to free its thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - dev1, unchanged
+     - T0, unchanged
+     - T, with the step
+   * - Delay cells placed by the step
+     -
+     -
+     - 4,123 in 24 s
+   * - Hold endpoints at the repair
+     - 4,678
+     - 4,678
+     - 571
+   * - Hold buffers
+     - 7,860
+     - not finished
+     - 1,862
+   * - From the end of the setup repair to the end of the hold repair
+     - not logged
+     - more than 20 min
+     - 8.5 min
+   * - Stage line, setup / hold
+     - +0.2 / +7.8 ps
+     -
+     - +0.2 / +7.8 ps
+   * - Stage session
+     - 30 min at 6 threads
+     - stopped after 42 min
+     - 34 min
+
+The fanout cap at placement
+---------------------------
+
+Run F took dev1's global-placement database through placement, clock tree and global routing with the cap and the
+slew and load margins in ``flow/detail_place.tcl`` and the step in both later stages (3 threads). It used the
+working tree's flow, whose clock-tree stage has since dev1 also put the clock generator's cells back after the
+tree. At placement ``repair_design`` found 1,173 fanout, 589 slew and 15 capacitance violations and inserted 6,169
+buffers in 1,661 nets in 1 minute, and the placement session took 443 s. In global routing the same repair was left
+with 44 fanout and 140 slew violations (322 buffers, 5 minutes against 46 in run G), global routing needed 9 extra
+iterations (8 min 50 s against 2 min 55 s), and the whole session took 47 minutes::
+
+    global_route: before repair setup_wns_ps -45.3 hold_wns_ps -8.7
+    global_route: 3764 delay cells at scan inputs
+    [INFO RSZ-0046] Found 444 endpoints with hold violations.
+    global_route: after repair setup_wns_ps -0.6 hold_wns_ps 15.0
+
+Hold came out better everywhere (FF -44.1 ps in n30 and n15 and -38.2 ps in shift, SS +17.4 ps in n30 and n15
+and +24.3 ps in shift), and
+the layout had 124,870 cells on 18,218.9 um2. Setup at SS in n30 was 8.7 ps worse than dev1's, -20.8 ps (TNS
+-300.6 ps) against -12.1 ps. Its worst path runs from ``u_ring_access.dst_request[37]`` to
+``u_register_file.deadband_register[5]`` with the launch clock 390.3 ps and the capture clock 261.6 ps late, and
+F's clock tree differs from dev1's (244 leaves held back and the latest sink at 361.7 ps, against 7 and 334.1 ps).
+Run F cannot separate the cap from the clock-tree change, so the cap stays in the global-route stage until a pair
+of runs on one flow, with and without it, shows setup no worse.
 
 What was not measured
 ---------------------
@@ -248,10 +371,9 @@ What was not measured
   (floorplan to global placement). Their memory at THREADS=14 was not measured (a clock-report session on dev1 held
   under 1 GB when it was sampled).
 * Sign-off at 10 jobs beside the checks, against 12 jobs alone.
-* The unchanged global-route stage to its end. dev1 runs it at 6 threads and was still in ``repair_design`` at the
-  time of writing (global routing 2 min 32 s).
-* The scan-input step inside the full stage. Run A, which had it after the flow's own repair_design and setup repair,
-  stopped after 65 minutes at the setup repair's end, because its script was edited while it ran (OpenROAD reads the
-  script as it goes). Run P crashed in the step, and P3 was stopped at the start of its hold repair. Setup and hold after the step, the number of
-  hold buffers and the stage time with the step are therefore open.
-* Moving the fanout cap ahead of global routing, and the scan-input step in the clock-tree stage.
+* The scan-input step after extraction and at sign-off. Its cells are sized to the same margins as the repairs,
+  but no routed layout with the step has been extracted.
+* The ECO stage with the shared delay-cell procedure. The procedure was run on run F's database, where it chose
+  BUFx2, HB2xp67, HB3xp67 and HB4xp67 for shortfalls of 3, 12, 20 and 40 ps, but the ECO itself was not run.
+* The clock reports of run T and both stages with the step at 6 threads.
+* The fanout cap at placement against the same flow without it.
