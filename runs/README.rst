@@ -239,3 +239,37 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - 15,819 before scan
      - timing_loop 18,090 cells; L of 53% 339.444 x 213.300 um (72,403 um2) against the 70,600 um2 outline goal
        (signoff/pending)
+   * - G
+     - dev1's clock-tree database, delay cells at scan inputs before hold repair
+     - global route, repaired
+     - -11.3 (one-corner report)
+     - -48.9
+     - -63.3 (FF, one-corner report)
+     - 0
+     -
+     - 18,439
+     - runtime.rst; hold repair 13 min instead of about 1.5 h, every per-mode and per-corner slack equal to dev1's or
+       better. The one-corner FF reports of dev1 and G both read -63 ps on scan paths, where the stage's own
+       two-corner line reads +14 ps. flow/report.tcl estimates every net from placement with the platform's
+       wire RC, clock nets too, where the clock reports use M5; extraction has not been run
+   * - T
+     - dev1's placement, delay cells at scan inputs before hold repair
+     - clock-tree stage
+     - +0.2
+     -
+     - +7.8
+     -
+     -
+     -
+     - runtime.rst; 4,123 delay cells and 1,862 buffers against dev1's 7,860 buffers
+   * - dev1-rs
+     - dev1's clock-tree database, placement parasitics
+     - rate-switch check
+     -
+     -
+     -
+     -
+     -
+     -
+     - rate_switch_phase.rst; FF passes at 8 ps and misses by 0.169 ps at 14 ps, the SS max column fails on
+       worst-arc slews; core reset in order at 19 of 19 points at SS and FF
