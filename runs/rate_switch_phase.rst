@@ -226,15 +226,52 @@ alone was not run, because whether its race shows at a given point depends on th
 
 The check on dev1 itself ended in ``rate_switch_checks: FAIL (4 of 6 runs)`` after 45 minutes with four jobs.
 
+Side arcs kept out of the clock arcs
+------------------------------------
+
+OpenSTA's delay calculator keeps one slew per pin, the worst over every arc into it, and case analysis on the side
+inputs does not change that. On dev1's clock-tree database at SS and 8 ps, ``report_slews`` gave the n30 gate's
+output 12.92 ps rising in the min column and 130.40 ps in the max column, where the A arc alone gives 19.60 ps. The
+130 ps came from the B and C arcs, and only ``set_disable_timing`` on them brought it down. ``scripts/write_sdf.tcl``
+now writes a second SDF with the B and C to Y arcs of both mux gates disabled and takes from it the two gates' A to Y
+arcs and the wires into their A pins. Every other arc, the n15 and scan legs included, keeps the timed value. The
+script stops when it does not find exactly these four lines in both files, which a copy that looked for an A to Z
+arc showed (``n30 path arcs missing``, exit 1).
+
+.. list-table:: dev1 clock-tree database, SS max column, output gate A to Y and the phase check
+   :header-rows: 1
+   :widths: 14 26 26 17 17
+
+   * - clk_pll transition (ps)
+     - A to Y as timed, rise and fall (ps)
+     - A to Y without the side arcs (ps)
+     - Shortest high (ps)
+     - Shortest low (ps)
+   * - 8
+     - 26.046, 2.732
+     - 11.551, 6.990
+     - 470.901
+     - 470.275 (PASS)
+   * - 14
+     - 26.046, 2.732
+     - 11.968, 7.010
+     - 471.365
+     - 469.811 (FAIL)
+
+Both runs counted 27 samples with DROP_COUNT 0, 11 frames of 64 clk_dfe cycles and a core reset released in order.
+At 8 ps the hand sum over the SDF (the n30 gate's fall plus the output gate's rise against the n30 gate's rise plus
+the output gate's fall) gives the simulated high phase to 1 fs. At SS the range now behaves as at FF. From 8 to 14 ps
+the high phase grows by 0.46 ps and the low phase falls by as much, so the 14 ps end misses by 0.19 ps at SS and
+0.17 ps at FF at this stage. That is a property of the n30 gate entered on pin A, whose rising output slows with the
+input edge and whose falling output hardly changes. The routed layout decides the figures, and these runs are not
+that judgement.
+
 Not run
 -------
 
 * The routed judgement. dev1's final database and SPEF did not exist when this record was written (dev1 was in
   global routing), so the phase at SS and FF at both transitions with routed extraction and the routed reset sweep
   of the gated RTL are still open.
-* The SS result of the max column is not a judgement of the circuit until the side-input slews are kept out of
-  the clock arcs, and the check does not yet do that. The SS min-column runs stand in for it only as far as the min
-  column holds the clock arcs.
 * The first four runs had the old 900 s limit and stopped at about 5.5 us of 8.7 us of simulated time on the loaded
   machine. A rate-switch run now has 1800 s, and a sweep run 900 s plus 300 s for each point after its first.
 * The runs above read the range from an SDC that stated it. The committed check sets the range itself, since the

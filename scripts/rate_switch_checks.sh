@@ -62,7 +62,8 @@ write_sdf() {
     local expected="database $database
 corner ${corner^^}
 parasitics $parasitics
-clk_pll_transition $transition ps"
+clk_pll_transition $transition ps
+n30_path mux A to Y arcs and A wires without the side arcs"
     if [ $reuse = 1 ] && [ "$(cat "$dir/delays.info" 2>/dev/null)" = "$expected" ] &&
             [ "$dir/delays.sdf" -nt "$database" ] && { [ -z "$spef" ] || [ "$dir/delays.sdf" -nt "$spef" ]; }; then
         echo "reused" > "$dir/sdf.status"
