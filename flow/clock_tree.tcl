@@ -509,6 +509,39 @@ set divider_box [[$block findInst u_clock_gen.u_div_flop] getBBox]
 $divider_buffer setLocation [$divider_box xMax] [$divider_box yMin]
 $divider_buffer setPlacementStatus PLACED
 
+# Static inputs of the rate mux
+# The timer takes a pin's slew as the worst over every arc into it, so a slow static input of a mux gate slows the
+# clock arc through it as well. One INVx1 drove functional_mode from the middle of the die to the rate, clk_dfe and
+# clk_ring muxes (397 ps of slew at SS on r4), and scan_mode came 170 um from its pin. The scan leg then reached the
+# output gate at 141 ps, and together they added about 20 ps to every clk_core arrival. The rate mux gets its own
+# scan_mode buffer and inverter beside it, and its scan gate moves next to the output gate.
+set mux_box [[$block findInst u_clock_gen.u_mux_out_nand] getBBox]
+set scan_gate [$block findInst u_clock_gen.u_mux_scan_nand]
+$scan_gate setLocation [$mux_box xMax] [$mux_box yMin]
+set scan_mode_net [$block findNet scan_mode]
+set rate_scan_net [odb::dbNet_create $block u_clock_gen.scan_mode_rate]
+set rate_scan_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] u_clock_gen.scan_mode_rate_buf]
+[$rate_scan_buffer findITerm A] connect $scan_mode_net
+[$rate_scan_buffer findITerm Y] connect $rate_scan_net
+[$scan_gate findITerm B] disconnect
+[$scan_gate findITerm B] connect $rate_scan_net
+set rate_functional_net [odb::dbNet_create $block u_clock_gen.functional_mode_rate]
+set rate_inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_SL] u_clock_gen.functional_mode_rate_inv]
+[$rate_inverter findITerm A] connect $rate_scan_net
+[$rate_inverter findITerm Y] connect $rate_functional_net
+foreach gate {u_clock_gen.u_mux_n30_nand u_clock_gen.u_mux_n15_nand} {
+    set pin [[$block findInst $gate] findITerm C]
+    $pin disconnect
+    $pin connect $rate_functional_net
+}
+set offset [[$scan_gate getMaster] getWidth]
+foreach inst [list $rate_scan_buffer $rate_inverter] {
+    $inst setLocation [expr {[$mux_box xMax] + $offset}] [$mux_box yMin]
+    $inst setPlacementStatus PLACED
+    incr offset [[$inst getMaster] getWidth]
+}
+puts "clock_tree: rate mux on its own scan_mode buffer and inverter"
+
 # Late gated trees
 # The builder places each gated tree's first buffer at that tree's centre, so an ICGx1 drove up to 7 fF of wire
 # (50 ps at SS). Where a gated tree's latest register arrives after the register tree's latest, that buffer is
