@@ -85,15 +85,15 @@
     "plusargs": [
       "+test=workload_n30",
       "+test=workload_n15",
-      "+test=reset_core",
-      "+test=reset_dfe",
+      "+test=reset_core,reset_record,reset_release",
+      "+test=reset_dfe,reset_frame_start",
       "+test=reset_ring",
       "+test=backpressure",
-      "+test=ring_errors",
+      "+test=ring_errors,frame_limit",
       "+test=holdover",
-      "+test=lmax8",
-      "+test=freq_offsets",
-      "+test=wrap_phase",
+      "+test=lmax8,peak_table",
+      "+test=freq_offsets,metric_tie",
+      "+test=wrap_phase,interferer",
       "+test=rate_switch"
     ]
   },

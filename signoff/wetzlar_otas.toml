@@ -182,43 +182,6 @@ top = "loop_tb"
 files = ["tb/loop_tb.v"]
 plusargs = ["+test=fade"]
 
-# Top-level runs for the mutants that the twelve left alive, and the core reset release count (WETZLAR-OTAS testbench, section Runs)
-[[extra_bench]]
-top = "wetzlar_otas_tb"
-files = ["tb/wetzlar_otas_tb.v"]
-plusargs = ["+test=peak_table"]
-
-[[extra_bench]]
-top = "wetzlar_otas_tb"
-files = ["tb/wetzlar_otas_tb.v"]
-plusargs = ["+test=metric_tie"]
-
-[[extra_bench]]
-top = "wetzlar_otas_tb"
-files = ["tb/wetzlar_otas_tb.v"]
-plusargs = ["+test=reset_record"]
-
-[[extra_bench]]
-top = "wetzlar_otas_tb"
-files = ["tb/wetzlar_otas_tb.v"]
-plusargs = ["+test=frame_limit"]
-
-[[extra_bench]]
-top = "wetzlar_otas_tb"
-files = ["tb/wetzlar_otas_tb.v"]
-plusargs = ["+test=reset_release"]
-
-# An SSB that fails the storage rule on its SSS ratio alone, and a frame start inside a held core reset (WETZLAR-OTAS testbench, section Runs)
-[[extra_bench]]
-top = "wetzlar_otas_tb"
-files = ["tb/wetzlar_otas_tb.v"]
-plusargs = ["+test=interferer"]
-
-[[extra_bench]]
-top = "wetzlar_otas_tb"
-files = ["tb/wetzlar_otas_tb.v"]
-plusargs = ["+test=reset_frame_start"]
-
 # Register map through the ring ports (WETZLAR-OTAS testbench, section register_tb)
 [[extra_bench]]
 top = "register_tb"

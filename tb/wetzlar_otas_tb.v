@@ -104,7 +104,8 @@ module wetzlar_otas_tb;
 
     // Error accounting
     integer errors = 0;
-    reg [8*32-1:0] test_name;
+    string  run_name;
+    string  test_name;
 
     task fail;
         input [8*160-1:0] message;
@@ -125,10 +126,10 @@ module wetzlar_otas_tb;
                 $display("%0d SSB reports with power not above PEAK_THRESHOLD", low_power_reports);
             end
             if (errors == 0) begin
-                $display("%0s: all checks passed at %0t", test_name, $time);
+                $display("%0s: all checks passed at %0t", run_name, $time);
                 $display("BENCH PASS");
             end else begin
-                $display("BENCH FAIL %0s: %0d errors", test_name, errors);
+                $display("BENCH FAIL %0s: %0d errors", run_name, errors);
             end
             $finish;
         end
@@ -166,12 +167,14 @@ module wetzlar_otas_tb;
         join_none
     end
 
-    // Watchdog: each case extends the deadline by its own length
+    // Watchdog: every case of a run gets the base time from its start, and extends the deadline by its own length
+    real watchdog_base_ns = 200000.0;
     real watchdog_deadline_ns = 200000.0;
     real watchdog_extra_us = 0.0;
     initial begin
         if ($value$plusargs("watchdog_us=%f", watchdog_extra_us)) begin
-            watchdog_deadline_ns = watchdog_extra_us * 1000.0;
+            watchdog_base_ns = watchdog_extra_us * 1000.0;
+            watchdog_deadline_ns = watchdog_base_ns;
         end
         while ($realtime < watchdog_deadline_ns) begin
             #10000;
@@ -1874,39 +1877,117 @@ module wetzlar_otas_tb;
     // ------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------
-    initial begin
-        $timeformat(-9, 3, " ns", 12);
-        if (!$value$plusargs("test=%s", test_name)) begin
-            test_name = "workload_n30";
+    // +test= names one case or a comma-separated list of them. The cases of a list run one after another, each from
+    // its own reset and with the bench's counters and settings cleared, and the run fails if any case fails.
+    localparam integer MAX_LIST = 8;
+    string  list_names [0:MAX_LIST-1];
+    integer list_count = 0;
+    integer list_errors [0:MAX_LIST-1];
+
+    function known_case;
+        input string name;
+        begin
+            case (name)
+                "workload_n30", "workload_n15", "backpressure", "reset_core", "reset_dfe", "reset_ring",
+                "ring_errors", "holdover", "lmax8", "freq_offsets", "wrap_phase", "rate_switch", "hf_timeout",
+                "peak_table", "metric_tie", "reset_record", "frame_limit", "reset_release", "interferer",
+                "reset_frame_start": known_case = 1'b1;
+                default: known_case = 1'b0;
+            endcase
         end
-        #1;
-        case (test_name)
-            "workload_n30": run_whole_case("workload_n30", 0);
-            "workload_n15": run_whole_case("workload_n15", 0);
-            "backpressure": run_backpressure;
-            "reset_core":   run_reset_core;
-            "reset_dfe":    run_reset_dfe;
-            "reset_ring":   run_reset_ring;
-            "ring_errors":  run_ring_errors;
-            "holdover":     run_holdover;
-            "lmax8":        run_lmax8;
-            "freq_offsets": run_freq_offsets;
-            "wrap_phase":   run_wrap_phase;
-            "rate_switch":  run_rate_switch;
-            "hf_timeout":   run_hf_timeout;
-            "peak_table":   run_peak_table;
-            "metric_tie":   run_metric_tie;
-            "reset_record": run_reset_record;
-            "frame_limit":  run_frame_limit;
-            "reset_release": run_reset_release;
-            "interferer":   run_whole_case("interferer", 0);
-            "reset_frame_start": run_reset_frame_start;
-            default: begin
-                $display("BENCH FAIL unknown test %0s", test_name);
-                $finish;
+    endfunction
+
+    task run_case;
+        input string name;
+        begin
+            case (name)
+                "workload_n30": run_whole_case("workload_n30", 0);
+                "workload_n15": run_whole_case("workload_n15", 0);
+                "backpressure": run_backpressure;
+                "reset_core":   run_reset_core;
+                "reset_dfe":    run_reset_dfe;
+                "reset_ring":   run_reset_ring;
+                "ring_errors":  run_ring_errors;
+                "holdover":     run_holdover;
+                "lmax8":        run_lmax8;
+                "freq_offsets": run_freq_offsets;
+                "wrap_phase":   run_wrap_phase;
+                "rate_switch":  run_rate_switch;
+                "hf_timeout":   run_hf_timeout;
+                "peak_table":   run_peak_table;
+                "metric_tie":   run_metric_tie;
+                "reset_record": run_reset_record;
+                "frame_limit":  run_frame_limit;
+                "reset_release": run_reset_release;
+                "interferer":   run_whole_case("interferer", 0);
+                "reset_frame_start": run_reset_frame_start;
+                default: fail("unknown case in the run list");
+            endcase
+        end
+    endtask
+
+    task split_run_name;
+        integer k;
+        integer from;
+        begin
+            from = 0;
+            for (k = 0; k <= run_name.len(); k = k + 1) begin
+                if (k == run_name.len() || run_name.getc(k) == ",") begin
+                    if (list_count < MAX_LIST) begin
+                        list_names[list_count] = k > from ? run_name.substr(from, k - 1) : "";
+                    end
+                    list_count = list_count + 1;
+                    from = k + 1;
+                end
             end
-        endcase
-        finish_test;
+        end
+    endtask
+
+    initial begin : runs
+        integer k;
+        integer errors_before;
+        reg     bad_list;
+        $timeformat(-9, 3, " ns", 12);
+        if (!$value$plusargs("test=%s", run_name)) begin
+            run_name = "workload_n30";
+        end
+        test_name = run_name;
+        split_run_name;
+
+        // Every name is checked before the first case runs
+        bad_list = list_count > MAX_LIST;
+        if (bad_list) begin
+            $display("BENCH FAIL %0s: more than %0d cases in one run", run_name, MAX_LIST);
+        end
+        for (k = 0; k < list_count && k < MAX_LIST; k = k + 1) begin
+            if (!known_case(list_names[k])) begin
+                $display("BENCH FAIL unknown test \"%0s\" in %0s", list_names[k], run_name);
+                bad_list = 1'b1;
+            end
+        end
+        if (bad_list) begin
+            $finish;
+        end else begin
+            #1;
+            for (k = 0; k < list_count; k = k + 1) begin
+                test_name = list_names[k];
+                if (k > 0) begin
+                    clear_case_state;
+                    extend_watchdog(watchdog_base_ns);
+                    $display("case %0s from %0t", test_name, $time);
+                end
+                errors_before = errors;
+                run_case(test_name);
+                list_errors[k] = errors - errors_before;
+            end
+            if (list_count > 1) begin
+                for (k = 0; k < list_count; k = k + 1) begin
+                    $display("case %0s: %0s (%0d errors)", list_names[k], list_errors[k] == 0 ? "passed" : "FAILED",
+                             list_errors[k]);
+                end
+            end
+            finish_test;
+        end
     end
 
     // Bench counters back to zero between two cases of one run
@@ -1925,6 +2006,37 @@ module wetzlar_otas_tb;
             pbch_done = 0;
             pbch_answered = 0;
             rate_switches = 0;
+        end
+    endtask
+
+    // Counters and settings as a fresh run has them, before the next case of a list
+    task clear_case_state;
+        begin
+            clear_bench_counts;
+            report_left = 0;
+            low_power_reports = 0;
+            ready_mode = 0;
+            partial_case = 1'b0;
+            expected_reports = -1;
+            wrong_burst_first = 1'b0;
+            hold_settling = 1'b0;
+            frame_write_at_end = 1'b0;
+            hf_timeout_setting = -1;
+            answer_half_frame = -1;
+            control_value = 32'd0;
+            core_rate = 0;
+            corr_frame_time = -1.0;
+            corr_frame_length = 0;
+            frames_judged = 0;
+            since_sample = 1000;
+            dfe_next = 0;
+            case_spacing = 16;
+            case_lead = 2;
+            case_threshold = 32'h0001_0000;
+            release_failures = 0;
+            ring_frames_passed = 0;
+            ring_frames_answered = 0;
+            ring_bytes_checked = 0;
         end
     endtask
 
