@@ -273,3 +273,56 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      -
      - rate_switch_phase.rst; FF passes at 8 ps and misses by 0.169 ps at 14 ps, the SS max column fails on
        worst-arc slews; core reset in order at 19 of 19 points at SS and FF
+   * - dev1-sdf
+     - dev1's clock-tree database, SDF without the mux side arcs (95754e4)
+     - rate-switch runs at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - rate_switch_phase.rst; SS max column 470.901 / 470.275 ps at 8 ps (PASS), 471.365 / 469.811 ps at 14 ps
+       (0.189 ps short), samples, frames and reset order clean
+   * - r4
+     - 24fb7b7, b020a78, ``make signoff THREADS=14``
+     - global route, stopped
+     - +0.9
+     -
+     - +7.6
+     -
+     -
+     - 17,571 (placed)
+     - clock_tree_r4.rst; clk_core 430 ps in n15 and 421 ps in shift at SS at the clock-tree stage; stopped 53
+       minutes into global routing (setup -103.1 ps before repair) to fix the rate mux's static inputs
+   * - r4exp
+     - r4's placement, b28c280's clock-tree stage, 6 threads
+     - clock-tree stage
+     - +0.9
+     -
+     - +7.6
+     -
+     -
+     -
+     - clock_tree_r4.rst; clk_core 349 / 410 / 375 ps in n30 / n15 / shift at SS, check_clock PASS
+   * - r4exp2
+     - r4's placement, r4exp's stage with the delay buffer above the late gates taken out (not committed)
+     - clock-tree stage
+     - -0.3
+     -
+     - +7.6
+     -
+     -
+     -
+     - clock_tree_r4.rst; clk_core 337 / 398 / 363 ps in n30 / n15 / shift at SS, skew 65 ps, check_clock PASS
+   * - r4b
+     - 24fb7b7, b28c280, ``make signoff THREADS=14`` on r4's stages to placement
+     - clock-tree stage passed, then global routing and on
+     - +0.9
+     -
+     - +7.6
+     -
+     -
+     -
+     - clock_tree_r4.rst; the run of record, clk_core 349 / 410 / 375 ps at SS at the clock-tree stage,
+       check_clock PASS
