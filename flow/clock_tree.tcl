@@ -592,6 +592,7 @@ if {![dict exists $latest ""]} {
     error "clock_tree: no arrival on the clk_core register tree"
 }
 set tree_latest [dict get $latest ""]
+set late_gates {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || ![dict exists $latest [$gate getName]]} {
         continue
@@ -600,6 +601,7 @@ foreach gate [$block getInsts] {
     if {$gate_latest <= $tree_latest} {
         continue
     }
+    lappend late_gates $gate
     set feed [[$gate findITerm CLK] getNet]
     set driver [$feed getFirstOutput]
     while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]] && \
@@ -620,6 +622,34 @@ foreach gate [$block getInsts] {
     puts [format "clock_tree: %s first buffer moved, latest %.1f ps against %.1f" [$gate getName] $gate_latest \
         $tree_latest]
 }
+
+# Delay buffers above the late gates
+# The builder also pads the gate level of the tree, above several clock gates at once. On r4exp two such buffers
+# (30 and 34 ps) lay on the path to the latest sink, behind a peak-tracker ring gate. Above each late gate, the delay
+# buffer nearest the root is taken out. In a probe on r4exp that brought the latest sink 12 ps earlier and left
+# the skew at 65 ps.
+set padding {}
+foreach gate $late_gates {
+    set top ""
+    set net [[$gate findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        if {[string match delaybuf_* [[$driver getInst] getName]]} {
+            set top [[$driver getInst] getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$top ne "" && $top ni $padding} {
+        lappend padding $top
+    }
+}
+foreach name $padding {
+    bypass_buffer [$block findInst $name]
+}
+puts "clock_tree: [llength $padding] delay buffers above late clock gates taken out: $padding"
 
 # Early leaves held back
 # The register tree alone spreads over about 70 ps. A leaf whose registers all arrive more than 60 ps before the
