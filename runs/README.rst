@@ -306,7 +306,7 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      -
      - clock_tree_r4.rst; clk_core 349 / 410 / 375 ps in n30 / n15 / shift at SS, check_clock PASS
    * - r4exp2
-     - r4's placement, r4exp's stage with the delay buffer above the late gates taken out (not committed)
+     - r4's placement, 49b779b's clock-tree stage, 4 threads
      - clock-tree stage
      - -0.3
      -
@@ -317,12 +317,22 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - clock_tree_r4.rst; clk_core 337 / 398 / 363 ps in n30 / n15 / shift at SS, skew 65 ps, check_clock PASS
    * - r4b
      - 24fb7b7, b28c280, ``make signoff THREADS=14`` on r4's stages to placement
-     - clock-tree stage passed, then global routing and on
+     - global route, stopped
      - +0.9
      -
      - +7.6
      -
      -
      -
-     - clock_tree_r4.rst; the run of record, clk_core 349 / 410 / 375 ps at SS at the clock-tree stage,
-       check_clock PASS
+     - clock_tree_r4.rst; clk_core 349 / 410 / 375 ps at SS at the clock-tree stage, equal to r4exp; stopped in
+       global routing to take in r4exp2's change
+   * - r4c
+     - 24fb7b7, 49b779b, ``make signoff THREADS=14`` on r4's stages to placement and r4exp2's clock-tree stage
+     - global routing and on
+     - -0.3
+     -
+     - +7.6
+     -
+     -
+     -
+     - clock_tree_r4.rst; the run of record

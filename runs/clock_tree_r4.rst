@@ -78,13 +78,18 @@ delay buffers that the tree builder put on the clock-gate level of the tree (``d
 ``delaybuf_2_clk_core``, 30 and 34 ps). The stage's own step takes out only delay buffers that feed a late gate
 alone. In a probe session on r4exp's database, bypassing ``delaybuf_24_clk_core`` moved the latest n30 sink from
 348.9 to 336.9 ps, now an ungated register, and the earliest from 284.1 to 271.7 ps, so the skew stayed at 65 ps.
-Run r4exp2 put that into the stage as a scratch change: above each late clock gate, the delay buffer nearest the root
-is taken out after the first-buffer moves. It removed ``delaybuf_24_clk_core`` alone and gave clk_core 337 / 398 /
-363 ps in n30 / n15 / shift at SS and 247 / 282 / 258 ps at FF, with the skew at 65 ps, the clock slew at 40.3 ps
-at TT and ``check_clock: PASS``. The stage's setup slack read -0.3 ps against +0.9 ps, and only 172 early leaves
-were held back instead of 466. The change is not in the committed flow, because the run of record had already
-passed the clock-tree stage without it. It is the next step if the routed n15 figure comes too close to 420 ps.
+Run r4exp2 put that into the stage: above each late clock gate, the delay buffer nearest the root is taken out
+after the first-buffer moves. It removed ``delaybuf_24_clk_core`` alone and gave clk_core 337 / 398 / 363 ps in
+n30 / n15 / shift at SS and 247 / 282 / 258 ps at FF, with the skew at 65 ps, the clock slew at 40.3 ps at TT and
+``check_clock: PASS``. The stage's setup slack read -0.3 ps against +0.9 ps, and only 172 early leaves were held
+back instead of 466. This leaves 22 ps in n15 for the builder's run-to-run movement, and it went into the flow
+(49b779b).
 
-The run of record r4b is ``make signoff THREADS=14`` on b28c280, which contains the static-input fix, started on
-r4's stages up to placement. Their inputs are unchanged by the fix, so make reran from the clock-tree stage. Its
-clock-tree stage (25 minutes) gave the same figures as r4exp in every mode and corner, and ``check_clock: PASS``.
+Run r4b was ``make signoff THREADS=14`` on b28c280 (the static-input fix alone), started on r4's stages up to
+placement. Its clock-tree stage (25 minutes at 14 threads) gave exactly r4exp's figures (6 threads) in every mode
+and corner. We stopped it 27 minutes into global routing to take in r4exp2's change.
+
+The run of record is r4c, ``make signoff THREADS=14`` on 49b779b. Its stages up to placement are r4's and its
+clock-tree stage is r4exp2's, all with inputs equal in content to 49b779b's, so make reran from global routing.
+r4exp2 ran the committed clock-tree script at 4 threads; r4exp and r4b show that the stage gives the same result at 6
+and 14 threads.
