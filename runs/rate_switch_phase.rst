@@ -266,6 +266,55 @@ the high phase grows by 0.46 ps and the low phase falls by as much, so the 14 ps
 input edge and whose falling output hardly changes. The routed layout decides the figures, and these runs are not
 that judgement.
 
+r4c at the clock-tree stage
+---------------------------
+
+The whole check, ``scripts/rate_switch_checks.sh`` with 4 jobs, ran on the clock-tree database of the run of record
+r4c (flow 49b779b) with placement parasitics. Its rate mux now has its own scan_mode buffer and functional_mode
+inverter (run record r4 clock tree), so the timed arcs already lie close to those without the side arcs. The
+output gate's A to Y at SS and 8 ps reads 12.913 / 7.045 ps rise and fall as timed and 11.620 / 7.009 ps without
+the side arcs, where dev1 read 26.046 / 2.732 ps as timed.
+
+.. list-table:: Rate switch on r4c at the clock-tree stage, placement parasitics
+   :header-rows: 1
+   :widths: 18 16 22 22 22
+
+   * - Corner and column
+     - clk_pll transition (ps)
+     - clk_pll pin to mux output (ps)
+     - Shortest high (ps)
+     - Shortest low (ps)
+   * - SS, max
+     - 8
+     - 20.694
+     - 470.927
+     - 470.249 (PASS)
+   * - SS, max
+     - 14
+     - 21.872
+     - 471.369
+     - 469.807 (FAIL)
+   * - FF, min
+     - 8
+     - 10.578
+     - 470.644
+     - 470.532 (PASS)
+   * - FF, min
+     - 14
+     - 11.050
+     - 471.345
+     - 469.831 (FAIL)
+
+All four runs counted 27 samples with DROP_COUNT 0, saw 11 frames of 64 clk_dfe cycles and released the core reset
+in order. The n30 path lengthens the high phase by 0.34 ps at SS and 0.06 ps at FF at 8 ps, and by 0.78 and 0.76 ps
+at 14 ps, against the 0.588 ps allowed. From the SDF, the n30 gate's rising output grows by 1.57 ps at SS from 8 to
+14 ps while its falling output grows by 0.55 ps, and the output gate, which sees the n30 gate's own edge, moves
+little. The phase therefore meets 470 ps for a clk_pll transition up to about 11 ps at SS and 12 ps at FF, and
+misses at the stated 14 ps. This is the third form of the n30 path to miss (r2 with two clk_pll buffers, r3
+unbuffered, now the path kept out of repair with clk_pll on M6 and clean side inputs), and the cause is the NAND3's
+own response to its input edge, which no placement or routing of the two gates removes. The routed extraction of
+r4c will give the figures of record. The stated range stays 8 to 14 ps, and the item stays open.
+
 Not run
 -------
 
