@@ -315,6 +315,12 @@ unbuffered, now the path kept out of repair with clk_pll on M6 and clean side in
 own response to its input edge, which no placement or routing of the two gates removes. The routed extraction of
 r4c will give the figures of record. The stated range stays 8 to 14 ps, and the item stays open.
 
+The core reset sweep on the same database released the generator first at 19 of 19 points at SS (14 ps, max
+column) and at FF (8 ps, min column). The generator left reset 2.92 to 3.76 ns after rst_core_n rose at FF and 3.09
+to 3.17 ns at SS, and the core's first stage 0.18 ns (FF) and 0.26 ns (SS) after it at every point. The FF sweep
+passed. The SS sweep failed only on the phase check of its two simulations, the 14 ps result above. The check ended
+``rate_switch_checks: FAIL (3 of 6 runs)`` after 56 minutes with four jobs.
+
 Not run
 -------
 
