@@ -316,8 +316,8 @@ own response to its input edge, which no placement or routing of the two gates r
 r4c will give the figures of record. The stated range stays 8 to 14 ps, and the item stays open.
 
 The core reset sweep on the same database released the generator first at 19 of 19 points at SS (14 ps, max
-column) and at FF (8 ps, min column). The generator left reset 2.92 to 3.76 ns after rst_core_n rose at FF and 3.09
-to 3.17 ns at SS, and the core's first stage 0.18 ns (FF) and 0.26 ns (SS) after it at every point. The FF sweep
+column) and at FF (8 ps, min column). The generator left reset 3.031 to 3.931 ns after rst_core_n rose at SS and
+2.917 to 3.817 ns at FF, and the core's first stage 0.263 ns (SS) and 0.177 ns (FF) after it at every point. The FF sweep
 passed. The SS sweep failed only on the phase check of its two simulations, the 14 ps result above. The check ended
 ``rate_switch_checks: FAIL (3 of 6 runs)`` after 56 minutes with four jobs.
 
