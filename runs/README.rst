@@ -328,11 +328,13 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        global routing to take in r4exp2's change
    * - r4c
      - 24fb7b7, 49b779b, ``make signoff THREADS=14`` on r4's stages to placement and r4exp2's clock-tree stage
-     - global routing and on
-     - -0.3
+     - global route (84 minutes), then detailed routing
+     - -9.2
+     - -878
+     - +13.8
+     - 0
      -
-     - +7.6
-     -
-     -
-     -
-     - clock_tree_r4.rst; the run of record
+     - 19,112
+     - clock_tree_r4.rst; the run of record. Stage line after repair at both corners (-84.8 / -21.3 ps before
+       it); the one-corner n30 report reads -21.5 ps on a correlator lane path launched by a register whose clock
+       it estimates 133 ps later than the capture's, n15 +327.2 and shift +55.4 ps. SLVT 1.6%, 128,951 cells
