@@ -330,7 +330,7 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - 24fb7b7, 49b779b, ``make signoff THREADS=14`` on r4's stages to placement and r4exp2's clock-tree stage
      - global route (84 minutes), then detailed routing
      - -9.2
-     - -878
+     - -878 (n30 report)
      - +13.8
      - 0
      -
