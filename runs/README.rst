@@ -328,8 +328,8 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        global routing to take in r4exp2's change
    * - r4c
      - 24fb7b7, 49b779b, ``make signoff THREADS=14`` on r4's stages to placement and r4exp2's clock-tree stage
-     - global route (84 minutes); detailed routing under way (37,795 violations after the first pass, 7,152
-       after the second)
+     - global route (84 minutes); detailed routing under way (37,795 violations after the router's first pass,
+       7,152 after the second, 5,787 after the third)
      - -9.2
      - -878 (n30 report)
      - +13.8
