@@ -191,11 +191,13 @@ feed-points: pdn
 
 # Sign-off: the layout from a clean checkout, then the sign-off command beside the project's own checks. The checks
 # take four of THREADS (half of them below eight) and sign-off the rest; its output is printed when both are done.
+# SIGNOFF_ARGS passes more options to the sign-off command, for example --release --record for a release run.
+SIGNOFF_ARGS ?=
 CHECK_THREADS = $(shell echo $$(( $(THREADS) >= 8 ? 4 : ($(THREADS) + 1) / 2 )))
 SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) - $(CHECK_THREADS) > 0 ? $(THREADS) - $(CHECK_THREADS) : 1 )))
 signoff: gds feed-points views
 	@mkdir -p $(BUILD_DIR)/signoff; \
-	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) \
+	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 		> $(BUILD_DIR)/signoff/full.log 2>&1 & \
 	signoff_job=$$!; \
 	status=0; \
