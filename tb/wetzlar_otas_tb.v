@@ -2855,6 +2855,10 @@ module wetzlar_otas_tb;
             ring_expect(REG_OSC_CORR, 32'd0, 32'hFFFF_FFFF);
             ring_expect(REG_STATUS, 32'd0, 32'h6);
             ring_expect(REG_SSB_COUNT, 32'd1, 32'hFFFF_FFFF);
+
+            // The replay ends after the first capture, so we drain to a quiet port rather than wait out the
+            // 400 us allowed for the case's full report count with the core clock running
+            expected_reports = -1;
             drain_reports(5000.0);
             if (corr_reports != 0) begin
                 fail("correction requested before the first frame start after a core reset");
