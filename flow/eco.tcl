@@ -244,7 +244,9 @@ switch $step {
             }
         }
         global_route -end_incremental
-        detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+
+        # Capped like the main route, so that markers left from it cannot hold the stage for hours
+        detailed_route -droute_end_iter 20 -output_drc $out/eco_drc.rpt -verbose 1
 
         foreach end [hold_ends $hold_margin_ps] {
             puts $report [format "left %s %.2f" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}]]
