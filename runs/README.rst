@@ -328,14 +328,15 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        global routing to take in r4exp2's change
    * - r4c
      - 24fb7b7, 49b779b, ``make signoff THREADS=14`` on r4's stages to placement and r4exp2's clock-tree stage
-     - global route (84 minutes); detailed routing under way (37,795 violations after the router's first pass,
-       7,152 after the second, 5,787 after the third)
+     - global route (84 minutes); detailed routing stopped twice, the second time at the 53rd iteration with 4
+       markers left since the 39th (routing_r4c.rst)
      - -9.2
      - -878 (n30 report)
      - +13.8
      - 0
-     -
+     - 4 (router)
      - 19,112
-     - clock_tree_r4.rst; the run of record. Stage line after repair at both corners (-84.8 / -21.3 ps before
+     - clock_tree_r4.rst; the run of record until its route was stopped, and its stages to global routing carry
+       on. Stage line after repair at both corners (-84.8 / -21.3 ps before
        it); the one-corner n30 report reads -21.5 ps on a correlator lane path launched by a register whose clock
        it estimates 133 ps later than the capture's, n15 +327.2 and shift +55.4 ps. SLVT 1.6%, 128,951 cells

@@ -1,0 +1,59 @@
+Detailed routing of r4c: four markers and the router's last iterations
+=====================================================================
+
+Run r4c (``make signoff THREADS=14`` on 49b779b) reached detailed routing twice. The first attempt was stopped after
+three iterations when a working session ended. The second started from the cached global-route database at 01:27
+and followed the first one's counts exactly (37,795, 7,152 and 5,787 markers after iterations 0 to 2), so the router
+is repeatable at a fixed thread count. Pin access took 8.5 minutes and the database grew to 19 GB.
+
+The count fell quickly and then stalled at four markers. Minutes below are the router's elapsed time from the start
+of the first iteration, summed from its DRT-0267 lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Iteration
+     - Markers after it
+     - Minutes from the first iteration
+   * - 0
+     - 37,795
+     - 9
+   * - 3
+     - 1,222
+     - 48
+   * - 11
+     - 258
+     - 86
+   * - 20
+     - 17
+     - 119
+   * - 22
+     - 10
+     - 122
+   * - 39
+     - 4
+     - 138
+   * - 52
+     - 4
+     - 229
+
+The last four were one short on M2 and three end-of-line keep-out markers on M4::
+
+    Viol/Layer          M2     M4
+    Short                1      0
+    eolKeepOut           0      3
+
+From the 39th iteration on, the router's stubborn-tile and guide iterations took 14 seconds to 51 minutes each, the
+longest ones almost entirely on one thread (the 51st: cpu time 00:51:21, elapsed 00:51:22), without removing a
+marker. The 53rd iteration was still running after 36 minutes, at 80% of its tiles, when the run was stopped at
+06:23, five hours after the stage began and with eleven of the router's 64 iterations left. No routed database was
+written, since the router writes its result only at the end, and the markers' positions were never reported for the
+same reason.
+
+The detailed-routing stage now stops at the 40th iteration and writes its marker report every ten iterations
+(``flow/detail_route.tcl``), and the ECO stage's incremental route stops at the 20th (``flow/eco.tcl``). With the
+same global-route database and thread count, the next run should reach the 40th iteration after about 140 minutes
+with four markers, which the report then places. Whether those four are real shorts and spacing errors for the
+sign-off deck, and what causes them, has not been seen yet. They have to be found and removed at their cause before
+the layout can pass DRC and LVS.
