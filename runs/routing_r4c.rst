@@ -57,3 +57,9 @@ same global-route database and thread count, the next run should reach the 40th 
 with four markers, which the report then places. Whether those four are real shorts and spacing errors for the
 sign-off deck, and what causes them, has not been seen yet. They have to be found and removed at their cause before
 the layout can pass DRC and LVS.
+
+r4c is the first layout to reach detailed routing with two changes made after r3, whose router converged to no
+marker in 39 minutes: clk_pll's hand-made M6 guides to the rate mux (``flow/clock_mux.tcl``), which make the router
+drop from M6 to each load's pin inside boxes that it did not choose, and the rate mux's own static-input buffer and
+inverter placed beside its gates (``flow/clock_tree.tcl``). Both sit in a few square microns around the mux, so the
+first report is to be read there. This is a suspicion from the changes alone, not from the markers.
