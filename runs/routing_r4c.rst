@@ -1,5 +1,5 @@
 Detailed routing of r4c: four markers and the router's last iterations
-=====================================================================
+======================================================================
 
 Run r4c (``make signoff THREADS=14`` on 49b779b) reached detailed routing twice. The first attempt was stopped after
 three iterations when a working session ended. The second started from the cached global-route database at 01:27
