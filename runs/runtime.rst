@@ -377,3 +377,11 @@ What was not measured
   BUFx2, HB2xp67, HB3xp67 and HB4xp67 for shortfalls of 3, 12, 20 and 40 ps, but the ECO itself was not run.
 * The clock reports of run T and both stages with the step at 6 threads.
 * The fanout cap at placement against the same flow without it.
+
+CI on commit 836996c
+--------------------
+
+``.ci/run`` on a clean clone with an empty HOME (THREADS=8) passed in 3,217 seconds: six checks passed, none
+failed. Global placement took 2,087 s beside the mutant check (2,473 s at 6 jobs), so the flow branch ended after
+39 minutes and the early sign-off after another 14. The function check ended after 41 minutes. The critical path is
+therefore global placement followed by the early sign-off, and the 20-minute aim is not met.
