@@ -343,15 +343,17 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
    * - r4d
      - 24fb7b7, 836996c (docs to 217450a), ``make signoff THREADS=14 SIGNOFF_ARGS='--release --record'`` from a
        clean checkout and an empty build cache, on a new machine
-     - clock-tree stage read; global route and detailed routing running when this row was written
+     - global route (4,783 s); detailed routing started at 16:28 UTC and running when this row was written
+     - -9.2
      -
-     -
-     -
-     -
+     - +13.8
+     - 0
      -
      -
      - Stage times synthesis 120 s, floorplan, scan and supply grid 52 / 52 / 49 s, global placement 2,143 s,
        detailed placement 418 s, clock tree 1,293 s. The clock reports repeat r4c's to the last digit: clk_core
        337 / 398 / 363 ps in n30 / n15 / shift at SS, skew 65 ps, clk_dfe 247 ps, TT clock slew 40.3 ps
-       (clk_core), 25.8 ps (clk_dfe) and 16.6 ps (clk_ring), FF clk_core 282 ps or less, so the flow rebuilds from committed files alone and r4c's route is
-       expected to repeat with it
+       (clk_core), 25.8 ps (clk_dfe) and 16.6 ps (clk_ring), FF clk_core 282 ps or less. Global routing repeats
+       r4c's stage line too (before repair -84.8 / -21.3 ps, after it -9.2 / +13.8 ps at both corners), so the
+       flow rebuilds from committed files alone, and r4c's detailed route, with its four markers from the 40th
+       iteration, is expected to repeat
