@@ -82,9 +82,17 @@ gpl: pdn
 	$(call run_stage,gpl,$(BUILD_DIR)/pdn/pdn.odb $(SETTINGS) flow/global_place.tcl $(SDC) $(REPORT),,\
 		$(OPENROAD) flow/global_place.tcl && $(call reports,gpl))
 
+# local_density(stage, limit): the densest windows of the stage's placement, failing the stage above the limit
+local_density = DENSITY_DB=$(BUILD_DIR)/$(1)/$(1).odb DENSITY_LIMIT=$(2) $(OPENROAD) scripts/local_density.tcl \
+	> $(BUILD_DIR)/$(1)/local_density.rpt || { cat $(BUILD_DIR)/$(1)/local_density.rpt; false; }
+
+# Local density limits: 75% of the free row area in any 10 um window after placement, 80% once the clock tree and
+# repair have added their buffers. The ring pins' window of r4d read about 85% at global route, and the detailed
+# router left its spacing and short markers there.
 place: gpl
-	$(call run_stage,place,$(BUILD_DIR)/gpl/gpl.odb $(SETTINGS) flow/detail_place.tcl $(SDC) $(REPORT),,\
-		$(OPENROAD) flow/detail_place.tcl && $(call reports,place))
+	$(call run_stage,place,$(BUILD_DIR)/gpl/gpl.odb $(SETTINGS) flow/detail_place.tcl $(SDC) $(REPORT) \
+		scripts/local_density.tcl,,\
+		$(OPENROAD) flow/detail_place.tcl && $(call reports,place) && $(call local_density,place,0.75))
 
 # routed_report_lines(stage, spef): timing in every mode at both corners with extracted parasitics
 routed_report_files = $(BUILD_DIR)/$(1)/design.rpt \
@@ -109,8 +117,9 @@ cts: place
 		$(call require,$(call clock_report_files,cts)))
 
 grt: cts
-	$(call run_stage,grt,$(BUILD_DIR)/cts/cts.odb $(SETTINGS) flow/global_route.tcl flow/clock_mux.tcl $(SDC) $(REPORT),,\
-		$(OPENROAD) flow/global_route.tcl && $(call reports,grt))
+	$(call run_stage,grt,$(BUILD_DIR)/cts/cts.odb $(SETTINGS) flow/global_route.tcl flow/clock_mux.tcl $(SDC) $(REPORT) \
+		scripts/local_density.tcl,,\
+		$(OPENROAD) flow/global_route.tcl && $(call reports,grt) && $(call local_density,grt,0.80))
 
 route: grt
 	$(call run_stage,route,$(BUILD_DIR)/grt/grt.odb $(SETTINGS) flow/detail_route.tcl,,\

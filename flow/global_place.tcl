@@ -263,6 +263,14 @@ puts [format "global_place: %d ring cells (%d registers, %.1f um2) in %.1f um fr
     [dict size $ring_insts] $ring_registers $ring_area [expr {$side / double($units)}] \
     [expr {$ring_left / double($units)}] [expr {$ring_bottom / double($units)}] [expr {$top / double($units)}]]
 
+# The seeded block is closed to every other cell while they are placed. Left open, the placer filled the 60% that
+# the seed leaves free to its own density, and with the ring clock's leaf buffers and repair's buffers the window
+# at the ring pins reached about 85% of its free area against 53% for the design: the detailed router then left
+# some 340 spacing and short markers there at its tenth pass. The blockage is removed before the seeded cells are
+# released, so that legalization, the clock tree and repair still use the room that the seed leaves.
+set ring_blockage [odb::dbBlockage_create $block $ring_left $ring_bottom [expr {$ring_left + $side}] \
+    [expr {$top + round($row_height * $units)}]]
+
 # Clock generator at clk_pll
 # Left free, the generator was once placed 65 um from clk_pll, which put that wire ahead of the divider and both
 # rate mux legs. Its own cells, without the ring and clk_dfe scan muxes, start in the first row above the pin.
@@ -288,6 +296,7 @@ puts [format "global_place: %d clock generator cells (%.1f um2) in %.1f um from 
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
     -timing_driven_net_reweight_overflow {64}
 
+odb::dbBlockage_destroy $ring_blockage
 dict for {name inst} [dict merge $ring_insts $generator] {
     $inst setPlacementStatus PLACED
 }
