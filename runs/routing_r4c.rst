@@ -63,3 +63,28 @@ marker in 39 minutes: clk_pll's hand-made M6 guides to the rate mux (``flow/cloc
 drop from M6 to each load's pin inside boxes that it did not choose, and the rate mux's own static-input buffer and
 inverter placed beside its gates (``flow/clock_tree.tcl``). Both sit in a few square microns around the mux, so the
 first report is to be read there. This is a suspicion from the changes alone, not from the markers.
+
+r4d: where the markers are
+--------------------------
+
+Run r4d (``make signoff THREADS=14 --release --record`` on 217450a, from an empty build folder) repeated r4c's
+clock-tree and global-route reports exactly and started detailed routing with the same database. Its marker report
+after the tenth iteration (``route_drc.rpt-10.rpt``) placed all 340 markers left at that point in one window,
+x 6.8 to 18.8 um and y 49.2 to 55.9 um, on M2 to M4, beside the ring pins on the left edge (ring_in_data[2] to [7],
+ring_in_frame and clk_ring, whose pins sit between y 46 and 57 um)::
+
+    Lef58EolKeepOut  168      Short          62      EOL spacing     41
+    metal spacing     35      cut spacing    32      cut short        2
+
+None lay at the rate mux, so the suspicion above was wrong. The global-route database showed the cause: the
+12 x 11 um window around the markers held 940 cells with 112.4 um2 of cell area in 132 um2 of rows, about 85% of
+its free area against 53% for the design. Global placement seeds the clk_ring registers and the logic fed only by
+them and the ring pins at 40% density by those pins and holds them fixed; the placer then filled the free 60% of
+that block to its own density, and the ring clock's leaf buffers and repair's buffers came on top. r3, whose router
+converged, predates the seeding. r4c's four stubborn markers are most likely the last of this cluster; their
+positions were never reported, so this is an inference from r4d's report, not a reading.
+
+The run was stopped at the end of its working session, in detailed routing, without a routed database. The fix is in
+placement: global placement now closes the seeded block to other cells with a placement blockage that it removes
+before legalization, and the place and global-route stages fail when any 10 um window holds more than 75% or 80%
+of its free row area (``scripts/local_density.tcl``). Run r5a is the first to carry both.

@@ -147,7 +147,7 @@ if {[llength $results] == 0} {
 }
 set results [lsort -real -decreasing -index 0 $results]
 puts [format "local_density: %s, %d cells, %d windows of %.1f um at %.1f um steps (%d mostly blocked, skipped)" \
-    [file tail $::env(DENSITY_DB)] $cells [llength $results] $window $window $step $skipped]
+    [file tail $::env(DENSITY_DB)] $cells [llength $results] $window $step $skipped]
 puts "density    x (um)    y (um)   cells (um2)   free (um2)"
 foreach entry [lrange $results 0 9] {
     lassign $entry density x y cell_area area
