@@ -48,6 +48,10 @@ The bad inputs were made in scratch copies under build/, never in the repository
    * - ``scripts/rate_switch_sweep.sh``
      - r3's routed netlist, whose phase at the mux output is 468.2 ps against 470 ps
      - every point reported ``rate_switch: FAIL`` and the sweep ended ``rate_switch_sweep: FAIL``
+   * - ``scripts/local_density.tcl``
+     - r5a's power-grid database (taps only) with ``DENSITY_LIMIT=0.01``
+     - ``local_density: FAIL, densest window 0.034 above the limit 0.010``, exit 1; a missing variable or a
+       database without rows or placed cells stops it with an error
 
 The ``ci`` driver itself (``scripts/ci.sh``) counts a step that cannot run, such as the early sign-off after a
 failed flow, as failed.
