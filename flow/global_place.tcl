@@ -300,6 +300,11 @@ odb::dbBlockage_destroy $ring_blockage
 dict for {name inst} [dict merge $ring_insts $generator] {
     $inst setPlacementStatus PLACED
 }
+# The ring cells carry the property seed_ring, so that the placement stage can hold them through its wirelength
+# optimization.
+dict for {name inst} $ring_insts {
+    odb::dbBoolProperty_create $inst seed_ring 1
+}
 
 proc center {inst} {
     set box [$inst getBBox]
