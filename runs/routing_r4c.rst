@@ -84,7 +84,20 @@ that block to its own density, and the ring clock's leaf buffers and repair's bu
 converged, predates the seeding. r4c's four stubborn markers are most likely the last of this cluster; their
 positions were never reported, so this is an inference from r4d's report, not a reading.
 
-The run was stopped at the end of its working session, in detailed routing, without a routed database. The fix is in
-placement: global placement now closes the seeded block to other cells with a placement blockage that it removes
-before legalization, and the place and global-route stages fail when any 10 um window holds more than 75% or 80%
-of its free row area (``scripts/local_density.tcl``). Run r5a is the first to carry both.
+The run was stopped at the end of its working session, in detailed routing, without a routed database.
+
+Run r5a (57ba2d1) closed the seeded block to other cells during global placement with a placement blockage, removed
+before legalization, and checks every placement with ``scripts/local_density.tcl`` (standard-cell area over free
+row area in 10 um windows at 2 um steps; the place stage fails above 75%, the global-route stage above 80%). Its
+global placement left the window at x 7 to 17 um, y 49 to 59 um with 40.6 um2 of cells, as seeded, but the place
+stage failed the check at 87.2% there. Counting the window's cells in both databases showed the mover: the
+clk_ring registers of the ring node in it went from 9 to 99 during the place stage, whose ``improve_placement``
+(global swaps, 5.7% of its wirelength gain) pulled the ring cells together at the ring pins. So the blockage was
+not the fix; the wirelength optimization undid the seed.
+
+The placement stage now holds the seeded ring cells (marked by global placement) fixed while ``improve_placement``
+runs and releases them after it. Trial exp1 ran the committed ``flow/detail_place.tcl`` on r5a's global-placement
+database with the 1,531 cells of the seeded block marked: the densest window fell to 67.2%, away from the ring
+pins (x 111 um, y 7 um), and the wirelength objective after the optimization rose 2.9% (6.32e8 against 6.14e8),
+with the stage's setup slack at +81 ps against +109 ps. Run r5b (20be12a) carries both changes from global
+placement on.
