@@ -86,12 +86,17 @@ foreach inst [$block getInsts] {
 # Trees
 # Clusters of 20 registers within 40 um and a buffer every 80 um gave the fewest levels at the same skew. The
 # clock gates count as macros here, and clusters of two within 40 um keep their leaves off 40 fF of wire.
+# The builder's obstruction awareness is off. With it, the branch points of the NE arm were moved off the window 0
+# macro row to its left edge: every clk_core tree buffer above the leaves sat at x 176 to 232 um, and the ones
+# that fed the leaves above the row drove them over up to 118 um of wire (141 ps). clk_core then read 398 / 458 ps
+# in n30 / n15 at SS with 117 ps of skew (r5b); without it, 327 / 387 ps with 63 ps (exp2, same placement). A
+# buffer that lands on a macro is legalized beside it.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set leaf_diameter 40
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size 20 -sink_clustering_max_diameter $leaf_diameter -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
     -distance_between_buffers 80 -macro_clustering_size 2 -macro_clustering_max_diameter 40 -balance_levels \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
 # Generator cells put back
 set restored 0
