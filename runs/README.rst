@@ -355,5 +355,64 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        337 / 398 / 363 ps in n30 / n15 / shift at SS, skew 65 ps, clk_dfe 247 ps, TT clock slew 40.3 ps
        (clk_core), 25.8 ps (clk_dfe) and 16.6 ps (clk_ring), FF clk_core 282 ps or less. Global routing repeats
        r4c's stage line too (before repair -84.8 / -21.3 ps, after it -9.2 / +13.8 ps at both corners), so the
-       flow rebuilds from committed files alone, and r4c's detailed route, with its four markers from the 40th
-       iteration, is expected to repeat
+       flow rebuilds from committed files alone. Its tenth-iteration marker report placed all 340 markers at the
+       ring pins (routing_r4c.rst); the run ended with its working session, in detailed routing
+   * - r5a
+     - 24fb7b7, 57ba2d1, ``make signoff THREADS=14 SIGNOFF_ARGS='--release --record'`` in a clean clone, empty
+       build cache, new machine
+     - detailed placement; the stage failed its density check
+     -
+     -
+     -
+     -
+     -
+     -
+     - Stage times synthesis 49 s, floorplan 24 s, scan 26 s, supply grid 29 s, global placement 1,320 s. The ring
+       seed closed to other cells during global placement; the place stage's ``local_density.tcl`` read 87.2% in a
+       10 um window at the ring pins (limit 75%), where ``improve_placement`` had drawn the ring node's registers
+       from 9 to 99 (routing_r4c.rst)
+   * - exp1
+     - r5a's global placement, the committed detail_place.tcl of 20be12a with the seeded block's 1,531 cells marked
+     - detailed placement
+     - +81
+     -
+     -
+     -
+     -
+     -
+     - Ring cells held through ``improve_placement``: densest window 67.2%, away from the ring pins; wirelength
+       objective +2.9%, stage setup slack +81 ps against r5a's +109 ps
+   * - r5b
+     - 24fb7b7, 20be12a, the same clean clone and cache as r5a (synthesis to supply grid unchanged)
+     - clock tree; stopped in global routing
+     - +109 (place)
+     -
+     -
+     -
+     -
+     -
+     - Global placement 1,151 s, place 204 s (densest window 63.7%, away from the ring pins), clock tree 702 s.
+       clk_core 398 / 458 / 426 ps in n30 / n15 / shift at SS, skew 117 ps at SS and 130 ps at FF: the tree
+       builder's obstruction awareness had drawn every tree buffer of the NE arm to the window 0 row's left edge
+       (x 176 to 232 um), and those above the row drove leaves at x 300 to 335 um over up to 118 um of wire
+   * - exp2
+     - r5b's placement, the clock-tree script of 88aafb1 (obstruction awareness off), 14 threads
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - clk_core 327 / 387 ps in n30 / n15 at SS, skew 63 ps, clock slew 31.4 ps at SS and 24.4 ps at TT; clk_dfe
+       194 ps, clk_ring 172 ps at TT (scripts/clock_report.tcl)
+   * - r5c
+     - 24fb7b7, 88aafb1, the same clean clone and cache (synthesis to placement unchanged)
+     - clock tree started at 21:18 UTC
+     -
+     -
+     -
+     -
+     -
+     -
+     - the run of record if it routes clean
