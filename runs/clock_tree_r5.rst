@@ -33,7 +33,7 @@ Runs r5b (20be12a) and r5c (88aafb1) share one placement: the ring cells seeded 
    * - Clock slew at TT, clk_core / clk_dfe / clk_ring
      - 60
      - 40.3 / 25.8 / 16.6
-     - 39.2 / 23.7 / 14.5
+     - 39.2 / 23.7 / not read
      - 24.4 / 21.1 / 14.5
    * - clk_dfe insertion at SS, n30 / shift
      - 350
