@@ -408,11 +408,15 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        194 ps, clk_ring 172 ps at TT (scripts/clock_report.tcl)
    * - r5c
      - 24fb7b7, 88aafb1, the same clean clone and cache (synthesis to placement unchanged)
-     - clock tree started at 21:18 UTC
+     - global route (3,232 s); detailed routing started at 22:28 UTC
+     - -5.0
+     - -546 (n30 report)
+     - +14.0
+     - 0
      -
-     -
-     -
-     -
-     -
-     -
-     - the run of record if it routes clean
+     - 19,034
+     - Clock tree 552 s, figures equal to exp2's (clock_tree_r5.rst), ``check_clock: PASS`` on all nine reports,
+       stage slack +0.6 / +8.0 ps. Global route: stage line -174.8 / -3.2 ps before repair and -5.0 / +14.0 ps
+       after it at both corners; the one-corner reports read -28.0 ps in n30, +325.2 in n15 and +53.5 in shift,
+       hold +28.9 / +28.9 / +17.6 ps. 3,497 delay cells at scan inputs. Densest 10 um window 70.1% (limit 80%),
+       utilization 56.0%, SLVT 1.4%, 128,277 cells. The run of record if it routes clean
