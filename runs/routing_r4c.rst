@@ -101,3 +101,12 @@ database with the 1,531 cells of the seeded block marked: the densest window fel
 pins (x 111 um, y 7 um), and the wirelength objective after the optimization rose 2.9% (6.32e8 against 6.14e8),
 with the stage's setup slack at +81 ps against +109 ps. Run r5b (20be12a) carries both changes from global
 placement on.
+
+r5c: the detailed route converges
+---------------------------------
+
+Run r5c (88aafb1, both placement changes and the clock-tree change of runs/clock_tree_r5.rst) entered detailed
+routing from a global route with no overflow and a densest 10 um window of 70.1%. The router's markers after its
+iterations 0 to 5 were 35,505, 5,161, 3,318, 108, 5 and 0; the router took 16.6 minutes of elapsed time
+(3 h 18 min of CPU time at 14 threads) and the stage 1,229 s with pin access and the write. ``check_antennas``
+found no net and no pin violation. The marker report is empty.
