@@ -3,8 +3,8 @@
 # ECO_STEP swap (slow corner): cells on paths that miss setup, and drivers of nets whose slew is near the limit, swap
 # from LVT to SLVT. Both flavours have the same footprint, pins and metal, so no wire changes.
 # ECO_STEP hold (fast corner): the endpoints that miss hold by less than the margin are listed.
-# ECO_STEP buffer (fast corner): a delay buffer sized to its shortfall goes ahead of each listed endpoint, and only the
-# changed nets are routed.
+# ECO_STEP buffer (fast corner): a delay buffer sized to its shortfall goes ahead of each listed endpoint, and the
+# design is routed again.
 # Corners are loaded one at a time, because with both loaded the fast corner gets the slow latency up to the clock
 # divider and sees hold misses that sign-off does not.
 source [file join [file dirname [info script]] settings.tcl]
@@ -214,15 +214,12 @@ switch $step {
         }
 
         set_routing_layers -signal $signal_layers -clock $clock_layers
-        global_route -start_incremental
-        set changed {}
         set index 0
         foreach pin_name $pins {
             set load [find_iterm $pin_name]
             if {$load eq "NULL"} {
                 error "eco: no pin $pin_name"
             }
-            lappend changed [$load getNet]
             set shortfall [expr {$hold_margin_ps - [dict get $listed $pin_name]}]
             set buffer [insert_delay_cell $load $shortfall hold_eco_$index hold_eco_net_$index]
             puts $report [format "%s hold_eco_%d %s shortfall_ps %.2f" $pin_name $index [[$buffer getMaster] getName] \
@@ -236,17 +233,29 @@ switch $step {
         }
         check_placement -verbose
 
-        # The load left each old net, so its wires go and both nets are routed again
-        foreach net [lsort -unique $changed] {
+        # The whole design is routed again, as in the global-route and route stages. The router reads every net's
+        # guides and routes every net in any case (r5c: pin access and track assignment over all 134,934 cells),
+        # and with the route stage's saved guides patched by an incremental global route it found pins outside
+        # the guides of untouched nets and stopped on a broken clk_ring (checkConnectivity). The clock mux's M6
+        # guides are laid again after the global route, as in the global-route stage.
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
         }
-        global_route -end_incremental
+        # Layer adjustments as in the global-route stage
+        set_global_routing_layer_adjustment M2 0.40
+        set_global_routing_layer_adjustment M3 0.30
+        set_global_routing_layer_adjustment M4-M7 0.20
+        global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt
+        source [file join $flow_dir clock_mux.tcl]
 
         # Capped like the main route, so that markers left from it cannot hold the stage for hours
-        detailed_route -droute_end_iter 20 -output_drc $out/eco_drc.rpt -verbose 1
+        detailed_route -droute_end_iter 40 -drc_report_iter_step 10 -output_drc $out/eco_drc.rpt -verbose 1
 
         foreach end [hold_ends $hold_margin_ps] {
             puts $report [format "left %s %.2f" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}]]
