@@ -200,7 +200,8 @@ feed-points: pdn
 
 # Sign-off: the layout from a clean checkout, then the sign-off command beside the project's own checks. The checks
 # take four of THREADS (half of them below eight) and sign-off the rest; its output is printed when both are done.
-# SIGNOFF_ARGS passes more options to the sign-off command, for example --release --record for a release run.
+# SIGNOFF_ARGS passes more options to the sign-off command, for example --release for a release run. The command
+# refuses --release and --record together: the figures are recorded in a run of their own (make signoff-record).
 SIGNOFF_ARGS ?=
 CHECK_THREADS = $(shell echo $$(( $(THREADS) >= 8 ? 4 : ($(THREADS) + 1) / 2 )))
 SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) - $(CHECK_THREADS) > 0 ? $(THREADS) - $(CHECK_THREADS) : 1 )))
@@ -214,6 +215,11 @@ signoff: gds feed-points views
 	wait $$signoff_job || status=1; \
 	cat $(BUILD_DIR)/signoff/full.log; \
 	exit $$status
+
+# The run's figures into runs/signoff.csv, in a sign-off run of its own on the finished layout
+.PHONY: signoff-record
+signoff-record:
+	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/record -j $(THREADS) --record
 
 # CI: the flow through global placement, then its constraint, macro and supply checks in each mode beside the
 # floorplan check

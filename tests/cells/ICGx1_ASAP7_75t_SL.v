@@ -18,3 +18,20 @@ module ICGx1_ASAP7_75t_SL (
     assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// The clock-tree stage sizes the gates up to ICGx3 of the same flavour, with the same pins and function
+module ICGx3_ASAP7_75t_SL (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    ICGx1_ASAP7_75t_SL gate (
+        .CLK(CLK),
+        .ENA(ENA),
+        .SE(SE),
+        .GCLK(GCLK)
+    );
+
+endmodule
