@@ -38,8 +38,9 @@ routed netlist is the part still open.
        synchronizers have four stages on clk_pll-rate clocks and catch the same edge, so the order is a race
        decided by the clk_core tree's insertion. That sweep ran before the gate and has to be repeated on a routed
        layout of the gated RTL. A core released one cycle early sees a steady n30 clock, because CONTROL.RATE resets
-       to n30
-     - open: order held by construction in the RTL, routed sweep of the gated layout not run
+       to n30. On r5c's routed and extracted layout of the gated RTL the sweep put the generator first at 19 of 19
+       points at SS and at FF (runs/signoff_r5.rst)
+     - closed by the routed layout
    * - DR-2
      - high
      - A lone reset cleared only its own half of a crossing. With both FIFO pointers at 5, a lone rst_dfe_n made the
@@ -57,9 +58,10 @@ routed netlist is the part still open.
      - Scan leg folded into the NAND rate mux, divider QN straight into the n15 leg, SLVT generator and clock
        buffers, a tree budget of about 275 ps reported at the clock-tree stage.
      - scripts/check_clock.py at the clock-tree stage and after routing, every mode and corner. r3 routed, with
-       extracted parasitics at SS: 379 ps (n30), 443 ps (n15), 409 ps (shift); the tree after the mux takes about
-       330 ps
-     - open in n15
+       extracted parasitics at SS: 379 ps (n30), 443 ps (n15), 409 ps (shift). r5c routed and extracted, with the
+       tree builder's obstruction awareness off: 321 ps (n30), 382 ps (n15), 369 ps (shift) at SS
+       (runs/clock_tree_r5.rst, runs/signoff_r5.rst)
+     - closed by the routed layout
    * - DR-4
      - high
      - The frame-start flag told which sample followed the wrap but not where the wrap fell. A rate switch moved the
@@ -125,8 +127,10 @@ routed netlist is the part still open.
      - rate_switch and clock_gen_tb check every phase against 470 ps with zero-delay cell models.
        scripts/rate_switch_sim.sh with extracted generator delays: 465.95 ps at SS on r2, where two clock buffers
        still sat on clk_pll ahead of the mux, and 468.17 ps on r3 with clk_pll unbuffered (469.63 ps, the low phase, at FF).
-       The two NAND stages still differ by 2.4 ps between rise and fall at SS
-     - open
+       The two NAND stages still differ by 2.4 ps between rise and fall at SS. r5c routed and extracted
+       (scripts/rate_switch_checks.sh): 470.192 / 469.763 ps at SS and 470.516 / 469.834 ps at FF at an 8 / 14 ps
+       clk_pll transition
+     - open at the 14 ps transition (signoff/pending)
    * - DR-12
      - medium
      - The SoC grid over the block (M8, M9) adds its own drop to the block's 3%.
@@ -208,8 +212,9 @@ routed netlist is the part still open.
        (runs/rate_switch_phase.rst). The clk_pll net driven by the SDC's BUFx2 model and the timer's worst-arc slews
        at the mux gates set the sign change. The SDC now states the clk_pll transition (8 to 14 ps) with no driving
        cell, and flow/clock_mux.tcl keeps the n30 path out of every repair and guides clk_pll on M6 to its loads.
-     - scripts/rate_switch_sim.sh on a routed layout of this flow at SS and FF, at both stated transitions
-     - open until that run
+     - scripts/rate_switch_sim.sh on a routed layout of this flow at SS and FF, at both stated transitions: r5c
+       meets 470 ps at 8 ps at both corners and misses it at 14 ps (469.763 ps SS, 469.834 ps FF)
+     - open at the 14 ps transition
    * - CR-2
      - high
      - A storage threshold on the SSS margin grows with received power, so it cannot separate a noise burst from a
@@ -226,9 +231,9 @@ routed netlist is the part still open.
        tree's insertion, and hold repair would pad the reset net.
      - The SDC drops the removal check of exactly that path in n30 and n15 with its reason, and recovery stays timed.
      - report_checks before and after on layout dev1 at the clock-tree stage (runs/reset_gate.rst): removal -274.4
-       to -337.5 ps without the exception, no path with it, recovery over +1 ns. The 19-point reset sweep at SS and
-       FF on a routed layout of the gated RTL has not been run
-     - open until the routed sweep
+       to -337.5 ps without the exception, no path with it, recovery over +1 ns. The 19-point reset sweep on r5c's
+       routed layout: generator first at 19 of 19 points at SS and FF
+     - closed by the routed sweep
    * - CR-4
      - low
      - With the gate, the core leaves reset at about the eighth or ninth clk_core edge after rst_core_n rises, not

@@ -77,3 +77,58 @@ The hold miss comes from the ECO's order: its endpoints were listed on the route
 whole-design route that followed moved this path by more than the 5 ps margin (it was not listed). n30 setup
 moved from +20.4 to +5.0 ps the same way. The ECO needs a second hold listing on the new extraction, or an
 incremental route that leaves the other nets' wires in place, so that the buffers' routes do not move the rest.
+
+Project checks on the final layout (scripts/project_checks.sh)
+--------------------------------------------------------------
+
+Rate switch with extracted delays (``scripts/rate_switch_checks.sh``), 15,408 phases each, 27 samples sent and
+counted, no drop, 11 frames of 64 clk_dfe cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Corner, clk_pll transition
+     - Shortest high (ps)
+     - Shortest low (ps)
+     - Verdict
+   * - SS, 8 ps
+     - 470.984
+     - 470.192
+     - PASS
+   * - SS, 14 ps
+     - 471.413
+     - 469.763
+     - FAIL
+   * - FF, 8 ps
+     - 470.660
+     - 470.516
+     - PASS
+   * - FF, 14 ps
+     - 471.342
+     - 469.834
+     - FAIL
+
+The 19-point core reset sweep (``scripts/rate_switch_sweep.sh``) found every point clean at both corners, the
+generator released first (at 1,800 ps offset, for example: generator 3.173 ns, core stages from 3.421 ns at SS).
+The FF sweep passed; the SS sweep's one run ended ``rate_switch: FAIL`` on its phase check alone (shortest low
+469.763 ps), so the script reports ``FAIL (0 of 19 points not clean, 1 of 1 runs failed)``.
+
+The four-state reset simulation of the final netlist and the scan shift through its 16 chains first stopped on a
+cell without a simulation model: the clock-tree stage sizes the clock gates up to ICGx3_ASAP7_75t_SL, for which
+the project had no model. With the model added (ebc6625), both passed when run again on the same netlist by the
+same commands (``reset_x: PASS``, ``scan_shift: PASS``, every chain with no mismatch and no unknown). The RTL and
+synthesized-netlist reset simulations passed in the first run. The views checks that had ended when this was
+written (SDC in every mode at SS and TT, n15 and n30 at FF; Liberty models of n30 and n15 at SS and TT) passed.
+
+Sign-off
+--------
+
+``make signoff`` passed ``--release --record`` to the sign-off command, which refused the pair
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``); the Makefile
+now says so and records in a run of its own. The release run was then started by hand on the same build folder
+(``signoff run signoff/wetzlar_otas.toml -D build=... --out .../signoff/release -j 10 --release``, 00:11 UTC). When
+this record was written it had passed lock, size, structure, design (14 items), placement, bench (18), equiv,
+coverage, lvs (7, 881 s), crossings (20) and grid (7); drc, timing, power, gate-level simulation and mutants were
+still running, so no verdict is recorded. A release run fails in any case while signoff/pending has rows, and
+the flow's own report already shows the -1.5 ps hold miss above.
