@@ -419,4 +419,10 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        stage slack +0.6 / +8.0 ps. Global route: stage line -174.8 / -3.2 ps before repair and -5.0 / +14.0 ps
        after it at both corners; the one-corner reports read -28.0 ps in n30, +325.2 in n15 and +53.5 in shift,
        hold +28.9 / +28.9 / +17.6 ps. 3,497 delay cells at scan inputs. Densest 10 um window 70.1% (limit 80%),
-       utilization 56.0%, SLVT 1.4%, 128,277 cells. The run of record if it routes clean
+       utilization 56.0%, SLVT 1.4%, 128,277 cells. Detailed route 1,229 s: markers 35,505 to 0 by the fifth
+       iteration, no antenna violation. The ECO stage's incremental route then stopped on a broken clk_ring; on
+       2187b3d the ECO routes the whole design again (0 markers at the seventh iteration, 1,876 s for the stage).
+       Final extraction: setup +5.0 ps (n30 SS), hold -1.5 ps at FF in every mode on one SRAM write-data pin,
+       clk_core 321 / 382 / 369 ps at SS, skew 62 ps, TT clock slew 30.8 ps, SLVT 1.63%. Rate switch 469.763 ps at
+       SS and 469.834 ps at FF at a 14 ps clk_pll transition (470.192 / 470.516 ps at 8 ps); reset sweep clean at
+       19 of 19 points at both corners. Release run of sign-off unfinished when recorded (signoff_r5.rst)
