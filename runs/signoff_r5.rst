@@ -128,10 +128,10 @@ Sign-off
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``); the Makefile
 now says so and records in a run of its own. The release run was then started by hand on the same build folder
 (``signoff run signoff/wetzlar_otas.toml -D build=... --out .../signoff/release -j 10 --release``, 00:11 UTC). When
-this record was written (00:50 UTC) it had given::
+this record was written (01:03 UTC) it had given::
 
     PASS  lock, size, structure, design (14), placement, bench (18), equiv, coverage, lvs (7), crossings (20),
-          grid (7), power (5), parasitics (3), corners (14)
+          grid (7), power (5), parasitics (3), corners (14), macros (15), gatesim (24), drc (3, 2,903 s)
     FAIL  electrical   16 of 19 items passed
           fail slew/n30/SS: 13 pins over; worst u_clock_gen.u_ring_mux_out_nand/B 0.3431 ns (at most 0.32),
           _122161_/A1 0.3396 ns (at most 0.32)   [the same in n15 and shift]
@@ -139,8 +139,8 @@ this record was written (00:50 UTC) it had given::
           fail hold/n30/FF: -0.001458 ns (at least 0), u_correlator.pass_data[38]$_DFFE_PP_/QN to
           u_correlator.u_delay_line.u_macro/wd_in[38]; 1 of 43299 endpoints miss   [the same in n15 and shift]
 
-Setup passed in every mode and corner. drc, timing-model, gate-level simulation, mutant and the remaining checks
-were still running, so the verdict line is not recorded here; it cannot be PASS with the two failures above and
+Setup passed in every mode and corner, and DRC passed. The mutant check and the remaining ones were still
+running, so the verdict line is not recorded here; it cannot be PASS with the two failures above and
 the rows of signoff/pending. The slew misses are new against the flow's ECO, which swapped slew drivers to 300 ps
 on the route stage's extraction: the whole-design route that followed moved 13 data pins over 320 ps at SS, the
 worst the ring clock mux's static input (343 ps). Both misses have the same cause, the ECO's order, and the next
