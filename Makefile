@@ -125,17 +125,30 @@ route: grt
 	$(call run_stage,route,$(BUILD_DIR)/grt/grt.odb $(SETTINGS) flow/detail_route.tcl,,\
 		$(OPENROAD) flow/detail_route.tcl)
 
-# ECO on the routed database: threshold swaps for clock skew, then for setup and slew in each mode, then delay
-# buffers at the hold endpoints that every mode lists, with only their nets routed again
-ECO_RUN = ECO_INPUT=$(BUILD_DIR)/eco/eco.odb ECO_EXTRACT=0 $(OPENROAD) flow/eco.tcl
+# ECO on the routed database: threshold swaps for clock skew, then in rounds threshold swaps and sizing for setup and
+# slew in each mode, and delay buffers at the hold endpoints that any mode lists. A round that inserts or sizes up
+# anything routes the design again and leaves the file eco/rerouted, and the next round extracts the new wires and acts
+# on what moved to within its trigger; there are at most three rounds.
+# eco_session(round, extract, step, mode)
+eco_session = ECO_ROUND=$(1) ECO_EXTRACT=$(2) ECO_STEP=$(3) ECO_MODE=$(4) ECO_INPUT=$(BUILD_DIR)/eco/eco.odb \
+	$(OPENROAD) flow/eco.tcl
+# eco_round(round, extract): the first session of a round after the first extracts the wires of the last route
+eco_round = rm -f $(BUILD_DIR)/eco/rerouted $(BUILD_DIR)/eco/hold_*.pins && \
+	$(call eco_session,$(1),$(2),swap,n30) && $(call eco_session,$(1),0,swap,n15) && \
+	$(call eco_session,$(1),0,swap,shift) && $(call eco_session,$(1),0,hold,n30) && \
+	$(call eco_session,$(1),0,hold,n15) && $(call eco_session,$(1),0,hold,shift) && \
+	$(call eco_session,$(1),0,buffer,n30)
 eco: route
 	$(call run_stage,eco,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/eco.tcl $(SDC),,\
-		rm -f $(BUILD_DIR)/eco/hold_*.pins && \
-		ECO_STEP=skew ECO_MODE=n30 ECO_INPUT=$(BUILD_DIR)/route/route.odb ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl && \
-		ECO_STEP=swap ECO_MODE=n30 $(ECO_RUN) && ECO_STEP=swap ECO_MODE=n15 $(ECO_RUN) && \
-		ECO_STEP=swap ECO_MODE=shift $(ECO_RUN) && \
-		ECO_STEP=hold ECO_MODE=n30 $(ECO_RUN) && ECO_STEP=hold ECO_MODE=n15 $(ECO_RUN) && \
-		ECO_STEP=hold ECO_MODE=shift $(ECO_RUN) && ECO_STEP=buffer ECO_MODE=n30 $(ECO_RUN))
+		rm -f $(BUILD_DIR)/eco/rerouted && \
+		ECO_ROUND=1 ECO_STEP=skew ECO_MODE=n30 ECO_INPUT=$(BUILD_DIR)/route/route.odb ECO_EXTRACT=1 \
+		$(OPENROAD) flow/eco.tcl && \
+		$(call eco_round,1,0) && \
+		for round in 2 3; do \
+			if [ -f $(BUILD_DIR)/eco/rerouted ]; then $(call eco_round,$$round,1) || exit 1; fi; \
+		done && \
+		if [ -f $(BUILD_DIR)/eco/rerouted ]; then \
+			echo "eco: round 3 routed again; its wires are judged by the final stage's reports"; fi)
 
 FINAL_REPORTS = $(call routed_report_files,final) $(call clock_report_files,final)
 final: eco

@@ -1,10 +1,15 @@
-# Timing, slew and skew ECO on the routed database, one mode and one corner a session
-# ECO_STEP skew (slow corner): the leaves of the earliest clk_core sinks swap from SLVT to LVT.
+# Timing, slew and skew ECO on the routed database, one mode and one corner a session, in rounds (ECO_ROUND)
+# ECO_STEP skew (slow corner, first round): the leaves of the earliest clk_core sinks swap from SLVT to LVT.
 # ECO_STEP swap (slow corner): cells on paths that miss setup, and drivers of nets whose slew is near the limit, swap
-# from LVT to SLVT. Both flavours have the same footprint, pins and metal, so no wire changes.
-# ECO_STEP hold (fast corner): the endpoints that miss hold by less than the margin are listed.
+# from LVT to SLVT. Both flavours have the same footprint, pins and metal, so no wire changes. A slew driver that is
+# SLVT already is sized up; it then moves in legalisation and its nets are routed again.
+# ECO_STEP hold (fast corner): the endpoints that miss hold by less than the round's trigger are listed.
 # ECO_STEP buffer (fast corner): a delay buffer sized to its shortfall goes ahead of each listed endpoint, and the
-# design is routed again.
+# design is routed again if anything was inserted or sized up; the file rerouted then asks for another round.
+# The whole-design route moves other paths by a few ps (r5c: one hold endpoint from over +5 ps to -1.5 ps, and a
+# slew driver that was swapped to SLVT went from under 300 ps to 343 ps), so each round after the first extracts
+# the routed wires again and acts only where a path is within a small trigger of its limit, fixing it to the first
+# round's margin.
 # Corners are loaded one at a time, because with both loaded the fast corner gets the slow latency up to the clock
 # divider and sees hold misses that sign-off does not.
 source [file join [file dirname [info script]] settings.tcl]
@@ -12,6 +17,7 @@ set out [stage_dir eco]
 set_thread_count $threads
 set step $::env(ECO_STEP)
 set mode $::env(ECO_MODE)
+set round $::env(ECO_ROUND)
 
 suppress_message STA 1212
 foreach lib $slow_libs {
@@ -24,22 +30,33 @@ foreach lib $slow_libs {
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, extracted once and read in every session
+# Parasitics of the routed wires, extracted once a round and read in every session of that round
+set spef $out/round$round.spef
 if {$::env(ECO_EXTRACT)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/route.spef
+    write_spef $spef
 }
-read_spef $out/route.spef
+read_spef $spef
 
 # The port budgets count from the mean clock arrival, so the parasitics come first, as in sign-off.
 set ::clock_tree_built 1
 read_constraints $mode
 
-# Sign-off extracts on its own, so the ECO works to margins above its limits.
+# Sign-off extracts on its own, so the ECO works to margins above its limits. The first round acts on every path
+# within the margin. Later rounds act only on paths within the trigger of the limit (sign-off's hold limit is 0 ps and
+# its slew limit 320 ps), and fix them to the first round's margin. r5c's final figures showed 16 hold endpoints
+# under 5 ps at FF in n30, 122 under 10 and 1,237 under 15 ps.
 set setup_margin_ps 20.0
-set hold_margin_ps 5.0
+set hold_margin_ps 10.0
 set slew_target_ps 300.0
+if {$round == 1} {
+    set hold_trigger_ps $hold_margin_ps
+    set slew_trigger_ps $slew_target_ps
+} else {
+    set hold_trigger_ps 2.0
+    set slew_trigger_ps 310.0
+}
 set report stdout
 
 proc swap_faster {name} {
@@ -52,6 +69,60 @@ proc swap_faster {name} {
     return 1
 }
 
+# Drive strength from an ASAP7 cell name: xp5 is 0.5, x1p5 is 1.5, x12f is 12
+proc drive_of {master} {
+    if {![regexp {^([^x]+)x(p?)([0-9]+)(p([0-9]+))?(f?)_ASAP7_75t_(L|SL)$} $master -> base point whole - fraction]} {
+        return ""
+    }
+    if {$point eq "p"} {
+        return [list $base [expr {double("0.$whole")}]]
+    }
+    if {$fraction ne ""} {
+        return [list $base [expr {double("$whole.$fraction")}]]
+    }
+    return [list $base [expr {double($whole)}]]
+}
+
+# The SLVT cell of the same function with the smallest drive of at least twice the present one, else the strongest;
+# the cell keeps its place until legalisation and carries the property eco_resized until the buffer step
+proc size_up {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set own [drive_of $master]
+    if {$own eq ""} {
+        return 0
+    }
+    lassign $own base drive
+    set best ""
+    set strongest ""
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_SL] {
+        set candidate [get_name $cell]
+        set other [drive_of $candidate]
+        if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 1] <= $drive} {
+            continue
+        }
+        set other_drive [lindex $other 1]
+        if {$strongest eq "" || $other_drive > [lindex $strongest 1]} {
+            set strongest [list $candidate $other_drive]
+        }
+        if {$other_drive >= 2 * $drive && ($best eq "" || $other_drive < [lindex $best 1])} {
+            set best [list $candidate $other_drive]
+        }
+    }
+    if {$best eq ""} {
+        set best $strongest
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    replace_cell [get_cells $name] [lindex $best 0]
+    if {[odb::dbBoolProperty_find $inst eco_resized] eq "NULL"} {
+        odb::dbBoolProperty_create $inst eco_resized 1
+    }
+    puts $::report "$name $master [lindex $best 0] sized up"
+    return 1
+}
+
 # A database pin from its timing name; the database escapes the brackets in instance names
 proc find_iterm {name} {
     set pin [sta::find_pin $name]
@@ -59,6 +130,24 @@ proc find_iterm {name} {
         error "eco: no pin $name"
     }
     return [sta::sta_to_db_pin $pin]
+}
+
+# Drivers of the nets with a pin over the max transition that is set
+proc slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set lines [split [sta::redirect_string_end] "\n"]
+    set drivers {}
+    foreach line $lines {
+        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set driver [[[find_iterm $pin_name] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend drivers [[$driver getInst] getName]
+        }
+    }
+    return [lsort -unique $drivers]
 }
 
 proc hold_ends {margin} {
@@ -122,7 +211,7 @@ switch $step {
     }
 
     swap {
-        set report [open $out/swap_$mode.rpt w]
+        set report [open $out/swap_${mode}_round$round.rpt w]
         puts $report [format "mode %s setup_wns_ps %.1f before" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
         # Setup
@@ -152,26 +241,24 @@ switch $step {
             }
         }
 
-        # Slew
-        set_max_transition $slew_target_ps [current_design]
-        sta::redirect_string_begin
-        report_check_types -max_slew -violators
-        set lines [split [sta::redirect_string_end] "\n"]
-        set drivers {}
-        foreach line $lines {
-            if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-                continue
-            }
-            set driver [[[find_iterm $pin_name] getNet] getFirstOutput]
-            if {$driver ne "NULL"} {
-                lappend drivers [[$driver getInst] getName]
-            }
-        }
+        # Slew: drivers of the pins over the trigger swap to SLVT; those that are SLVT already, or still over the
+        # trigger after the swaps, are sized up
+        set_max_transition $slew_trigger_ps [current_design]
+        set drivers [slew_drivers]
         set count 0
-        foreach name [lsort -unique $drivers] {
+        foreach name $drivers {
             incr count [swap_faster $name]
         }
-        puts $report [format "slew drivers %d swapped %d" [llength [lsort -unique $drivers]] $count]
+        set left [slew_drivers]
+        set sized 0
+        foreach name $left {
+            incr sized [size_up $name]
+        }
+        puts $report [format "slew trigger_ps %.0f drivers %d swapped %d still over %d sized up %d" $slew_trigger_ps \
+            [llength $drivers] $count [llength $left] $sized]
+        if {[llength [slew_drivers]]} {
+            puts $report "slew drivers still over the trigger: [slew_drivers]"
+        }
         puts $report [format "mode %s setup_wns_ps %.1f after" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]]]
         close $report
         write_db $out/eco.odb
@@ -179,17 +266,17 @@ switch $step {
 
     hold {
         set handle [open $out/hold_$mode.pins w]
-        foreach end [hold_ends $hold_margin_ps] {
+        foreach end [hold_ends $hold_trigger_ps] {
             puts $handle [format "%s %.2f" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}]]
         }
         close $handle
     }
 
     buffer {
-        set report [open $out/buffer.rpt w]
+        set report [open $out/buffer_round$round.rpt w]
         # Worst listed slack of each endpoint over the modes
         set listed [dict create]
-        foreach file [glob $out/hold_*.pins] {
+        foreach file [glob -nocomplain $out/hold_*.pins] {
             set handle [open $file]
             foreach line [split [read $handle] "\n"] {
                 if {[llength $line] == 2} {
@@ -202,12 +289,28 @@ switch $step {
             close $handle
         }
         set pins [lsort [dict keys $listed]]
-        puts $report "endpoints [llength $pins]"
+        set resized {}
+        foreach inst [$block getInsts] {
+            set property [odb::dbBoolProperty_find $inst eco_resized]
+            if {$property ne "NULL"} {
+                lappend resized $inst
+                odb::dbProperty_destroy $property
+            }
+        }
+        puts $report [format "round %d hold trigger_ps %.1f margin_ps %.1f endpoints %d, sized-up cells %d" $round \
+            $hold_trigger_ps $hold_margin_ps [llength $pins] [llength $resized]]
+        if {[llength $pins] == 0 && [llength $resized] == 0} {
+            # Nothing moves, so the wires stay as they are and no further round is needed
+            puts $report "no change, no route"
+            close $report
+            write_db $out/eco.odb
+            return
+        }
 
-        # Only the new buffers may move in legalisation
+        # Only the new buffers and the sized-up cells may move in legalisation
         set fixed {}
         foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
                 $inst setPlacementStatus LOCKED
                 lappend fixed $inst
             }
@@ -221,9 +324,9 @@ switch $step {
                 error "eco: no pin $pin_name"
             }
             set shortfall [expr {$hold_margin_ps - [dict get $listed $pin_name]}]
-            set buffer [insert_delay_cell $load $shortfall hold_eco_$index hold_eco_net_$index]
-            puts $report [format "%s hold_eco_%d %s shortfall_ps %.2f" $pin_name $index [[$buffer getMaster] getName] \
-                $shortfall]
+            set name hold_eco_r${round}_$index
+            set buffer [insert_delay_cell $load $shortfall $name ${name}_net]
+            puts $report [format "%s %s %s shortfall_ps %.2f" $pin_name $name [[$buffer getMaster] getName] $shortfall]
             incr index
         }
         global_connect
@@ -251,17 +354,17 @@ switch $step {
         set_global_routing_layer_adjustment M2 0.40
         set_global_routing_layer_adjustment M3 0.30
         set_global_routing_layer_adjustment M4-M7 0.20
-        global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt
+        global_route -congestion_iterations 100 -congestion_report_file $out/congestion_round$round.rpt
         source [file join $flow_dir clock_mux.tcl]
 
         # Capped like the main route, so that markers left from it cannot hold the stage for hours
-        detailed_route -droute_end_iter 40 -drc_report_iter_step 10 -output_drc $out/eco_drc.rpt -verbose 1
-
-        foreach end [hold_ends $hold_margin_ps] {
-            puts $report [format "left %s %.2f" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}]]
-        }
+        detailed_route -droute_end_iter 40 -drc_report_iter_step 10 -output_drc $out/eco_drc_round$round.rpt \
+            -verbose 1
+        puts $report "routed again; the next round extracts the new wires"
         close $report
         write_db $out/eco.odb
+        # The next round's sessions find this file and run
+        close [open $out/rerouted w]
     }
 
     default {
