@@ -2,25 +2,25 @@
 WETZLAR-OTAS integration notes
 ==============================
 
-WETZLAR-OTAS is delivered as a hardened block for the SoC floorplan. Its outline is an L, a bounding box of 335.232 x
-210.600 um with the lower-right 166.536 x 104.220 um left free for the DFE's decimator. The block routes on M1 to M7
-and leaves M8 and M9 to the SoC's power grid over it, and its power pins are M7 straps. The sample input and clk_dfe
-sit on the notch's vertical edge, clk_pll and clk_scan on the notch's horizontal edge at the inner corner, the timing
-outputs, the report stream and clk_core_out on the top edge, and the ring, clk_ring, the resets and scan on the left
-edge. Register-level behaviour is in the WETZLAR-OTAS interface specification, and these notes cover what the SoC
-has to provide around the block.
+WETZLAR-OTAS is delivered as a hardened block for the SoC floorplan. Its outline is an L, and on run r5c its bounding
+box is 339.444 x 213.300 um with the lower-right 168.642 x 105.570 um left free for the DFE's decimator. The block
+routes on M1 to M7 and leaves M8 and M9 to the SoC's power grid over it, and its power pins are M7 straps. The sample
+input and clk_dfe sit on the notch's vertical edge, clk_pll and clk_scan on the notch's horizontal edge at the inner
+corner, the timing outputs, the report stream and clk_core_out on the top edge, and the ring, clk_ring, the resets and
+scan on the left edge. Register-level behaviour is in the WETZLAR-OTAS interface specification, and these notes cover
+what the SoC has to provide around the block.
 
 Pins
 ====
 
-The positions below are read from views/wetzlar_otas.lef in the working tree, the abstract of run r3a. The pin
-placement in flow/floorplan.tcl has not changed since that run, so a new layout from the same floorplan puts every
-pin at the same place. Positions are pin centres in um, with the origin at the lower-left corner of the bounding box.
-The left edge is at x 0, the top edge at y 210.600, the notch's vertical edge at x 168.696 and its horizontal edge at
-y 104.220. Signal pins are 0.024 x 0.096 um, on M4 along the vertical edges and on M5 along the horizontal ones. Bus
-bits follow each other in rising order, from bottom to top on a vertical edge and from left to right on the top edge.
-clk_dfe sits between sample_data[31] and sample_data[32], and clk_core_out between report_data[32] and
-report_data[33].
+The positions below are read from the abstract of run r5c (wetzlar_otas.lef of its hand-off views). flow/floorplan.tcl
+places the pins relative to the outline, and the outline follows from the synthesized cell area, so a new layout of
+the same RTL and floorplan puts every pin at the same place, while a change of outline moves them. Positions are pin
+centres in um, with the origin at the lower-left corner of the bounding box. The left edge is at x 0, the top edge at
+y 213.300, the notch's vertical edge at x 170.802 and its horizontal edge at y 105.570. Signal pins are
+0.024 x 0.096 um, on M4 along the vertical edges and on M5 along the horizontal ones. Bus bits follow each other in
+rising order, from bottom to top on a vertical edge and from left to right on the top edge. clk_dfe sits between
+sample_data[31] and sample_data[32], and clk_core_out between report_data[32] and report_data[33].
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -37,155 +37,155 @@ report_data[33].
      - 1
      - notch, horizontal
      - M5
-     - x 171.660
+     - x 173.772
    * - clk_scan
      - in
      - 1
      - notch, horizontal
      - M5
-     - x 174.636
+     - x 176.748
    * - sample_data
      - in
      - 64
      - notch, vertical
      - M4
-     - y 3.612 to 100.188
+     - y 3.612 to 101.532
    * - clk_dfe
      - in
      - 1
      - notch, vertical
      - M4
-     - y 51.900
+     - y 52.572
    * - sample_valid
      - in
      - 1
      - notch, vertical
      - M4
-     - y 101.724
+     - y 103.020
    * - timing_corr_valid
      - out
      - 1
      - top
      - M5
-     - x 52.476
+     - x 52.524
    * - timing_frame_corr
      - out
      - 32
      - top
      - M5
-     - x 54.444 to 114.876
+     - x 54.492 to 116.076
    * - timing_frame_start
      - out
      - 1
      - top
      - M5
-     - x 116.844
+     - x 118.044
    * - timing_osc_corr
      - out
      - 24
      - top
      - M5
-     - x 118.812 to 163.644
+     - x 120.060 to 165.756
    * - report_data
      - out
      - 64
      - top
      - M5
-     - x 171.996 to 324.972
+     - x 174.156 to 329.100
    * - clk_core_out
      - out
      - 1
      - top
      - M5
-     - x 250.860
+     - x 254.028
    * - report_ready
      - in
      - 1
      - top
      - M5
-     - x 327.372
+     - x 331.500
    * - report_valid
      - out
      - 1
      - top
      - M5
-     - x 329.772
+     - x 333.948
    * - ring_in_data
      - in
      - 8
      - left
      - M4
-     - y 46.284 to 54.636
+     - y 46.332 to 54.972
    * - ring_in_frame
      - in
      - 1
      - left
      - M4
-     - y 55.836
+     - y 56.172
    * - clk_ring
      - in
      - 1
      - left
      - M4
-     - y 57.036
+     - y 57.420
    * - ring_out_data
      - out
      - 8
      - left
      - M4
-     - y 58.236 to 66.636
+     - y 58.668 to 67.308
    * - ring_out_frame
      - out
      - 1
      - left
      - M4
-     - y 67.836
+     - y 68.556
    * - rst_core_n
      - in
      - 1
      - left
      - M4
-     - y 69.036
+     - y 69.756
    * - rst_dfe_n
      - in
      - 1
      - left
      - M4
-     - y 70.188
+     - y 71.004
    * - rst_ring_n
      - in
      - 1
      - left
      - M4
-     - y 71.388
+     - y 72.252
    * - scan_en
      - in
      - 1
      - left
      - M4
-     - y 72.588
+     - y 73.452
    * - scan_in
      - in
      - 16
      - left
      - M4
-     - y 73.788 to 91.740
+     - y 74.700 to 93.228
    * - scan_mode
      - in
      - 1
      - left
      - M4
-     - y 92.940
+     - y 94.476
    * - scan_out
      - out
      - 16
      - left
      - M4
-     - y 94.140 to 112.092
+     - y 95.676 to 114.204
 
 
-The densest edge is the left one, 56 pins over 66 um at a pitch of about 1.2 um. The 66 pins on the notch's vertical
-edge have a pitch of about 1.5 um. VDD and VSS are 31 M7 straps each, described under Power.
+The densest edge is the left one, 56 pins over 68 um at a pitch of 1.2 to 1.25 um. The 66 pins on the notch's
+vertical edge have a pitch of about 1.5 um. On r5c VDD is 31 M7 straps and VSS 32, described under Power.
 
 Clocks
 ======
@@ -222,13 +222,13 @@ must be at least 470 ps, so every cycle needs::
     470.000 ps - d  <=  H  <=  T - 470.000 ps - d
 
 At the nominal period this is a window of 1.18 ps for H, which the PLL's duty cycle, its period and phase jitter and
-the duty-cycle error of the SoC's clock route share. The block's d depends on the input transition. It moves by about
-0.13 ps per ps of transition at SS and at FF (run record Rate-switch phase at the mux output), so the transition at
-the pin must stay between 8 and 14 ps, and the spread over that range alone moves d by about 0.8 ps. The sign-off SDC
-drives every input, clk_pll too, from the specification's port driver (BUFx2_ASAP7_75t_L). The rate-switch check
-judges d with that driver and with ideal ramps of 8 and 14 ps at the pin.
+the duty-cycle error of the SoC's clock route share. The block's d depends on the input transition, because the n30
+gates delay their rising output more as the clk_pll edge slows (run record Rate-switch phase at the mux output). On
+run r5c d grows by 0.429 ps at SS and 0.682 ps at FF from 8 to 14 ps, so the transition at the pin must stay between 8
+and 14 ps. The sign-off SDC drives every input, clk_pll too, from the specification's port driver (BUFx2_ASAP7_75t_L).
+The rate-switch check judges d with that driver and with ideal ramps of 8 and 14 ps at the pin.
 
-.. list-table:: Lengthening d of the high phase by the n30 path
+.. list-table:: Lengthening d of the high phase by the n30 path on run r5c (ps)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -236,24 +236,30 @@ judges d with that driver and with ideal ramps of 8 and 14 ps at the pin.
      - clk_pll transition 8 ps
      - clk_pll transition 14 ps
    * - SS
-     - (figure from the layout of record)
-     - (figure from the layout of record)
+     - 0.396
+     - 0.825
    * - FF
-     - (figure from the layout of record)
-     - (figure from the layout of record)
+     - 0.072
+     - 0.754
 
-The phase requirement is not met on run r3a and is listed as open in signoff/pending. Until the layout of record
-gives d, the window above cannot be turned into a duty-cycle figure for the PLL.
+Each figure is the shortest high phase at the mux output in r5c's rate-switch run less 470.588 ps, which equals
+470.588 ps less the shortest low phase of the same run. The phase requirement is met on run r5c at an 8 ps clk_pll
+transition, with a shortest phase of 470.192 ps at SS and 470.516 ps at FF, and missed at 14 ps, with 469.763 ps at SS
+and 469.834 ps at FF. It is listed as open in signoff/pending. Taken over both corners and both ends of the transition
+range, r5c's d narrows the window above to 469.928 to 470.351 ps for H, which leaves out a clk_pll with an exact 50%
+duty cycle (470.588 ps). The duty-cycle figure for the PLL will be set from the layout of record.
 
 Clock insertion
 ---------------
 
 The sign-off counts every port budget from the mean clock arrival at the block's registers, so the SoC needs the
 block's insertion from each clock pin to place its own edges. The targets are 420 ps for clk_core from the clk_pll
-pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. clk_core's insertion in n15 is over its target on run r3a
-and is also listed in signoff/pending.
+pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. On run r5c every insertion is within its target, the
+largest being clk_core's 382 ps in n15 at SS, and the skew at SS is 62 ps for clk_core, 24 ps for clk_dfe and 6 ps
+for clk_ring. The reports of r5c's final extraction (scripts/clock_report.tcl) give the earliest and the latest
+register of each tree, and the mean arrival lies between them. clk_dfe and clk_ring read the same in n30 and n15.
 
-.. list-table:: Mean insertion from the clock pin to the registers
+.. list-table:: Insertion from the clock pin to the earliest and the latest register on run r5c (ps)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -261,17 +267,17 @@ and is also listed in signoff/pending.
      - SS
      - FF
    * - clk_core from clk_pll, n30
-     - (figure from the layout of record)
-     - (figure from the layout of record)
+     - 259 to 321
+     - 174 to 233
    * - clk_core from clk_pll, n15
-     - (figure from the layout of record)
-     - (figure from the layout of record)
+     - 319 to 382
+     - 209 to 268
    * - clk_dfe
-     - (figure from the layout of record)
-     - (figure from the layout of record)
+     - 242 to 266
+     - 164 to 187
    * - clk_ring
-     - (figure from the layout of record)
-     - (figure from the layout of record)
+     - 215 to 221
+     - 131 to 137
 
 clk_core_out
 ------------
@@ -390,9 +396,10 @@ Speeding up to a 30 kHz donor:
 3. Switch the DFE to 7.68 Msps.
 
 The change of leg holds clk_core and clk_core_out low for at most four clk_pll cycles, and a STATUS read in the ring
-frame after the write already shows it. No sample is lost and the frame timer runs on. The shortest phase at the mux
-output during a switch is (figure from the layout of record). CONTROL.PATTERN and CONTROL.LMAX describe the donor and
-are set for the new donor before CONTROL.ENABLE is raised.
+frame after the write already shows it. No sample is lost and the frame timer runs on. On run r5c the shortest phase
+at the mux output over the simulated switches was 469.763 ps (SS, 14 ps clk_pll transition), short of 470 ps as
+described under Clocks. CONTROL.PATTERN and CONTROL.LMAX describe the donor and are set for the new donor before
+CONTROL.ENABLE is raised.
 
 Resets
 ======
@@ -423,16 +430,17 @@ Some effects reach past the block.
 Power and IR drop
 =================
 
-The block's power pins are 31 VDD and 31 VSS straps on M7, each 0.544 um wide. They run vertically in pairs 1.152 um
-apart, centre to centre, and each net repeats every 10.8 um. In r3a's abstract they run from y 1.071 to 209.529 over
-the lower-left arm and from y 104.292 over the upper-right arm.
+The block's power pins are vertical straps on M7, each 0.544 um wide, and each net repeats every 10.8 um. On run r5c
+there are 31 VDD and 32 VSS straps. Each VDD strap has a VSS strap 1.152 um to its left, centre to centre, and the
+32nd VSS strap stands alone by the right edge at x 337.880. In r5c's abstract the straps start at y 1.071 over the
+lower-left arm and at y 105.642 over the upper-right arm, and they end at y 212.229 (VDD) and y 212.337 (VSS).
 
 The block's own static drop is limited to 3% per rail (21 mV of the 0.7 V nominal supply), measured from feed points
 on its M7 pins. We assume that the SoC's M8 straps cross the pins at 10.8 um per net and put a feed point at every
-crossing of a strap with a pin of the same net, 454 for VDD and 439 for VSS (signoff/feed_points.toml). The SoC's
-drop from its bumps down to those crossings comes on top of the 3% and is the integrator's to budget. The grid above
-the block is left with the SoC's total static budget less the block's 3%, and not less the block's present figure,
-which will move with the layout.
+crossing of a strap with a pin of the same net, 454 for VDD and 480 for VSS on r5c's grid (signoff/feed_points.toml).
+The SoC's drop from its bumps down to those crossings comes on top of the 3% and is the integrator's to budget. The
+grid above the block is left with the SoC's total static budget less the block's 3%, and not less the block's present
+figure, which will move with the layout.
 
 The feed pitch follows from the drop along an M7 pin between two feed points. The densest load in the block is a
 256x128 macro, 6 mW over 16.72 x 84 um, which is 6.1 uA/um2 at 0.7 V. A pin that serves a 10.8 um wide strip carries
@@ -446,41 +454,43 @@ which is about 0.1% of 0.7 V and leaves nearly all of the 21 mV for the vias, th
 the SoC's M8 grid is coarser, this term grows with the square of the pitch (about 2.8 mV at 21.6 um), and the
 analysis has to be repeated with the real crossings.
 
-The analysis loads each 256x64 and the 128x64 macro with 3 mW and each 256x128 with 6 mW at 1.0625 GHz, 48 mW for the
-14 macros, and the cells with the power of the sustained n30 workload on the final netlist. On run r3a the workload
-power was 143.5 mW and the worst rail dropped 1.17% (8.18 mV, VDD). Both are estimates.
+The analysis loads the cells and the macros with the power of the sustained n30 workload on the final netlist, and
+it adds 3 mW to each 256x64 and the 128x64 macro and 6 mW to each 256x128 at 1.0625 GHz, 48 mW for the 14 macros. On
+run r5c the workload power was 144.2 mW, of which 41.8 mW came from the macros' own Liberty and 48 mW from the added
+figures, and VDD dropped 1.06% (7.39 mV). The release run of sign-off on r5c left no result for VSS. On run r3a
+VDD was the worse rail, at 1.17% (8.18 mV), and VSS has not been remeasured since. All of these are estimates.
 
 The notch
 =========
 
-The notch, x 168.696 to 335.232 and y 0 to 104.220, is free for the DFE's decimator. The abstract obstructs M1 to M7
-over the L only, standing back from each pin by the layer's minimum spacing, and leaves M8 and M9 open over the whole
-block. A LEF macro has only a rectangle for its size, so the SoC's placer has to be told that the notch inside the
-bounding box is free.
+The notch, x 170.802 to 339.444 and y 0 to 105.570 on run r5c, is free for the DFE's decimator. The abstract obstructs
+M1 to M7 over the L only, standing back from each pin by the layer's minimum spacing, and leaves M8 and M9 open over
+the whole block. A LEF macro has only a rectangle for its size, so the SoC's placer has to be told that the notch
+inside the bounding box is free.
 
 Two edges of the notch carry pins, and the decimator has to leave room to reach them.
 
-* The 66 pins of the sample input and clk_dfe lie on M4 along the vertical edge, from y 3.6 to 101.7. They are
+* The 66 pins of the sample input and clk_dfe lie on M4 along the vertical edge, from y 3.6 to 103.0. They are
   reached on M4 from the notch, so the M4 tracks in front of them must stay free of the decimator's blockages and
   wiring.
-* clk_pll and clk_scan lie on M5 on the horizontal edge at x 171.660 and 174.636, close to the inner corner. clk_pll
+* clk_pll and clk_scan lie on M5 on the horizontal edge at x 173.772 and 176.748, close to the inner corner. clk_pll
   carries the tight phase window derived under Clocks, so its driver belongs close by in the notch, with a short
   route whose transition stays within 8 to 14 ps and no aggressor running alongside it.
 
 Inside the L, the clock generator sits at the inner corner and a row of six SRAM macros runs along the notch's
-horizontal edge from x 209.8 to 334.1, with their lower edge at y 105.3. The block keeps its own cells 1.08 um inside
-its edges. The project specifies no keep-out width in the notch, so the clearances in front of the pins are for the
-integrator to set with the SoC's routing rules.
+horizontal edge from x 214.0 to 338.3, with their lower edge at y 106.7 (r5c). The block keeps its own cells 1.08 um
+inside its edges. The project specifies no keep-out width in the notch, so the clearances in front of the pins are for
+the integrator to set with the SoC's routing rules.
 
 Estimates
 =========
 
-The SRAM macros have typical-only timing and power views, so every figure that passes through a macro is an
-estimate. These are every timing figure of the block (setup and hold slack, the port budgets' slack, the hand-off
-timing models' arcs through a macro), the workload power of 143.5 mW, and the IR drop of 1.17%, whose load
-rests on that power and on the assumed 3 and 6 mW per macro. The sign-off derates the macros by 10% each way to
-cover the missing corners. The figures marked as coming from the layout of record will be taken from that layout
-when it exists, and the ones that pass through a macro are estimates as well.
+The SRAM macros have typical-only timing and power views, so every figure that passes through a macro is an estimate.
+These are every timing figure of the block (setup and hold slack, the port budgets' slack, the hand-off timing models'
+arcs through a macro), the workload power, and the IR drop, whose load rests on that power and on the assumed 3
+and 6 mW per macro. The sign-off derates the macros by 10% each way to cover the missing corners. The figures marked
+as coming from the layout of record will be taken from that layout when it exists, and the ones that pass through a
+macro are estimates as well.
 
 Scan
 ====
@@ -496,9 +506,10 @@ Hand-off views
 
 The SoC receives the block as the views below. ``make views`` builds them from the routed database of record
 (build/final/final.odb) into build/views, and ``make signoff`` builds them first. Each OpenROAD session loads one
-corner and runs on two threads, and the whole target took 22 minutes for run r3a. The LEF and the six timing models
-are committed under views/ from the layout of record, and sign-off's rebuilt check then holds them to the ones just
-built. They are not committed yet, since r3a is not that layout. The files described here come from run r3a.
+corner and runs on two threads. The whole target took 22 minutes for run r3a and was not timed for r5c. The LEF and
+the six timing models are committed under views/ from the layout of record, and sign-off's rebuilt check then holds
+them to the ones just built. They are not committed yet, since r5c has not passed sign-off. The files described here
+come from run r5c.
 
 .. list-table::
    :header-rows: 1
@@ -524,20 +535,20 @@ built. They are not committed yet, since r3a is not that layout. The files descr
 Abstract
 --------
 
-A LEF macro has only a rectangle for its size, and the kit's technology LEF defines no OVERLAP layer, so the SIZE
-is the bounding box (335.232 x 210.6 um) and the obstructions draw the L. M1 to M7 are obstructed over the whole L
-and nowhere in the notch, and each obstruction stands back from every pin by its layer's minimum spacing. M8 and M9
-carry nothing, so the SoC's power grid can run across the whole block. The SoC's placer has to be allowed to put
-the DFE's decimator inside the bounding box, in the notch. Signal pins are 0.024 x 0.096 um, on M4 along the
-vertical edges (the left edge and the notch's vertical edge) and on M5 along the horizontal ones. VDD and VSS are
-31 M7 straps each.
+A LEF macro has only a rectangle for its size, and the kit's technology LEF defines no OVERLAP layer, so the SIZE is
+the bounding box (339.444 x 213.3 um on run r5c) and the obstructions draw the L. M1 to M7 are obstructed over the
+whole L and nowhere in the notch, and each obstruction stands back from every pin by its layer's minimum spacing. M8
+and M9 carry nothing, so the SoC's power grid can run across the whole block. The SoC's placer has to be allowed to
+put the DFE's decimator inside the bounding box, in the notch. Signal pins are 0.024 x 0.096 um, on M4 along the
+vertical edges (the left edge and the notch's vertical edge) and on M5 along the horizontal ones. VDD and VSS are M7
+straps, 31 and 32 of them on r5c.
 
 Constraints
 -----------
 
 The sign-off SDC takes its mode from the environment and counts every port budget from the register nearest the
 mean clock arrival, which it picks on the layout at each corner. The picks differ from corner to corner (for
-clk_core in n30, u_capture.macro_hold0[113] at SS and a register of the correlator at FF), so there is one
+clk_core in n30 on run r5c, u_timing_loop.write_pointer[4] at SS and u_fft.bottom_word[89] at FF), so there is one
 standalone SDC for each mode and corner. scripts/gen_views_sdc.tcl writes them. It reads the sign-off SDC on the
 routed layout as sign-off does, records every constraint with its objects and reference registers by name, and
 carries the source's comments along as the reasons. The result needs no environment variable, flow variable or
@@ -600,11 +611,11 @@ the other project checks.
        mode and corner, within tolerances derived in the script (0.01 ps for checks and insertion, 0.05 ps for
        output tables)
 
-On run r3a every check passed. The LEF check found all 251 pins in place. The SDC check found
-the same endpoints in all nine modes and corners, and no endpoint's slack differed by more than 0.009 ps (shift at
-SS), against a tolerance of 0.02 ps for OpenSTA's single-precision sums. The six models agreed with flat timing to
-0.0001 ps on input arcs, 0.0003 ps on output tables and 0.0009 ps on insertion. In n15 the check waives 778 flat
-arcs of clk_core and 2 of clk_core_out, which the models cannot hold, as described above. Each check was seen to
-fail on a broken copy of its input: a pin moved by 48 nm and an obstruction added on M8 in the LEF, a sample input
-budget raised from 3260 to 3400 ps in an SDC (140 ps of slack at the sample endpoints), and one setup value raised
-by 2 ps in a model.
+On run r5c every check passed. The LEF check found all 251 pins in place. The SDC check found the same endpoints in
+all nine modes and corners (86,932 endpoint checks in n30 and n15, 72,815 in shift), and every endpoint's slack agreed
+to the 0.001 ps that the check prints, against a tolerance of 0.02 ps for OpenSTA's single-precision sums. The six
+models agreed with flat timing to 0.0001 ps on input arcs, 0.0002 ps on output tables and 0.0009 ps on insertion. In
+n15 the check waives 778 flat arcs of clk_core and 2 of clk_core_out, which the models cannot hold, as described
+above. Each check was seen to fail on a broken copy of its input on run r3a: a pin moved by 48 nm and an obstruction
+added on M8 in the LEF, a sample input budget raised from 3260 to 3400 ps in an SDC (140 ps of slack at the sample
+endpoints), and one setup value raised by 2 ps in a model. These broken copies were not run again on r5c.
