@@ -797,8 +797,10 @@ restarts from the stage whose inputs changed.
      - routing DRC, insertion and skew again
    * - routed ECO
      - threshold swaps on the routed database (LVT to SLVT on setup paths and slow nets, SLVT to LVT on the
-       earliest clock leaves), then a delay buffer ahead of each endpoint within 5 ps of hold at FF, with only the
-       changed nets routed again; one mode and one corner a session
+       earliest clock leaves), slow nets whose driver is SLVT already sized up, and a delay buffer ahead of each
+       endpoint within 10 ps of hold at FF, after which the whole design is routed again. Because that route moves
+       other paths by a few ps, up to two more rounds extract the new wires and act on paths within 2 ps of hold or
+       310 ps of slew. One mode and one corner a session
      - the flow's own extracted timing in every mode at SS and FF
    * - finishing
      - GDS merged with the kit's cell and macro layouts, extraction, LEF abstract, Liberty models for n30 and n15,

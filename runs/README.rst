@@ -426,3 +426,20 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        clk_core 321 / 382 / 369 ps at SS, skew 62 ps, TT clock slew 30.8 ps, SLVT 1.63%. Rate switch 469.763 ps at
        SS and 469.834 ps at FF at a 14 ps clk_pll transition (470.192 / 470.516 ps at 8 ps); reset sweep clean at
        19 of 19 points at both corners. Release run of sign-off unfinished when recorded (signoff_r5.rst)
+   * - r6a
+     - 24fb7b7, ca1831b (ECO in rounds), r5c's clean clone and cache (synthesis to detailed route unchanged)
+     - release run of sign-off
+     - +18.7
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 19,038
+     - ECO stage 5,343 s in three rounds: 37 hold buffers and 3 slew drivers sized up, then 2 buffers and 1 driver
+       on the second round's extraction, then 11 buffers on the third; each whole-design route ended with no
+       marker (signoff_r6.rst). Final extraction: hold +2.5 / +2.5 / +6.4 ps at FF, clk_core 327 / 386 / 374 ps at
+       SS, skew 65 ps, TT clock slew 26.4 ps, SLVT 1.68%. Rate switch 470.164 / 469.771 ps at SS and 470.531 /
+       469.857 ps at FF at 8 / 14 ps; reset sweep clean at 19 of 19 points at both corners; 23 of 24 project
+       checks passed, the rate switch at 14 ps the one failure. Figures recorded in signoff.csv (2ef72bc). Release
+       run on 2ef72bc: SIGNOFF FAIL, 27 passed, failed clocks (a pending row with nothing left under it) and
+       goals (die area)

@@ -385,3 +385,38 @@ CI on commit 836996c
 failed. Global placement took 2,087 s beside the mutant check (2,473 s at 6 jobs), so the flow branch ended after
 39 minutes and the early sign-off after another 14. The function check ended after 41 minutes. The critical path is
 therefore global placement followed by the early sign-off, and the 20-minute aim is not met.
+
+Runs r5c and r6a, 14 threads
+----------------------------
+
+r5c and r6a ran in one build folder on a 15-core machine, ``make signoff THREADS=14``. Stage times in seconds, read
+from the make logs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Seconds
+     - Note
+   * - synth, floorplan, scan, pdn
+     - 49, 24, 26, 29
+     -
+   * - gpl, place
+     - 1,151 to 1,320, 204
+     - two runs of gpl
+   * - cts, grt, route
+     - 552, 3,232, 1,229
+     -
+   * - eco
+     - 1,876 (r5c), 5,343 (r6a)
+     - r6a has three rounds, each with a whole-design route of about 20 minutes
+   * - final, gds, views
+     - 246, 147, 265
+     - r6a
+   * - sign-off release run and project checks
+     - about 3,900
+     - r6a, sign-off at 10 jobs beside the checks at 4
+
+From an empty build folder this adds up to about 4.6 hours at 14 threads, although no single invocation has run it
+all, since r5c needed four commits and r6a started from r5c's route.
