@@ -285,22 +285,35 @@ clk_core_out
 clk_core_out forwards clk_core from the block's clock tree to the DSP, which clocks its side of the report stream with
 it. It runs at 1062.5 MHz in n30, at 531.25 MHz in n15 and on clk_scan in shift, and it follows every change of leg
 and every core reset without a short phase (section Rate switch). The report stream's budgets count from the mean
-clk_core arrival at the block's report registers, so the DSP has to know where clk_core_out's edge lies against that
-arrival in each mode and corner.
+clk_core arrival at the block's registers, so the DSP has to know where clk_core_out's edge lies against that
+arrival in each mode and corner. On run r6a the edge leaves the pin 43 to 47 ps ahead of the mean. The figures come
+from scripts/forwarded_clock.tcl, which takes each arrival midway between its early and late value, as the port
+budgets do.
 
-.. list-table:: clk_core_out at its pin against the mean clk_core arrival at the report registers
+.. list-table:: Rising edge of clk_core_out at its pin and the mean clk_core arrival at the registers, run r6a (ps)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
-   * - Mode
-     - SS
-     - FF
-   * - n30
-     - (figure from the layout of record)
-     - (figure from the layout of record)
-   * - n15
-     - (figure from the layout of record)
-     - (figure from the layout of record)
+   * - Mode and corner
+     - clk_core_out
+     - Mean at the registers
+     - Difference
+   * - n30, SS
+     - 216.6
+     - 263.1
+     - -46.5
+   * - n30, FF
+     - 140.4
+     - 183.1
+     - -42.7
+   * - n15, SS
+     - 271.2
+     - 317.7
+     - -46.5
+   * - n15, FF
+     - 172.2
+     - 214.9
+     - -42.7
 
 The n30 timing models carry clk_core_out as one arc from clk_pll, and the n15 models have no arc for it (section
 Hand-off views), so in n15 the SoC takes the latency from flat timing of the hand-off netlist.
