@@ -470,8 +470,9 @@ analysis has to be repeated with the real crossings.
 The analysis loads the cells and the macros with the power of the sustained n30 workload on the final netlist, and
 it adds 3 mW to each 256x64 and the 128x64 macro and 6 mW to each 256x128 at 1.0625 GHz, 48 mW for the 14 macros. On
 run r5c the workload power was 144.2 mW, of which 41.8 mW came from the macros' own Liberty and 48 mW from the added
-figures, and VDD dropped 1.06% (7.39 mV). The release run of sign-off on r5c left no result for VSS. On run r3a
-VDD was the worse rail, at 1.17% (8.18 mV), and VSS has not been remeasured since. All of these are estimates.
+figures, and VDD dropped 1.06% (7.39 mV). The release run of sign-off on r5c left no result for VSS. On run r6a,
+the layout of record, the worse of the two rails dropped 1.18% (8.26 mV), within the 3% limit. On run r3a VDD was
+the worse rail, at 1.17% (8.18 mV). All of these are estimates.
 
 The notch
 =========

@@ -442,4 +442,5 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        469.857 ps at FF at 8 / 14 ps; reset sweep clean at 19 of 19 points at both corners; 23 of 24 project
        checks passed, the rate switch at 14 ps the one failure. Figures recorded in signoff.csv (2ef72bc). Release
        run on 2ef72bc: SIGNOFF FAIL, 27 passed, failed clocks (a pending row with nothing left under it) and
-       goals (die area)
+       goals (die area). Release run on 19ed7d8 (the row removed, release 1.0): SIGNOFF FAIL, 27 passed, failed
+       rtl (806 registers differ, not seen in the first run on the same netlist) and goals

@@ -107,3 +107,71 @@ Recorded figures
 passed all eight groups (slack 63 of 63 items, routing 6 of 6) and wrote runs/signoff.csv: setup +18.674 ps,
 hold +2.501 ps, die 72,403 um2, core 71,214 um2, cells 19,038 um2, wire length 931,354 um, 144.19 mW at the n30
 workload, 130,503 timed endpoints, 27 exceptions over 2,538 endpoints.
+
+Project checks on the final layout (scripts/project_checks.sh)
+--------------------------------------------------------------
+
+23 of 24 checks passed in both release invocations, and the rate switch failed at the 14 ps transition alone.
+Clock insertion, skew and TT clock slew (``check_clock: PASS, 9 reports``), the layout check (SLVT 2,156 of
+128,333 cells, 1.68%), the reset simulations of the RTL and both netlists, the scan shift, the LEF check (251 pins)
+and the Liberty and SDC checks of the views passed.
+
+.. list-table:: Rate switch with extracted delays, 15,408 phases each, 27 samples sent and counted, 11 frames
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Corner, clk_pll transition
+     - Shortest high (ps)
+     - Shortest low (ps)
+     - Verdict
+   * - SS, 8 ps
+     - 471.012
+     - 470.164
+     - PASS
+   * - SS, 14 ps
+     - 471.405
+     - 469.771
+     - FAIL
+   * - FF, 8 ps
+     - 470.645
+     - 470.531
+     - PASS
+   * - FF, 14 ps
+     - 471.319
+     - 469.857
+     - FAIL
+
+The 19-point core reset sweep was clean at every point at SS and FF, with the generator released first (at 1,800 ps
+offset at SS: generator 3.173 ns, core stages from 3.424 ns). As on r5c, the SS sweep's run reports FAIL through its
+phase check at 14 ps alone.
+
+Release runs of sign-off
+------------------------
+
+The first release run (on 2ef72bc, 04:06 to 05:11 UTC) ended::
+
+    SIGNOFF FAIL wetzlar_otas (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    FAIL  clocks   33 of 34 items passed
+          fail pending/*: nothing fails under the pending row wetzlar_otas:clocks: remove the row
+    FAIL  goals    1 of 2 items passed
+          fail die_area_um2: 72403 (at most 70600)
+
+Every other check passed, rtl with 7 of 7 items. 19ed7d8 removes the clock row, and the second release run on it
+(05:11 to 06:27 UTC, the release commit) ended::
+
+    SIGNOFF FAIL wetzlar_otas (not signed off): 27 passed; failed: rtl, goals; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    FAIL  rtl      5 of 6 items passed
+          fail registers: 806 of 21201 registers' next states differ from the RTL: u_beam_sequencer.beam_accepted[0],
+          ... and 801 more
+          note: 111 registers of the RTL have no partner: u_ring_node.job_address[6], ... and 106 more
+          note: 8 registers of the final netlist have no partner: _115863_, _115864_, hold_scan_net_1361,
+          cts_hold_scan_net_1042, net and 3 more
+    PASS  clocks   33 of 33 items passed
+
+The netlist, the RTL and the synthesized netlist were the same files in both runs (no stage ran again), and only
+the pending list changed between them. Two of the netlist "registers" without a partner carry the names of nets
+that the flow made for delay cells ahead of scan inputs (hold_scan_net_1361 is driven by a delay cell and feeds an
+SI pin), so the check matched registers differently in the two runs. Why is not known, and the item is open. The
+figures of both runs are equal to the record (record 18 of 18 items).
