@@ -443,4 +443,5 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        checks passed, the rate switch at 14 ps the one failure. Figures recorded in signoff.csv (2ef72bc). Release
        run on 2ef72bc: SIGNOFF FAIL, 27 passed, failed clocks (a pending row with nothing left under it) and
        goals (die area). Release run on 19ed7d8 (the row removed, release 1.0): SIGNOFF FAIL, 27 passed, failed
-       rtl (806 registers differ, not seen in the first run on the same netlist) and goals
+       rtl (806 registers differ, not seen in the first run on the same netlist; ``--only rtl`` on the same
+       commit then passed 7 of 7) and goals

@@ -173,5 +173,14 @@ Every other check passed, rtl with 7 of 7 items. 19ed7d8 removes the clock row, 
 The netlist, the RTL and the synthesized netlist were the same files in both runs (no stage ran again), and only
 the pending list changed between them. Two of the netlist "registers" without a partner carry the names of nets
 that the flow made for delay cells ahead of scan inputs (hold_scan_net_1361 is driven by a delay cell and feeds an
-SI pin), so the check matched registers differently in the two runs. Why is not known, and the item is open. The
-figures of both runs are equal to the record (record 18 of 18 items).
+SI pin), so the check matched registers differently in the two runs. Run again alone on 19ed7d8 with the same build
+(``signoff run ... --only rtl -j 14``, 06:28 to 06:56 UTC), the check passed::
+
+    PASS  rtl      7 of 7 items passed, 1694 s
+          note: not a full proof: 155 of 64952 compare points rest on 20000 random cycles
+
+So the rtl check gave PASS twice and FAIL once on equal inputs. The second release run was the most heavily
+loaded of the three (sign-off at 10 jobs beside the project checks, its rtl check done after 4,207 s against
+3,888 s in the first). Some registers carry internal names from synthesis on (``_115863_`` and ``_185076_`` are already named so in the
+synthesized netlist), and the check's own hint is to keep such names or list them under [[retimed]]. Neither was tried, so the cause is not known and the item is open. A release run was not repeated
+for lack of time. The figures of both release runs are equal to the record (record 18 of 18 items).
