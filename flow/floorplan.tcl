@@ -28,21 +28,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline from the target utilization over the L: a bounding box of aspect_ratio with its lower-right quarter notched.
-# The die is the core grown by core_margin, and the die's bounding box keeps the aspect ratio.
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($l_area / (0.75 * $aspect_ratio))}]
-for {set step 0} {$step < 20} {incr step} {
-    set core_width [expr {$aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin}]
-    set core_height [expr {$l_area / (0.75 * $core_width)}]
-}
-set half_height [expr {ceil($core_height / 2 / $row_height) * $row_height}]
-set half_width [expr {ceil($core_width / 2 / $site_width) * $site_width}]
-set core_height [expr {2 * $half_height}]
-set core_width [expr {2 * $half_width}]
+# Outline frozen at the RTL freeze, where the L held 53% of cells and macros. Later RTL fixes raise the
+# starting utilization over the same L rather than move the edges and pins that the SoC floorplan counts on.
 set m $core_margin
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
+set die_width $die_size_x
+set die_height $die_size_y
+set half_width [expr {round(($die_width - 2 * $m) / 2 / $site_width) * $site_width}]
+set half_height [expr {round(($die_height - 2 * $m) / 2 / $row_height) * $row_height}]
+if {abs(2 * $half_width + 2 * $m - $die_width) > 1e-6 || abs(2 * $half_height + 2 * $m - $die_height) > 1e-6} {
+    error "floorplan: die $die_width x $die_height is off the site and row grid"
+}
+set core_width [expr {2 * $half_width}]
+set core_height [expr {2 * $half_height}]
 
 set core_polygon [list $m $m [expr {$m + $half_width}] $m [expr {$m + $half_width}] [expr {$m + $half_height}] \
     [expr {$m + $core_width}] [expr {$m + $half_height}] [expr {$m + $core_width}] [expr {$m + $core_height}] \

@@ -29,8 +29,9 @@ foreach master $macro_masters {
 }
 
 # Floorplan
-set utilization 0.53
 set aspect_ratio 1.6
+set die_size_x 335.232
+set die_size_y 210.600
 set core_margin 1.08
 set site_name asap7sc7p5t
 set site_width 0.054

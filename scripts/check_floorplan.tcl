@@ -25,11 +25,8 @@ foreach {name range} [list signal_layers $signal_layers clock_layers $clock_laye
         fail "$name is $range, outside M1..M7"
     }
 }
-if {abs($utilization - 0.53) > 1e-6} {
-    fail "the flow's utilization is $utilization, not 0.53"
-}
 
-# Floorplan database: utilization over the L and the outline
+# Floorplan database: the frozen outline
 if {![info exists ::env(FLOORPLAN_DB)] || ![file exists $::env(FLOORPLAN_DB)]} {
     error "check_floorplan: set FLOORPLAN_DB to the floorplan stage's database"
 }
@@ -45,8 +42,12 @@ lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 set mid_x [expr {($core_x1 + $core_x2) / 2}]
 set mid_y [expr {($core_y1 + $core_y2) / 2}]
 set floorplan_utilization [core_utilization $block]
-if {abs($floorplan_utilization - $utilization) > 0.005} {
-    fail [format "utilization at the floorplan is %.4f, target %.2f" $floorplan_utilization $utilization]
+if {abs(($die_x2 - $die_x1) - $die_size_x) > 1e-6 || abs(($die_y2 - $die_y1) - $die_size_y) > 1e-6} {
+    fail [format "die %.3f x %.3f um, frozen outline %.3f x %.3f um" [expr {$die_x2 - $die_x1}] \
+        [expr {$die_y2 - $die_y1}] $die_size_x $die_size_y]
+}
+if {$die_size_x * $die_size_y > 70600.0} {
+    fail [format "frozen outline %.1f um2, more than 70,600 um2" [expr {$die_size_x * $die_size_y}]]
 }
 set aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
 if {abs($aspect - $aspect_ratio) > 0.02} {

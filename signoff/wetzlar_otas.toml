@@ -141,6 +141,86 @@ reason = "Read data and its tag, held on clk_core with the acknowledge and taken
 registers = ["u_timing_loop.intake_span[0]", "u_fft.extract_jump[3]", "u_fft.extract_jump[1]", "u_fft.extract_jump[0]", "u_fft.symbol_address[3]", "u_fft.u_butterfly.parts[1].sum_s3[1]", "u_fft.u_butterfly.parts[1].sum_s3[0]"]
 reason = "Synthesis folds these bits into equal registers or constants, so the netlist keeps no register of their names."
 
+# Registers that synthesis merges with an equal register, such as corr_osc with the newest oscillator log entry.
+[[retimed]]
+registers = [
+    "u_ring_node.job_address",
+    "u_ring_node.job_command[7]",
+    "u_ring_node.job_write",
+    "corr_osc",
+    "u_timing_loop.log_osc[0][0]",
+    "u_timing_loop.log_osc[0][1]",
+    "u_timing_loop.log_osc[0][2]",
+    "u_timing_loop.log_osc[0][3]",
+    "u_timing_loop.log_osc[0][4]",
+    "u_timing_loop.log_osc[0][5]",
+    "u_timing_loop.log_osc[0][6]",
+    "u_timing_loop.log_osc[0][7]",
+    "u_timing_loop.log_osc[0][8]",
+    "u_timing_loop.log_osc[0][9]",
+    "u_timing_loop.log_osc[0][10]",
+    "u_timing_loop.log_osc[0][11]",
+    "u_timing_loop.log_osc[0][12]",
+    "u_timing_loop.log_osc[0][13]",
+    "u_timing_loop.log_osc[0][14]",
+    "u_timing_loop.log_osc[0][15]",
+    "u_timing_loop.log_osc[0][16]",
+    "u_timing_loop.log_osc[0][17]",
+    "u_timing_loop.log_osc[0][18]",
+    "u_timing_loop.log_osc[0][19]",
+    "u_timing_loop.log_osc[0][20]",
+    "u_timing_loop.log_osc[0][21]",
+    "u_timing_loop.log_osc[0][22]",
+    "u_timing_loop.log_osc[0][23]",
+    "u_timing_loop.record_count[0]",
+    "u_timing_loop.record_count[1]",
+    "u_timing_loop.record_count[2]",
+    "u_timing_loop.record_count[3]",
+    "u_timing_loop.record_count[4]",
+    "u_timing_loop.record_count[5]",
+    "u_timing_loop.record_count[6]",
+    "u_timing_loop.record_count[7]",
+    "u_timing_loop.phase_addend[23]",
+    "u_timing_loop.phase_addend[24]",
+    "u_timing_loop.phase_addend[25]",
+    "u_timing_loop.phase_addend[26]",
+    "u_timing_loop.phase_addend[27]",
+    "u_timing_loop.phase_addend[28]",
+    "u_timing_loop.phase_addend[29]",
+    "u_timing_loop.phase_addend[31]",
+    "u_timing_loop.steer_minus_low[0]",
+    "u_timing_loop.steer_minus_low[1]",
+    "u_timing_loop.steer_minus_low[2]",
+    "u_timing_loop.steer_minus_low[3]",
+    "u_timing_loop.steer_minus_low[4]",
+    "u_timing_loop.steer_minus_low[5]",
+    "u_timing_loop.steer_minus_low[6]",
+    "u_timing_loop.steer_minus_low[7]",
+    "u_timing_loop.steer_minus_low[8]",
+    "u_timing_loop.steer_minus_low[9]",
+    "u_fft.extract_jump[2]",
+    "u_fft.extract_jump[4]",
+    "u_fft.extract_jump[7]",
+    "u_fft.symbol_address[1]",
+    "u_fft.symbol_address[2]",
+    "u_fft.symbol_address[4]",
+    "u_fft.symbol_address[9]",
+    "u_fft.step[15]",
+    "u_fft.step[16]",
+    "u_fft.step[17]",
+    "u_fft.step[19]",
+    "u_correlator.u_peak_tracker.g_nid2[1].slot_index[0]",
+    "u_correlator.u_peak_tracker.g_nid2[1].slot_index[1]",
+    "u_correlator.u_peak_tracker.g_nid2[1].slot_index[2]",
+    "u_correlator.u_peak_tracker.g_nid2[2].slot_index[0]",
+    "u_correlator.u_peak_tracker.g_nid2[2].slot_index[1]",
+    "u_correlator.u_peak_tracker.g_nid2[2].slot_index[2]",
+    "u_correlator.g_lane[0].u_lane.take_new",
+    "u_ingress.read_binary[3]",
+    "u_ingress.write_binary[3]",
+]
+reason = "Synthesis merges each of these with another register of the same next state and keeps one name. The rtl check paired them with the survivors on two runs of the same netlist and left them unpaired on a third, where 806 registers that they feed then read as different; listed here, what they feed rests on the random runs."
+
 # SRAM macros: the kit's views, with the project's behavioural models
 [[macro]]
 name = "fakeram7_128x64"
