@@ -2,8 +2,8 @@
 WETZLAR-OTAS integration notes
 ==============================
 
-WETZLAR-OTAS is delivered as a hardened block for the SoC floorplan. Its outline is an L, and on run r5c its bounding
-box is 339.444 x 213.300 um with the lower-right 168.642 x 105.570 um left free for the DFE's decimator. The block
+WETZLAR-OTAS is delivered as a hardened block for the SoC floorplan. Its outline is an L, and on run r7 its bounding
+box is 335.232 x 210.600 um with the lower-right 166.536 x 104.220 um left free for the DFE's decimator. The block
 routes on M1 to M7 and leaves M8 and M9 to the SoC's power grid over it, and its power pins are M7 straps. The sample
 input and clk_dfe sit on the notch's vertical edge, clk_pll and clk_scan on the notch's horizontal edge at the inner
 corner, the timing outputs, the report stream and clk_core_out on the top edge, and the ring, clk_ring, the resets and
@@ -13,16 +13,17 @@ what the SoC has to provide around the block.
 Pins
 ====
 
-The positions below are read from the abstract of run r5c (wetzlar_otas.lef of its hand-off views). flow/floorplan.tcl
-places the pins relative to the outline, and the outline follows from the synthesized cell area, so a new layout of
-the same RTL and floorplan puts every pin at the same place, while a change of outline moves them. Positions are pin
-centres in um, with the origin at the lower-left corner of the bounding box. The left edge is at x 0, the top edge at
-y 213.300, the notch's vertical edge at x 170.802 and its horizontal edge at y 105.570. Signal pins are
-0.024 x 0.096 um, on M4 along the vertical edges and on M5 along the horizontal ones. Bus bits follow each other in
-rising order, from bottom to top on a vertical edge and from left to right on the top edge. clk_dfe sits between
-sample_data[31] and sample_data[32], and clk_core_out between report_data[32] and report_data[33].
+The positions below are read from the power-grid database of run r7. The pins are placed with the floorplan and do
+not move in the later stages. flow/floorplan.tcl places the pins relative to the outline, which is held at the size
+frozen at the RTL freeze, so a new layout with the same floorplan puts every pin at the same place, while a change
+of outline moves them. Positions are pin centres in um, with the origin at the lower-left corner of the bounding
+box. On run r7 the left edge is at x 0, the top edge at y 210.600, the notch's vertical edge at x 168.696 and its
+horizontal edge at y 104.220. Signal pins are 0.024 x 0.096 um, on M4 along the vertical edges and on M5 along the
+horizontal ones. Bus bits follow each other in rising order, from bottom to top on a vertical edge and from left to
+right on the top edge. clk_dfe sits between sample_data[31] and sample_data[32], and clk_core_out between
+report_data[32] and report_data[33].
 
-.. list-table:: Signal pins
+.. list-table:: Signal pins on run r7
    :header-rows: 1
    :widths: 22 7 8 20 8 35
 
@@ -37,155 +38,155 @@ sample_data[31] and sample_data[32], and clk_core_out between report_data[32] an
      - 1
      - notch, horizontal
      - M5
-     - x 173.772
+     - x 171.660
    * - clk_scan
      - in
      - 1
      - notch, horizontal
      - M5
-     - x 176.748
+     - x 174.636
    * - sample_data
      - in
      - 64
      - notch, vertical
      - M4
-     - y 3.612 to 101.532
+     - y 3.612 to 100.188
    * - clk_dfe
      - in
      - 1
      - notch, vertical
      - M4
-     - y 52.572
+     - y 51.900
    * - sample_valid
      - in
      - 1
      - notch, vertical
      - M4
-     - y 103.020
+     - y 101.724
    * - timing_corr_valid
      - out
      - 1
      - top
      - M5
-     - x 52.524
+     - x 52.476
    * - timing_frame_corr
      - out
      - 32
      - top
      - M5
-     - x 54.492 to 116.076
+     - x 54.444 to 114.876
    * - timing_frame_start
      - out
      - 1
      - top
      - M5
-     - x 118.044
+     - x 116.844
    * - timing_osc_corr
      - out
      - 24
      - top
      - M5
-     - x 120.060 to 165.756
+     - x 118.812 to 163.644
    * - report_data
      - out
      - 64
      - top
      - M5
-     - x 174.156 to 329.100
+     - x 171.996 to 324.972
    * - clk_core_out
      - out
      - 1
      - top
      - M5
-     - x 254.028
+     - x 250.860
    * - report_ready
      - in
      - 1
      - top
      - M5
-     - x 331.500
+     - x 327.372
    * - report_valid
      - out
      - 1
      - top
      - M5
-     - x 333.948
+     - x 329.772
    * - ring_in_data
      - in
      - 8
      - left
      - M4
-     - y 46.332 to 54.972
+     - y 46.284 to 54.636
    * - ring_in_frame
      - in
      - 1
      - left
      - M4
-     - y 56.172
+     - y 55.836
    * - clk_ring
      - in
      - 1
      - left
      - M4
-     - y 57.420
+     - y 57.036
    * - ring_out_data
      - out
      - 8
      - left
      - M4
-     - y 58.668 to 67.308
+     - y 58.236 to 66.636
    * - ring_out_frame
      - out
      - 1
      - left
      - M4
-     - y 68.556
+     - y 67.836
    * - rst_core_n
      - in
      - 1
      - left
      - M4
-     - y 69.756
+     - y 69.036
    * - rst_dfe_n
      - in
      - 1
      - left
      - M4
-     - y 71.004
+     - y 70.188
    * - rst_ring_n
      - in
      - 1
      - left
      - M4
-     - y 72.252
+     - y 71.388
    * - scan_en
      - in
      - 1
      - left
      - M4
-     - y 73.452
+     - y 72.588
    * - scan_in
      - in
      - 16
      - left
      - M4
-     - y 74.700 to 93.228
+     - y 73.788 to 91.740
    * - scan_mode
      - in
      - 1
      - left
      - M4
-     - y 94.476
+     - y 92.940
    * - scan_out
      - out
      - 16
      - left
      - M4
-     - y 95.676 to 114.204
+     - y 94.140 to 112.092
 
 
-The densest edge is the left one, 56 pins over 68 um at a pitch of 1.2 to 1.25 um. The 66 pins on the notch's
-vertical edge have a pitch of about 1.5 um. On r5c VDD is 31 M7 straps and VSS 32, described under Power.
+On run r7 the densest edge is the left one, 56 pins over 66 um at a pitch of 1.15 to 1.2 um. The 66 pins on the
+notch's vertical edge have a pitch of about 1.5 um. On r7 VDD and VSS are 31 M7 straps each, described under Power.
 
 Clocks
 ======
@@ -443,17 +444,18 @@ Some effects reach past the block.
 Power and IR drop
 =================
 
-The block's power pins are vertical straps on M7, each 0.544 um wide, and each net repeats every 10.8 um. On run r5c
-there are 31 VDD and 32 VSS straps. Each VDD strap has a VSS strap 1.152 um to its left, centre to centre, and the
-32nd VSS strap stands alone by the right edge at x 337.880. In r5c's abstract the straps start at y 1.071 over the
-lower-left arm and at y 105.642 over the upper-right arm, and they end at y 212.229 (VDD) and y 212.337 (VSS).
+The block's power pins are vertical straps on M7, each 0.544 um wide, and each net repeats every 10.8 um. On run r7
+there are 31 VDD and 31 VSS straps. Each VDD strap has a VSS strap 1.152 um to its left, centre to centre, and no
+strap stands alone. The rightmost pair is at x 327.080 (VSS) and 328.232 (VDD). In r7's power-grid database the
+straps start at y 1.071 over the lower-left arm and at y 104.292 over the upper-right arm, and those of both nets end
+at y 209.529.
 
 The block's own static drop is limited to 3% per rail (21 mV of the 0.7 V nominal supply), measured from feed points
 on its M7 pins. We assume that the SoC's M8 straps cross the pins at 10.8 um per net and put a feed point at every
-crossing of a strap with a pin of the same net, 454 for VDD and 480 for VSS on r5c's grid (signoff/feed_points.toml).
+crossing of a strap with a pin of the same net, 454 for VDD and 439 for VSS on r7's grid (signoff/feed_points.toml).
 The SoC's drop from its bumps down to those crossings comes on top of the 3% and is the integrator's to budget. The
-grid above the block is left with the SoC's total static budget less the block's 3%, and not less the block's present
-figure, which will move with the layout.
+grid above the block is left with the SoC's total static budget less the block's 3%, and not less the block's
+present figure, which will move with the layout.
 
 The feed pitch follows from the drop along an M7 pin between two feed points. The densest load in the block is a
 256x128 macro, 6 mW over 16.72 x 84 um, which is 6.1 uA/um2 at 0.7 V. A pin that serves a 10.8 um wide strip carries
@@ -477,22 +479,22 @@ the worse rail, at 1.17% (8.18 mV). All of these are estimates.
 The notch
 =========
 
-The notch, x 170.802 to 339.444 and y 0 to 105.570 on run r5c, is free for the DFE's decimator. The abstract obstructs
+The notch, x 168.696 to 335.232 and y 0 to 104.220 on run r7, is free for the DFE's decimator. The abstract obstructs
 M1 to M7 over the L only, standing back from each pin by the layer's minimum spacing, and leaves M8 and M9 open over
 the whole block. A LEF macro has only a rectangle for its size, so the SoC's placer has to be told that the notch
 inside the bounding box is free.
 
 Two edges of the notch carry pins, and the decimator has to leave room to reach them.
 
-* The 66 pins of the sample input and clk_dfe lie on M4 along the vertical edge, from y 3.6 to 103.0. They are
-  reached on M4 from the notch, so the M4 tracks in front of them must stay free of the decimator's blockages and
+* The 66 pins of the sample input and clk_dfe lie on M4 along the vertical edge, from y 3.6 to 101.7 on run r7. They
+  are reached on M4 from the notch, so the M4 tracks in front of them must stay free of the decimator's blockages and
   wiring.
-* clk_pll and clk_scan lie on M5 on the horizontal edge at x 173.772 and 176.748, close to the inner corner. clk_pll
-  carries the tight phase window derived under Clocks, so its driver belongs close by in the notch, with a short
-  route whose transition stays within 8 to 14 ps and no aggressor running alongside it.
+* clk_pll and clk_scan lie on M5 on the horizontal edge at x 171.660 and 174.636 on run r7, close to the inner
+  corner. clk_pll carries the tight phase window derived under Clocks, so its driver belongs close by in the notch,
+  with a short route whose transition stays within 8 to 14 ps and no aggressor running alongside it.
 
 Inside the L, the clock generator sits at the inner corner and a row of six SRAM macros runs along the notch's
-horizontal edge from x 214.0 to 338.3, with their lower edge at y 106.7 (r5c). The block keeps its own cells 1.08 um
+horizontal edge from x 209.8 to 334.1, with their lower edge at y 105.3 (r7). The block keeps its own cells 1.08 um
 inside its edges. The project specifies no keep-out width in the notch, so the clearances in front of the pins are for
 the integrator to set with the SoC's routing rules.
 
@@ -550,12 +552,12 @@ Abstract
 --------
 
 A LEF macro has only a rectangle for its size, and the kit's technology LEF defines no OVERLAP layer, so the SIZE is
-the bounding box (339.444 x 213.3 um on run r5c) and the obstructions draw the L. M1 to M7 are obstructed over the
+the bounding box (335.232 x 210.6 um on run r7) and the obstructions draw the L. M1 to M7 are obstructed over the
 whole L and nowhere in the notch, and each obstruction stands back from every pin by its layer's minimum spacing. M8
 and M9 carry nothing, so the SoC's power grid can run across the whole block. The SoC's placer has to be allowed to
 put the DFE's decimator inside the bounding box, in the notch. Signal pins are 0.024 x 0.096 um, on M4 along the
 vertical edges (the left edge and the notch's vertical edge) and on M5 along the horizontal ones. VDD and VSS are M7
-straps, 31 and 32 of them on r5c.
+straps, 31 of each on r7.
 
 Constraints
 -----------

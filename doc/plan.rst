@@ -621,6 +621,13 @@ row grid, which gives a core of 333.072 x 208.440 um and a die of 335.232 x 210.
 core. Utilization is then 52.9% at the floorplan stage after the scan swap and 53.2% after placement repair. The die
 and core are drawn as the L polygon, and every stage so far, through detailed placement, takes it as it is.
 
+This outline was frozen with the RTL, and the floorplan script now takes the die from its settings
+(``die_size_x`` and ``die_size_y``) instead of deriving it again, so the edges, the notch and the pin positions that
+the SoC floorplan counts on stay where they are. The RTL fixes made after the freeze for failing tests (the storage
+rule, the steering phase at the peak and the ingress reset) add 448 um2 of cells, so the same L now starts at 54.26%
+for RTL 24fb7b7. The 53% starting utilization and the frozen outline cannot both hold for that netlist without about
+2.4% less cell area for the same function. We keep the outline and list the starting utilization as open.
+
 .. list-table:: Regions (die coordinates, area placed in r1 with tap cells)
    :header-rows: 1
    :widths: 16 20 42 12 10
