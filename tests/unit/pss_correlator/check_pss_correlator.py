@@ -170,9 +170,14 @@ def build(offsets, work):
     sources += [os.path.join(ROOT, "rtl", name + ".v") for name in
                 ("pss_correlator", "pss_lane", "peak_tracker", "pss_replica_rom", "sram_128x64", "clock_gate")]
     sources.append(os.path.join(ROOT, "models", "fakeram7_128x64.v"))
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                    "-GFREQ_OFFSETS=%d" % offsets, "--top-module", "tb_pss_correlator", "-Mdir", obj,
-                    "-o", "sim"] + sources, check=True, capture_output=True)
+    result = subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                             "-GFREQ_OFFSETS=%d" % offsets, "--top-module", "tb_pss_correlator", "-Mdir", obj,
+                             "-o", "sim"] + sources, capture_output=True, text=True)
+    if result.returncode != 0:
+        # The build's own messages, so that a failed build says why
+        sys.stderr.write(result.stdout[-4000:] + result.stderr[-4000:])
+        raise SystemExit("pss_correlator unit check: FAIL, verilator exited %d for FREQ_OFFSETS = %d"
+                         % (result.returncode, offsets))
     return os.path.join(obj, "sim")
 
 
