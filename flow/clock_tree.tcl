@@ -178,6 +178,28 @@ foreach load [$root_net getITerms] {
 }
 puts "clock_tree: $pads delay buffers taken off the register branch"
 
+# Delay buffers ahead of the forwarded clock
+# The builder also balances the forwarded clock's buffer as a sink. On r7 it put 19 BUFx24 delay buffers (390 ps at
+# SS) between a clk_core leaf and u_clock_gen.u_core_out_buf, so clk_core_out left its pin 412 ps after the mean
+# clk_core arrival at the registers, where r6a had it 47 ps ahead. The DSP takes the edge from the integration notes,
+# and nothing in the block is timed against it, so the chain only moves the edge and burns power: it is taken out.
+set core_out [$block findInst u_clock_gen.u_core_out_buf]
+if {$core_out eq "NULL"} {
+    error "clock_tree: no u_clock_gen.u_core_out_buf"
+}
+set out_pads 0
+while {1} {
+    set feed [[$core_out findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] || \
+            [llength [$feed getITerms]] != 2} {
+        break
+    }
+    bypass_buffer [$driver getInst]
+    incr out_pads
+}
+puts "clock_tree: $out_pads delay buffers taken off the forwarded clock's branch"
+
 # First buffers beside the root buffer
 # The builder puts the first buffer of each branch at that branch's centre, up to 55 um from the mux, and the
 # small root buffer then drove 14 fF. Moved next to it, each first buffer drives its own long wire. This follows
