@@ -225,11 +225,12 @@ must be at least 470 ps, so every cycle needs::
 At the nominal period this is a window of 1.18 ps for H, which the PLL's duty cycle, its period and phase jitter and
 the duty-cycle error of the SoC's clock route share. The block's d depends on the input transition, because the n30
 gates delay their rising output more as the clk_pll edge slows (run record Rate-switch phase at the mux output). On
-run r5c d grows by 0.429 ps at SS and 0.682 ps at FF from 8 to 14 ps, so the transition at the pin must stay between 8
-and 14 ps. The sign-off SDC drives every input, clk_pll too, from the specification's port driver (BUFx2_ASAP7_75t_L).
-The rate-switch check judges d with that driver and with ideal ramps of 8 and 14 ps at the pin.
+run r7 d grows by 0.482 ps at SS and 0.702 ps at FF from 8 to 14 ps (r5c 0.429 and 0.682 ps), so the transition at the
+pin must stay between 8 and 14 ps. The sign-off SDC drives every input, clk_pll too, from the specification's port
+driver (BUFx2_ASAP7_75t_L). The rate-switch check judges d with that driver and with ideal ramps of 8 and 14 ps at the
+pin.
 
-.. list-table:: Lengthening d of the high phase by the n30 path on run r5c (ps)
+.. list-table:: Lengthening d of the high phase by the n30 path on run r7 (ps)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -237,30 +238,32 @@ The rate-switch check judges d with that driver and with ideal ramps of 8 and 14
      - clk_pll transition 8 ps
      - clk_pll transition 14 ps
    * - SS
-     - 0.396
-     - 0.825
+     - 0.336
+     - 0.818
    * - FF
-     - 0.072
-     - 0.754
+     - 0.075
+     - 0.777
 
-Each figure is the shortest high phase at the mux output in r5c's rate-switch run less 470.588 ps, which equals
-470.588 ps less the shortest low phase of the same run. The phase requirement is met on run r5c at an 8 ps clk_pll
-transition, with a shortest phase of 470.192 ps at SS and 470.516 ps at FF, and missed at 14 ps, with 469.763 ps at SS
-and 469.834 ps at FF. It is listed as open in signoff/pending. Taken over both corners and both ends of the transition
-range, r5c's d narrows the window above to 469.928 to 470.351 ps for H, which leaves out a clk_pll with an exact 50%
-duty cycle (470.588 ps). The duty-cycle figure for the PLL will be set from the layout of record.
+Each figure is the shortest high phase at the mux output in r7's rate-switch run less 470.588 ps, which equals 470.588
+ps less the shortest low phase of the same run. The phase requirement is met on run r7 at an 8 ps clk_pll transition,
+with a shortest phase of 470.252 ps at SS and 470.513 ps at FF, and missed at 14 ps, with 469.770 ps at SS and 469.811
+ps at FF. It is listed as open in signoff/pending. Taken over both corners and both ends of the transition range, r7's
+d narrows the window above to 469.925 to 470.358 ps for H (r5c 469.928 to 470.351 ps), which leaves out a clk_pll with
+an exact 50% duty cycle (470.588 ps). The duty-cycle figure for the PLL will be set from the layout of record.
 
 Clock insertion
 ---------------
 
 The sign-off counts every port budget from the mean clock arrival at the block's registers, so the SoC needs the
 block's insertion from each clock pin to place its own edges. The targets are 420 ps for clk_core from the clk_pll
-pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. On run r5c every insertion is within its target, the
-largest being clk_core's 382 ps in n15 at SS, and the skew at SS is 62 ps for clk_core, 24 ps for clk_dfe and 6 ps
-for clk_ring. The reports of r5c's final extraction (scripts/clock_report.tcl) give the earliest and the latest
-register of each tree, and the mean arrival lies between them. clk_dfe and clk_ring read the same in n30 and n15.
+pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. On run r7 every insertion is within its target, the
+largest being clk_core's 381 ps in n15 at SS, and the skew at SS is 60 ps for clk_core, 71 ps for clk_dfe and 6 ps
+for clk_ring. The earliest clk_dfe register, ``u_ingress.wrap_in``, hangs on a level-3 net of the tree beside its
+buffer instead of on a leaf, one stage earlier than the rest; the clk_dfe skew of r5c and r6a was 23 to 24 ps. The
+reports of r7's final extraction (scripts/clock_report.tcl) give the earliest and the latest register of each tree,
+and the mean arrival lies between them. clk_dfe and clk_ring read the same in n30 and n15.
 
-.. list-table:: Insertion from the clock pin to the earliest and the latest register on run r5c (ps)
+.. list-table:: Insertion from the clock pin to the earliest and the latest register on run r7 (ps)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -268,17 +271,17 @@ register of each tree, and the mean arrival lies between them. clk_dfe and clk_r
      - SS
      - FF
    * - clk_core from clk_pll, n30
-     - 259 to 321
-     - 174 to 233
+     - 259 to 319
+     - 173 to 228
    * - clk_core from clk_pll, n15
-     - 319 to 382
-     - 209 to 268
+     - 321 to 381
+     - 208 to 263
    * - clk_dfe
-     - 242 to 266
-     - 164 to 187
+     - 191 to 263
+     - 126 to 185
    * - clk_ring
-     - 215 to 221
-     - 131 to 137
+     - 209 to 215
+     - 128 to 133
 
 clk_core_out
 ------------
@@ -287,11 +290,11 @@ clk_core_out forwards clk_core from the block's clock tree to the DSP, which clo
 it. It runs at 1062.5 MHz in n30, at 531.25 MHz in n15 and on clk_scan in shift, and it follows every change of leg
 and every core reset without a short phase (section Rate switch). The report stream's budgets count from the mean
 clk_core arrival at the block's registers, so the DSP has to know where clk_core_out's edge lies against that
-arrival in each mode and corner. On run r6a the edge leaves the pin 43 to 47 ps ahead of the mean. The figures come
-from scripts/forwarded_clock.tcl, which takes each arrival midway between its early and late value, as the port
-budgets do.
+arrival in each mode and corner. On run r7 the edge leaves the pin 412 ps after the mean at SS and 267 ps after it at
+FF, in both rate modes. The figures come from scripts/forwarded_clock.tcl, which takes each arrival midway between
+its early and late value, as the port budgets do.
 
-.. list-table:: Rising edge of clk_core_out at its pin and the mean clk_core arrival at the registers, run r6a (ps)
+.. list-table:: Rising edge of clk_core_out at its pin and the mean clk_core arrival at the registers, run r7 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -300,21 +303,27 @@ budgets do.
      - Mean at the registers
      - Difference
    * - n30, SS
-     - 216.6
-     - 263.1
-     - -46.5
+     - 675.2
+     - 263.0
+     - +412.2
    * - n30, FF
-     - 140.4
-     - 183.1
-     - -42.7
+     - 449.2
+     - 182.7
+     - +266.5
    * - n15, SS
-     - 271.2
-     - 317.7
-     - -46.5
+     - 731.6
+     - 319.4
+     - +412.2
    * - n15, FF
-     - 172.2
-     - 214.9
-     - -42.7
+     - 482.0
+     - 215.5
+     - +266.5
+
+On run r6a the same edge left the pin 46.5 ps (SS) and 42.7 ps (FF) ahead of the mean. On r7 the clock-tree builder
+put 19 BUFx24 delay buffers between a clk_core leaf and the forwarded clock's buffer ``u_clock_gen.u_core_out_buf``,
+390 ps of the path at SS (run record of r7). Nothing in the block is timed against clk_core_out's edge, so the chain
+moves the edge and costs power without a timing reason. The flow after r7 takes such delay buffers out at the
+clock-tree stage; until a layout from it is signed off, the figures above are the ones the DSP has to use.
 
 The n30 timing models carry clk_core_out as one arc from clk_pll, and the n15 models have no arc for it (section
 Hand-off views), so in n15 the SoC takes the latency from flat timing of the hand-off netlist.
@@ -410,8 +419,8 @@ Speeding up to a 30 kHz donor:
 3. Switch the DFE to 7.68 Msps.
 
 The change of leg holds clk_core and clk_core_out low for at most four clk_pll cycles, and a STATUS read in the ring
-frame after the write already shows it. No sample is lost and the frame timer runs on. On run r5c the shortest phase
-at the mux output over the simulated switches was 469.763 ps (SS, 14 ps clk_pll transition), short of 470 ps as
+frame after the write already shows it. No sample is lost and the frame timer runs on. On run r7 the shortest phase
+at the mux output over the simulated switches was 469.770 ps (SS, 14 ps clk_pll transition), short of 470 ps as
 described under Clocks. CONTROL.PATTERN and CONTROL.LMAX describe the donor and are set for the new donor before
 CONTROL.ENABLE is raised.
 
@@ -472,8 +481,9 @@ analysis has to be repeated with the real crossings.
 The analysis loads the cells and the macros with the power of the sustained n30 workload on the final netlist, and
 it adds 3 mW to each 256x64 and the 128x64 macro and 6 mW to each 256x128 at 1.0625 GHz, 48 mW for the 14 macros. On
 run r5c the workload power was 144.2 mW, of which 41.8 mW came from the macros' own Liberty and 48 mW from the added
-figures, and VDD dropped 1.06% (7.39 mV). The release run of sign-off on r5c left no result for VSS. On run r6a,
-the layout of record, the worse of the two rails dropped 1.18% (8.26 mV), within the 3% limit. On run r3a VDD was
+figures, and VDD dropped 1.06% (7.39 mV). The release run of sign-off on r5c left no result for VSS. On run r6a the
+worse of the two rails dropped 1.18% (8.26 mV). On run r7, the layout of record, the workload power was 144.65 mW,
+VDD dropped 1.17% (8.19 mV) and VSS 1.14% (7.97 mV), both worst at the delay-line macro, within the 3% limit. On run r3a VDD was
 the worse rail, at 1.17% (8.18 mV). All of these are estimates.
 
 The notch
@@ -522,10 +532,8 @@ Hand-off views
 
 The SoC receives the block as the views below. ``make views`` builds them from the routed database of record
 (build/final/final.odb) into build/views, and ``make signoff`` builds them first. Each OpenROAD session loads one
-corner and runs on two threads. The whole target took 22 minutes for run r3a and was not timed for r5c. The LEF and
-the six timing models are committed under views/ from the layout of record, and sign-off's rebuilt check then holds
-them to the ones just built. They are not committed yet, since r5c has not passed sign-off. The files described here
-come from run r5c.
+corner and runs on two threads. The whole target took 22 minutes for run r3a and 218 s for run r7. None of the views
+is committed, so sign-off's rebuilt check has nothing to compare. The files described here come from run r7.
 
 .. list-table::
    :header-rows: 1
@@ -562,13 +570,13 @@ straps, 31 of each on r7.
 Constraints
 -----------
 
-The sign-off SDC takes its mode from the environment and counts every port budget from the register nearest the
-mean clock arrival, which it picks on the layout at each corner. The picks differ from corner to corner (for
-clk_core in n30 on run r5c, u_timing_loop.write_pointer[4] at SS and u_fft.bottom_word[89] at FF), so there is one
-standalone SDC for each mode and corner. scripts/gen_views_sdc.tcl writes them. It reads the sign-off SDC on the
-routed layout as sign-off does, records every constraint with its objects and reference registers by name, and
-carries the source's comments along as the reasons. The result needs no environment variable, flow variable or
-other file. Times are in ps and capacitances in fF, as in the kit's Liberty.
+The sign-off SDC takes its mode from the environment and counts every port budget from the register nearest the mean
+clock arrival, which it picks on the layout at each corner. The picks differ from corner to corner (for clk_core in
+n30 on run r5c, u_timing_loop.write_pointer[4] at SS and u_fft.bottom_word[89] at FF; picked again on each layout), so
+there is one standalone SDC for each mode and corner. scripts/gen_views_sdc.tcl writes them. It reads the sign-off SDC
+on the routed layout as sign-off does, records every constraint with its objects and reference registers by name, and
+carries the source's comments along as the reasons. The result needs no environment variable, flow variable or other
+file. Times are in ps and capacitances in fF, as in the kit's Liberty.
 
 Timing models
 -------------

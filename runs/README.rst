@@ -445,3 +445,22 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        goals (die area). Release run on 19ed7d8 (the row removed, release 1.0): SIGNOFF FAIL, 27 passed, failed
        rtl (806 registers differ, not seen in the first run on the same netlist; ``--only rtl`` on the same
        commit then passed 7 of 7) and goals
+   * - r7
+     - 24fb7b7, f2a1d5b (outline frozen at 335.232 x 210.600 um), clean clone, empty build folder
+     - release run of sign-off
+     - +22.5
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 19,018
+     - The first run from synthesis to the views in one ``make signoff`` (11,805 s, runtime.rst); an earlier
+       start on the same commit was ended in its ECO stage by a stop of the machine. L starts at 54.26%
+       (pending), gpl +17.8 ps, clock tree ``check_clock: PASS``, global route -1.7 ps after repair with no
+       overflow, detailed route 0 markers. ECO 5,087 s: 63 hold buffers, 437 SLVT swaps over three rounds, 7 slew
+       drivers sized up. Final extraction: hold +4.3 / +4.3 / +6.0 ps at FF, clk_core 319 / 381 / 359 ps at SS,
+       skew 60 ps (clk_dfe 71 ps), TT clock slew 24.7 ps, SLVT 1.73%, clk_core_out 412 ps after the mean clk_core
+       arrival at SS behind 19 delay buffers (fixed in the flow at 2c7b624, not yet routed). Rate switch 470.252
+       / 469.770 ps at SS and 470.513 / 469.811 ps at FF at 8 / 14 ps; reset sweep clean at 19 of 19 points at
+       both corners; 22 of 24 project checks passed, the two listed misses failing. Record renewed (180247e).
+       Release run on 180247e (release 1.1): SIGNOFF PASS, 29 passed (signoff_r7.rst)

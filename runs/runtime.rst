@@ -420,3 +420,56 @@ from the make logs:
 
 From an empty build folder this adds up to about 4.6 hours at 14 threads, although no single invocation has run it
 all, since r5c needed four commits and r6a started from r5c's route.
+
+Run r7, 14 threads, from an empty build folder
+----------------------------------------------
+
+r7 is the first run that went from synthesis to the hand-off views in one invocation of
+``make signoff THREADS=14 SIGNOFF_ARGS=--release`` with an empty build folder (a clean clone of f2a1d5b, 15-core
+machine). Stage times in seconds, read from the make log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Seconds
+     - Note
+   * - synth, floorplan, scan, pdn
+     - 72, 28, 28, 37
+     -
+   * - gpl, place
+     - 1,450, 197
+     - gpl beside a CI run for its last 11 minutes
+   * - cts, grt, route
+     - 611, 2,527, 1,154
+     -
+   * - eco
+     - 5,087
+     - three rounds, each with a whole-design route of about 20 minutes
+   * - final, gds, views
+     - 250, 146, 218
+     -
+   * - sign-off release run and project checks
+     - about 3,660
+     - second invocation on 180247e, sign-off at 10 jobs beside the checks at 4, with a CI run at nice 19 beside it
+
+Synthesis to the views took 11,805 s (3.3 hours). The first start of the same run, on another machine, gave the
+same stage figures up to detailed routing and was ended in its ECO stage by a stop of the machine.
+
+CI on commit f2a1d5b, beside r7
+-------------------------------
+
+``.ci/run`` on a clean clone with an empty HOME (THREADS=8), started beside r7's global placement, ended after
+1,772 s with five checks passed and the unit benches failed: the pss_correlator unit check's verilator build
+exited 2 with its output captured. A first start of the same CI run, started without FLOW_HOME and stopped
+after a minute, had left its unit-bench script running in the same build folder, so two builds of the same objects
+likely ran at once; that is the likely cause, and it was not proven. The unit benches run again alone on
+the same commit passed 8 of 8 in 95 s, and the check now prints the build's messages when a build fails.
+
+CI on commit 2c7b624, beside r7's release run
+---------------------------------------------
+
+``.ci/run`` on a clean clone with an empty HOME (THREADS=8), at nice 19 beside r7's release run of sign-off,
+passed in 3,740 s: ``ci: 6 passed, 0 failed``, the unit benches among them. Its time says little about CI alone,
+since the release run held 14 threads throughout.
