@@ -11,6 +11,40 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set square [expr {pow([$block getDbUnitsPerMicron], 2)}]
 
+# Synthesis buffers
+# ABC buffers fanout against a load that it guesses (the set_load of the synthesis script): the netlist of RTL
+# 24fb7b7 held 8,878 of them, 649 um2, which put the starting utilization at 54.26% over the frozen L. They are
+# taken off here, so that the floorplan starts from the logic alone and placement's repair buffers each net
+# against the load it sees. Only ABC's cells carry numbered names (_123_); the kit cells that the RTL instantiates,
+# the forwarded clock's buffer among them, keep theirs and stay.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^_[0-9]+_$} [$inst getName]] && [regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
+        lappend synthesis_buffers [$inst getName]
+    }
+}
+set removed 0
+if {[llength $synthesis_buffers] > 0} {
+    # remove_buffers with an empty or unmatched list would strip every buffer, so each name must match
+    set found [get_cells $synthesis_buffers]
+    if {[llength $found] != [llength $synthesis_buffers]} {
+        error "floorplan: [llength $found] of [llength $synthesis_buffers] synthesis buffers found"
+    }
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$found
+    set removed [expr {$before - [llength [$block getInsts]]}]
+}
+set kept 0
+foreach name $synthesis_buffers {
+    if {[$block findInst $name] ne "NULL"} {
+        incr kept
+    }
+}
+if {$removed + $kept != [llength $synthesis_buffers]} {
+    error "floorplan: removing [llength $synthesis_buffers] synthesis buffers took $removed cells and kept $kept"
+}
+puts "floorplan: $removed of [llength $synthesis_buffers] synthesis buffers removed, $kept kept (ports or constants)"
+
 # Cell and macro area, counting each flop as its scan twin
 set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / $square}]
@@ -280,6 +314,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Report
 set handle [open $out/floorplan.rpt w]
+puts $handle "synthesis_buffers_removed $removed kept $kept"
 puts $handle [format "cell_area_um2 %.1f" $cell_area]
 puts $handle [format "macro_area_um2 %.1f" $macro_area]
 puts $handle [format "l_area_um2 %.1f" [expr {0.75 * $core_width * $core_height}]]
