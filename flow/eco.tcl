@@ -300,11 +300,12 @@ switch $step {
         puts $report [format "round %d hold trigger_ps %.1f margin_ps %.1f endpoints %d, sized-up cells %d" $round \
             $hold_trigger_ps $hold_margin_ps [llength $pins] [llength $resized]]
         if {[llength $pins] == 0 && [llength $resized] == 0} {
-            # Nothing moves, so the wires stay as they are and no further round is needed
+            # Nothing moves, so the wires stay as they are and no further round is needed. The step runs at the
+            # script's top level, where return is an error (r8's third round stopped on it), so the session ends here.
             puts $report "no change, no route"
             close $report
             write_db $out/eco.odb
-            return
+            exit 0
         }
 
         # Only the new buffers and the sized-up cells may move in legalisation
