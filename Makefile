@@ -128,24 +128,26 @@ route: grt
 # ECO on the routed database: threshold swaps for clock skew, then in rounds threshold swaps and sizing for setup and
 # slew in each mode, and delay buffers at the hold endpoints that any mode lists. A round that inserts or sizes up
 # anything routes the design again and leaves the file eco/rerouted, and the next round extracts the new wires and acts
-# on what moved to within its trigger; there are at most three rounds.
-# eco_session(round, extract, step, mode)
-eco_session = ECO_ROUND=$(1) ECO_EXTRACT=$(2) ECO_STEP=$(3) ECO_MODE=$(4) ECO_INPUT=$(BUILD_DIR)/eco/eco.odb \
+# on what moved to within its trigger; there are at most three rounds. Each round's extraction is a session of its
+# own, since extraction drops the wire patches from the database it holds.
+# eco_session(round, step, mode, input)
+eco_session = ECO_ROUND=$(1) ECO_STEP=$(2) ECO_MODE=$(3) ECO_INPUT=$(or $(4),$(BUILD_DIR)/eco/eco.odb) \
 	$(OPENROAD) flow/eco.tcl
-# eco_round(round, extract): the first session of a round after the first extracts the wires of the last route
-eco_round = rm -f $(BUILD_DIR)/eco/rerouted $(BUILD_DIR)/eco/hold_*.pins && \
-	$(call eco_session,$(1),$(2),swap,n30) && $(call eco_session,$(1),0,swap,n15) && \
-	$(call eco_session,$(1),0,swap,shift) && $(call eco_session,$(1),0,hold,n30) && \
-	$(call eco_session,$(1),0,hold,n15) && $(call eco_session,$(1),0,hold,shift) && \
-	$(call eco_session,$(1),0,buffer,n30)
+# eco_steps(round): the swaps in each mode, the hold endpoints in each mode, and the buffers
+eco_steps = rm -f $(BUILD_DIR)/eco/rerouted $(BUILD_DIR)/eco/hold_*.pins && \
+	$(call eco_session,$(1),swap,n30) && $(call eco_session,$(1),swap,n15) && \
+	$(call eco_session,$(1),swap,shift) && $(call eco_session,$(1),hold,n30) && \
+	$(call eco_session,$(1),hold,n15) && $(call eco_session,$(1),hold,shift) && \
+	$(call eco_session,$(1),buffer,n30)
 eco: route
 	$(call run_stage,eco,$(BUILD_DIR)/route/route.odb $(SETTINGS) flow/eco.tcl $(SDC),,\
 		rm -f $(BUILD_DIR)/eco/rerouted && \
-		ECO_ROUND=1 ECO_STEP=skew ECO_MODE=n30 ECO_INPUT=$(BUILD_DIR)/route/route.odb ECO_EXTRACT=1 \
-		$(OPENROAD) flow/eco.tcl && \
-		$(call eco_round,1,0) && \
+		$(call eco_session,1,extract,n30,$(BUILD_DIR)/route/route.odb) && \
+		$(call eco_session,1,skew,n30,$(BUILD_DIR)/route/route.odb) && \
+		$(call eco_steps,1) && \
 		for round in 2 3; do \
-			if [ -f $(BUILD_DIR)/eco/rerouted ]; then $(call eco_round,$$round,1) || exit 1; fi; \
+			if [ -f $(BUILD_DIR)/eco/rerouted ]; then \
+				{ $(call eco_session,$$round,extract,n30) && $(call eco_steps,$$round); } || exit 1; fi; \
 		done && \
 		if [ -f $(BUILD_DIR)/eco/rerouted ]; then \
 			echo "eco: round 3 routed again; its wires are judged by the final stage's reports"; fi)

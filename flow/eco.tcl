@@ -10,6 +10,7 @@
 # slew driver that was swapped to SLVT went from under 300 ps to 343 ps), so each round after the first extracts
 # the routed wires again and acts only where a path is within a small trigger of its limit, fixing it to the first
 # round's margin.
+# ECO_STEP extract: the wires of the last route to the round's SPEF, in a session of its own that writes no database.
 # Corners are loaded one at a time, because with both loaded the fast corner gets the slow latency up to the clock
 # divider and sees hold misses that sign-off does not.
 source [file join [file dirname [info script]] settings.tcl]
@@ -21,7 +22,7 @@ set round $::env(ECO_ROUND)
 
 suppress_message STA 1212
 foreach lib $slow_libs {
-    if {$step in {skew swap}} {
+    if {$step in {extract skew swap}} {
         read_liberty $lib
     } else {
         read_liberty [string map {_SS_ _FF_} $lib]
@@ -30,12 +31,18 @@ foreach lib $slow_libs {
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, extracted once a round and read in every session of that round
+# Parasitics of the routed wires, extracted once a round and read in every session of that round.
+# extract_parasitics drops the router's wire patches (the M2 and M3 shapes that meet minimum area and via
+# enclosure) from the database in memory, so a session that extracted and then wrote its database lost them. r8's
+# third round routed nothing and passed such a database to the final stage, where sign-off's routing check found
+# 28,572 M2 minimum-area markers and its DRC 40,151 V1 enclosures by M2. Extraction is therefore a session of its
+# own, and every session that writes the database reads the wires as routed.
 set spef $out/round$round.spef
-if {$::env(ECO_EXTRACT)} {
+if {$step eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
+    exit 0
 }
 read_spef $spef
 
