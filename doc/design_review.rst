@@ -39,8 +39,8 @@ routed netlist is the part still open.
        decided by the clk_core tree's insertion. That sweep ran before the gate and has to be repeated on a routed
        layout of the gated RTL. A core released one cycle early sees a steady n30 clock, because CONTROL.RATE resets
        to n30. On r5c's routed and extracted layout of the gated RTL the sweep put the generator first at 19 of 19
-       points at SS and at FF (runs/signoff_r5.rst), and again on r6a (runs/signoff_r6.rst) and on r7, the layout
-       on the frozen outline (runs/signoff_r7.rst)
+       points at SS and at FF (runs/signoff_r5.rst), and again on r6a (runs/signoff_r6.rst), on r7, the first layout
+       on the frozen outline (runs/signoff_r7.rst), and on r8 (runs/signoff_r8.rst, not signed off)
      - closed by the routed layout
    * - DR-2
      - high
@@ -62,7 +62,7 @@ routed netlist is the part still open.
        extracted parasitics at SS: 379 ps (n30), 443 ps (n15), 409 ps (shift). r5c routed and extracted, with the
        tree builder's obstruction awareness off: 321 ps (n30), 382 ps (n15), 369 ps (shift) at SS
        (runs/clock_tree_r5.rst, runs/signoff_r5.rst); r7 on the frozen outline 319 / 381 / 359 ps
-       (runs/signoff_r7.rst)
+       (runs/signoff_r7.rst); r8 327 / 388 / 369 ps (runs/signoff_r8.rst, not signed off)
      - closed by the routed layout
    * - DR-4
      - high
@@ -132,7 +132,8 @@ routed netlist is the part still open.
        The two NAND stages still differ by 2.4 ps between rise and fall at SS. r5c routed and extracted
        (scripts/rate_switch_checks.sh): 470.192 / 469.763 ps at SS and 470.516 / 469.834 ps at FF at an 8 / 14 ps
        clk_pll transition, r6a after the ECO in rounds 470.164 / 469.771 ps at SS and 470.531 / 469.857 ps at FF,
-       and r7 470.252 / 469.770 ps at SS and 470.513 / 469.811 ps at FF
+       r7 470.252 / 469.770 ps at SS and 470.513 / 469.811 ps at FF, and r8 470.156 / 469.795 ps at SS and
+       470.551 / 469.879 ps at FF
      - open at the 14 ps transition (signoff/pending)
    * - DR-12
      - medium
@@ -217,7 +218,8 @@ routed netlist is the part still open.
        cell, and flow/clock_mux.tcl keeps the n30 path out of every repair and guides clk_pll on M6 to its loads.
      - scripts/rate_switch_sim.sh on a routed layout of this flow at SS and FF, at both stated transitions: r5c
        meets 470 ps at 8 ps at both corners and misses it at 14 ps (469.763 ps SS, 469.834 ps FF), and so do r6a
-       (469.771 ps SS, 469.857 ps FF at 14 ps) and r7 (469.770 ps SS, 469.811 ps FF at 14 ps)
+       (469.771 ps SS, 469.857 ps FF at 14 ps), r7 (469.770 ps SS, 469.811 ps FF at 14 ps) and r8 (469.795 ps SS,
+       469.879 ps FF at 14 ps)
      - open at the 14 ps transition
    * - CR-2
      - high
@@ -236,7 +238,7 @@ routed netlist is the part still open.
      - The SDC drops the removal check of exactly that path in n30 and n15 with its reason, and recovery stays timed.
      - report_checks before and after on layout dev1 at the clock-tree stage (runs/reset_gate.rst): removal -274.4
        to -337.5 ps without the exception, no path with it, recovery over +1 ns. The 19-point reset sweep on r5c's
-       routed layout: generator first at 19 of 19 points at SS and FF, and again on r7's
+       routed layout: generator first at 19 of 19 points at SS and FF, and again on r7's and r8's
      - closed by the routed sweep
    * - CR-4
      - low

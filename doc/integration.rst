@@ -323,7 +323,10 @@ On run r6a the same edge left the pin 46.5 ps (SS) and 42.7 ps (FF) ahead of the
 put 19 BUFx24 delay buffers between a clk_core leaf and the forwarded clock's buffer ``u_clock_gen.u_core_out_buf``,
 390 ps of the path at SS (run record of r7). Nothing in the block is timed against clk_core_out's edge, so the chain
 moves the edge and costs power without a timing reason. The flow after r7 takes such delay buffers out at the
-clock-tree stage; until a layout from it is signed off, the figures above are the ones the DSP has to use.
+clock-tree stage. On run r8, built by that flow, the builder put none there, and the edge leaves the pin 24.4 ps
+ahead of the mean at SS and 31.2 ps ahead at FF in both rate modes (scripts/forwarded_clock.tcl, one corner loaded
+in each session). r8 is not signed off (its wires lost their patches in the ECO stage), so until a layout from
+this flow is, the r7 figures above are the ones the DSP has to use.
 
 The n30 timing models carry clk_core_out as one arc from clk_pll, and the n15 models have no arc for it (section
 Hand-off views), so in n15 the SoC takes the latency from flat timing of the hand-off netlist.
@@ -544,9 +547,9 @@ is committed, so sign-off's rebuilt check has nothing to compare. The files desc
    * - wetzlar_otas.gds
      - the layout merged with the kit's cell layouts, the SRAMs left empty as the kit ships them
    * - wetzlar_otas.lef
-     - abstract with pins and obstructions (committed with the layout of record)
+     - abstract with pins and obstructions (built, not committed)
    * - wetzlar_otas_MODE_CORNER.lib
-     - timing model for n30 and n15 at SS, TT and FF (committed with the layout of record)
+     - timing model for n30 and n15 at SS, TT and FF (built, not committed)
    * - wetzlar_otas.v, wetzlar_otas_pg.v
      - routed netlist with the scan chains stitched, without and with supply pins
    * - wetzlar_otas_CORNER.spef

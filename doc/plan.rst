@@ -624,9 +624,12 @@ and core are drawn as the L polygon, and every stage so far, through detailed pl
 This outline was frozen with the RTL, and the floorplan script now takes the die from its settings
 (``die_size_x`` and ``die_size_y``) instead of deriving it again, so the edges, the notch and the pin positions that
 the SoC floorplan counts on stay where they are. The RTL fixes made after the freeze for failing tests (the storage
-rule, the steering phase at the peak and the ingress reset) add 448 um2 of cells, so the same L now starts at 54.26%
-for RTL 24fb7b7. The 53% starting utilization and the frozen outline cannot both hold for that netlist without about
-2.4% less cell area for the same function. We keep the outline and list the starting utilization as open.
+rule, the steering phase at the peak and the ingress reset) add 448 um2 of cells, so the same L started at 54.26%
+for RTL 24fb7b7 with the synthesized netlist as it came. That netlist held 8,878 buffers that ABC puts on nets for
+a load it guesses (649 um2); the timing-driven global placement took most of them out again (2,155 BUFx2 were left
+after placement on r7). The floorplan script now removes them before it counts the cells, so that the start is
+the logic alone and placement's repair buffers each net for the load it sees. The same L then starts at 53.01%
+after the scan swap, within the 53% target.
 
 .. list-table:: Regions (die coordinates, area placed in r1 with tap cells)
    :header-rows: 1

@@ -464,3 +464,23 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        / 469.770 ps at SS and 470.513 / 469.811 ps at FF at 8 / 14 ps; reset sweep clean at 19 of 19 points at
        both corners; 22 of 24 project checks passed, the two listed misses failing. Record renewed (180247e).
        Release run on 180247e (release 1.1): SIGNOFF PASS, 29 passed (signoff_r7.rst)
+   * - r8
+     - 24fb7b7, cd9bebb then 8c7ac30 (synthesis buffers off at the floorplan, no delay buffers ahead of the
+       forwarded clock), clean clone, empty build folder
+     - release run of sign-off
+     - +20.3
+     - 0
+     - +4.8 (FF)
+     - 0
+     - sign-off: fail
+     - 19,044
+     - L starts at 53.01% (r7 54.26%), gpl 225 s (r7 1,450 s), place +2.4 ps, clock tree ``check_clock: PASS`` with no
+       delay buffer ahead of the forwarded clock, global route -8.7 ps after repair with no overflow, detailed route 0
+       markers. ECO: the first invocation failed in round 3 on ``return`` at the script's top level (mended in
+       8c7ac30); the second ran 5,179 s with 25 hold buffers, 311 SLVT swaps over three rounds and 4 slew drivers
+       sized up, round 3 unrouted. Final extraction: hold +4.8 ps at FF, clk_core 327 / 388 / 369 ps at SS, skew 61 ps
+       (clk_dfe 24 ps), TT clock slew 32.2 ps, SLVT 1.56%, clk_core_out 24.4 ps ahead of the mean clk_core arrival at
+       SS. Rate switch 470.156 / 469.795 ps at SS and 470.551 / 469.879 ps at FF at 8 / 14 ps; reset sweep clean at 19
+       of 19 points at both corners; 23 of 24 project checks passed, the rate switch at 14 ps the one failure. Release
+       run on 8c7ac30: SIGNOFF FAIL on drc and routing, the ECO's last database having lost its wire patches to
+       extraction (f26f847 mends the flow; not rerun). Release 1.1 stays r7 (signoff_r8.rst)

@@ -473,3 +473,47 @@ CI on commit 2c7b624, beside r7's release run
 ``.ci/run`` on a clean clone with an empty HOME (THREADS=8), at nice 19 beside r7's release run of sign-off,
 passed in 3,740 s: ``ci: 6 passed, 0 failed``, the unit benches among them. Its time says little about CI alone,
 since the release run held 14 threads throughout.
+
+Run r8, 14 threads
+------------------
+
+r8 ran ``make views THREADS=14`` in a clean clone of cd9bebb with an empty build folder, and again on 8c7ac30
+after its ECO stage had failed in the third round on a script error (runs/signoff_r8.rst). Stage times in
+seconds, read from the make log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Seconds
+     - Note
+   * - synth, floorplan, scan, pdn
+     - 63, 28, 25, 33
+     -
+   * - gpl, place
+     - 225, 244
+     - the floorplan now takes off ABC's 8,878 buffers, and the timing-driven pass no longer rebuffers them
+       (r7: 1,450 s)
+   * - cts, grt, route
+     - 650, 2,409, 1,243
+     -
+   * - eco
+     - 5,179
+     - the second invocation's stage, three rounds, two of them with a whole-design route; the first
+       invocation's stage ran about 4,970 s (17:17 to 18:40 UTC by its files) to the same point and failed there
+   * - final, gds, views
+     - 292, 157, 250
+     -
+
+The stages that make up the layout took 10,798 s (3.0 hours), 1,007 s less than r7, nearly all of it in global
+placement. The failed first ECO stage, about 4,970 s, came on top of that.
+
+CI on commit cd9bebb, beside r8
+-------------------------------
+
+``.ci/run`` on a clean clone with an empty HOME (THREADS=8), at nice 19 beside r8's clock-tree and global-route
+stages, passed in 1,359 s (22.6 minutes): ``ci: 6 passed, 0 failed``. Global placement took 186 s, so the flow
+branch reached the placed database after 5.4 minutes and the early sign-off ended after 11. The function checks
+(bench, coverage and mutants) ended last, after 22.5 minutes; they are now CI's longest branch. Alone on the
+machine CI was not timed.
