@@ -482,5 +482,6 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        (clk_dfe 24 ps), TT clock slew 32.2 ps, SLVT 1.56%, clk_core_out 24.4 ps ahead of the mean clk_core arrival at
        SS. Rate switch 470.156 / 469.795 ps at SS and 470.551 / 469.879 ps at FF at 8 / 14 ps; reset sweep clean at 19
        of 19 points at both corners; 23 of 24 project checks passed, the rate switch at 14 ps the one failure. Release
-       run on 8c7ac30: SIGNOFF FAIL on drc and routing, the ECO's last database having lost its wire patches to
-       extraction (f26f847 mends the flow; not rerun). Release 1.1 stays r7 (signoff_r8.rst)
+       run on 8c7ac30: SIGNOFF FAIL, 26 passed, on drc and routing (the ECO's last database had lost its wire patches
+       to extraction; f26f847 mends the flow, not rerun) and on rtl (as in r6a's one failing run). Release 1.1 stays
+       r7 (signoff_r8.rst)

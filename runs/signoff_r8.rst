@@ -181,7 +181,12 @@ Release run of sign-off
 
 ``make signoff THREADS=14 SIGNOFF_ARGS=--release`` on 8c7ac30 in the same clone and build folder, every stage
 reading "inputs unchanged", ran sign-off at 10 jobs beside the project checks at 4 from 20:45 UTC. The record in
-runs/signoff.csv was r7's, renewed at 180247e. The run failed two checks:
+runs/signoff.csv was r7's, renewed at 180247e, and the record check passed against it (18 of 18). The run ended::
+
+    SIGNOFF FAIL wetzlar_otas (not signed off): 26 passed; failed: rtl, routing, drc; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+The failing lines:
 
 .. code-block:: text
 
@@ -196,19 +201,32 @@ runs/signoff.csv was r7's, renewed at 180247e. The run failed two checks:
             fail rules/Min_Area/M2: 28572 ...
             (and corner spacing on M2, M4 to M7, end-of-line rules on M2 and M4, metal spacing on M2 and M4)
             note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  rtl          5 of 6 items passed, 4849 s
+            fail registers: 805 of 21200 registers' next states differ from the RTL: u_beam_sequencer.beam_accepted[0],
+            ... and 800 more
+            note: 111 registers of the RTL have no partner: u_ring_node.job_address[6], ... and 106 more
+            note: 8 registers of the final netlist have no partner: _115863_, _115864_, _115865_, _115866_,
+            _185075_ and 3 more
 
-Every other check that had ended when this record was written passed, the timing ones among them: slack 63 of 63,
-clocks 33 of 33, electrical 19 of 19, ir 2 of 2, power 5 of 5, lvs 7 of 7, gatesim 24 of 24, mutants 2 of 2.
+Every other check passed, the timing ones among them: slack 63 of 63, clocks 33 of 33, electrical 19 of 19, ir 2
+of 2, power 5 of 5, lvs 7 of 7, gatesim 24 of 24, equiv 6 of 6, mutants 2 of 2, goals and record.
 
-Diagnosis. The final stage writes its database before it extracts (flow/finish.tcl), and the route stage and every
-ECO round that routes end with a fresh detailed route. r8's third ECO round routed nothing: its first session had
-extracted the wires of round 2's route (``ECO_EXTRACT=1``), swapped 21 cells and written eco.odb, and that database
-went on to the final stage. The same OpenROAD build was run on r8's route.odb, writing a DEF before and after
-``extract_parasitics``: the DEF before held 220,596 patch rectangles (``RECT``) and 2,607,019 wire segments, the
-DEF after 28 and 328,791. On r7 every round had routed again, so no extracted database reached the final stage. The
-minimum-area and via-enclosure markers are what missing patches give; that the corner-spacing and end-of-line
-markers on M3 to M7 have the same cause is an inference from the rewritten wires, and it stays one until the ECO
-stage has run again with the fix.
+The rtl failure has the signature of r6a's one failing run on equal files (111 RTL registers without a partner,
+806 next states then): ``u_ring_node.job_address``, whose bits the check leaves unpaired here, is listed under
+``[[retimed]]``. The synthesized netlist is r7's (the synthesis stage's inputs are unchanged), on which the check
+passed twice; the numbered registers it names stand in r7's final netlist as well; and the equiv check of this
+run passed. Whether the failure recurs on r8's files was not tried (``--only rtl`` takes about 80 minutes), so it
+stays open with the layout.
+
+Diagnosis of the drc and routing failures. The final stage writes its database before it extracts (flow/finish.tcl),
+and the route stage and every ECO round that routes end with a fresh detailed route. r8's third ECO round routed
+nothing: its first session had extracted the wires of round 2's route (``ECO_EXTRACT=1``), swapped 21 cells and
+written eco.odb, and that database went on to the final stage. The same OpenROAD build was run on r8's route.odb,
+writing a DEF before and after ``extract_parasitics``: the DEF before held 220,596 patch rectangles (``RECT``) and
+2,607,019 wire segments, the DEF after 28 and 328,791. On r7 every round had routed again, so no extracted database
+reached the final stage. The minimum-area and via-enclosure markers are what missing patches give; that the
+corner-spacing and end-of-line markers on M3 to M7 have the same cause is an inference from the rewritten wires, and
+it stays one until the ECO stage has run again with the fix.
 
 Fix, f26f847: each round's extraction is a session of its own (ECO_STEP extract) that writes only the SPEF, and every
 session that writes eco.odb reads the wires as routed. The first two sessions of the fixed stage were run on r8's
