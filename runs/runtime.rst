@@ -517,3 +517,12 @@ stages, passed in 1,359 s (22.6 minutes): ``ci: 6 passed, 0 failed``. Global pla
 branch reached the placed database after 5.4 minutes and the early sign-off ended after 11. The function checks
 (bench, coverage and mutants) ended last, after 22.5 minutes; they are now CI's longest branch. Alone on the
 machine CI was not timed.
+
+CI on commit dbb0aa7
+--------------------
+
+``.ci/run`` on a clean clone with an empty HOME (THREADS=8), at nice 10 with the sign-off runs ended ten minutes
+into it, passed in 1,650 s (27.5 minutes): ``ci: 6 passed, 0 failed``. The flow branch reached the placed
+database after 6.1 minutes and the early sign-off ended after 13.5; the function checks ended last, after 27.5.
+The function checks (bench, coverage and mutants in one sign-off run) are CI's longest branch, and the 20-minute
+aim is not met.
