@@ -526,3 +526,15 @@ into it, passed in 1,650 s (27.5 minutes): ``ci: 6 passed, 0 failed``. The flow 
 database after 6.1 minutes and the early sign-off ended after 13.5; the function checks ended last, after 27.5.
 The function checks (bench, coverage and mutants in one sign-off run) are CI's longest branch, and the 20-minute
 aim is not met.
+
+CI with 14 threads, function checks at 10 jobs
+----------------------------------------------
+
+``.ci/run`` now pins 14 threads on the 15-core machine, and ``scripts/ci.sh`` gives the function checks all but
+four of them (10 jobs), the flow through global placement four, and the early sign-off four once the flow is placed.
+Below 12 threads the old shares stand. On a clean clone of fd5ff50 with these two files changed, an empty HOME and
+nice 19, beside run r9's global route and a single-job ``--only rtl`` sign-off run, CI passed in 1,188 s
+(19.8 minutes): ``ci: 6 passed, 0 failed``. The placed database was written after 5.1 minutes, the early sign-off
+ended after 12.4 (exceptions, sdc and constrained 410 s at 4 jobs), and the function checks ended last, after
+19.75 (bench 189 s, coverage 203 s, mutants 1,187 s at 10 jobs; at 6 jobs CI's function branch took 22.5 to
+27.5 minutes). The 20-minute aim is met in this one run, by 12 s; the mutant check is still the longest part.

@@ -24,13 +24,22 @@ record() {
     fi
 }
 
-# Thread counts are pinned: the function checks take up to six jobs, the flow four threads, the arming guard's
-# build two, the unit benches and the cases one each. The flow through global placement is the longest branch, so
-# the rest runs beside it.
+# Thread counts are pinned. The function checks (bench, coverage and mutants) are the longest branch, so from 12
+# threads up they take all but four jobs, and the flow through global placement and the early sign-off of the placed
+# database four each, one after the other; below 12, the function checks take up to six jobs and the early sign-off
+# what the flow leaves. The arming guard's build takes two threads, the unit benches and the cases one each; they
+# end within the first minutes.
+if [ "$threads" -ge 12 ]; then
+    function_jobs=$((threads - 4))
+    early_jobs=4
+else
+    function_jobs=$((threads > 6 ? 6 : threads))
+    early_jobs=$((threads > 4 ? threads - 4 : 1))
+fi
 
 # Function checks with coverage
 signoff run signoff/wetzlar_otas.toml --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_function" \
-    -j $((threads > 6 ? 6 : threads)) > "$logs/function.log" 2>&1 &
+    -j $function_jobs > "$logs/function.log" 2>&1 &
 function_job=$!
 
 # Generated cases match their generator
@@ -50,7 +59,7 @@ make gpl BUILD_DIR="$build" THREADS=4 > "$logs/flow.log" 2>&1
 gpl_status=$?
 if [ $gpl_status -eq 0 ]; then
     signoff run signoff/wetzlar_otas.toml --early "$build/gpl/gpl.odb" --out "$build/signoff/ci_early" \
-        -j $((threads > 4 ? threads - 4 : 1)) > "$logs/early.log" 2>&1 &
+        -j $early_jobs > "$logs/early.log" 2>&1 &
     early_job=$!
     make ci-flow BUILD_DIR="$build" THREADS=4 >> "$logs/flow.log" 2>&1
     flow_status=$?
