@@ -40,7 +40,8 @@ routed netlist is the part still open.
        layout of the gated RTL. A core released one cycle early sees a steady n30 clock, because CONTROL.RATE resets
        to n30. On r5c's routed and extracted layout of the gated RTL the sweep put the generator first at 19 of 19
        points at SS and at FF (runs/signoff_r5.rst), and again on r6a (runs/signoff_r6.rst), on r7, the first layout
-       on the frozen outline (runs/signoff_r7.rst), and on r8 (runs/signoff_r8.rst, not signed off)
+       on the frozen outline (runs/signoff_r7.rst), and on r8 and r9 (runs/signoff_r8.rst, runs/signoff_r9.rst, not
+       signed off)
      - closed by the routed layout
    * - DR-2
      - high
@@ -238,7 +239,7 @@ routed netlist is the part still open.
      - The SDC drops the removal check of exactly that path in n30 and n15 with its reason, and recovery stays timed.
      - report_checks before and after on layout dev1 at the clock-tree stage (runs/reset_gate.rst): removal -274.4
        to -337.5 ps without the exception, no path with it, recovery over +1 ns. The 19-point reset sweep on r5c's
-       routed layout: generator first at 19 of 19 points at SS and FF, and again on r7's and r8's
+       routed layout: generator first at 19 of 19 points at SS and FF, and again on r7's, r8's and r9's
      - closed by the routed sweep
    * - CR-4
      - low

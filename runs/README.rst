@@ -485,3 +485,19 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        run on 8c7ac30: SIGNOFF FAIL, 26 passed, on drc and routing (the ECO's last database had lost its wire patches
        to extraction; f26f847 mends the flow, not rerun) and on rtl (as in r6a's one failing run). Release 1.1 stays
        r7 (signoff_r8.rst)
+   * - r9
+     - 24fb7b7, fd5ff50 (the ECO's extraction in a session of its own each round), clean clone, empty build
+       folder, new machine
+     - release run of sign-off
+     - +20.3
+     - 0
+     - +4.8 (FF)
+     - 0
+     - sign-off: pass
+     - 19,044
+     - one unattended ``make signoff THREADS=14 SIGNOFF_ARGS=--release``; every stage figure equals r8's (global
+       route -8.7 ps after repair, detailed route 0 markers, the same three ECO rounds, final setup +20.3 ps and
+       hold +4.8 ps), ECO 4,506 s. 23 of 24 project checks passed, the rate switch at 14 ps the one failure (469.795
+       ps at SS, 469.879 ps at FF); reset sweep clean at 19 of 19 points at both corners. Release run: SIGNOFF FAIL,
+       28 passed, only rtl failing (111 RTL registers without a partner, 806 next states, as in r8); drc and routing
+       pass, so the ECO fix holds. Release 1.1 stays r7 (signoff_r9.rst)

@@ -538,3 +538,14 @@ nice 19, beside run r9's global route and a single-job ``--only rtl`` sign-off r
 ended after 12.4 (exceptions, sdc and constrained 410 s at 4 jobs), and the function checks ended last, after
 19.75 (bench 189 s, coverage 203 s, mutants 1,187 s at 10 jobs; at 6 jobs CI's function branch took 22.5 to
 27.5 minutes). The 20-minute aim is met in this one run, by 12 s; the mutant check is still the longest part.
+
+Run r9, 14 threads, one unattended ``make signoff``
+----------------------------------------------------
+
+r9 ran ``make signoff THREADS=14 SIGNOFF_ARGS=--release`` in a clean clone of fd5ff50 with an empty build folder on a
+new machine (runs/signoff_r9.rst). Stage times in seconds, read from the make log: synth 48, floorplan 22, scan 20,
+pdn 24, gpl 198, place 210, cts 633, grt 2,554, route 1,329, eco 4,506, final 262, gds 159, views 239. The layout
+took 10,204 s (2.8 hours) to the views, 594 s less than r8, of which 673 s in the ECO stage, which now extracts in a
+session of its own each round. The release run of sign-off at 10 jobs beside the project checks at 4 then took
+4,015 s to its last check (rtl), so the whole command ran about 14,300 s (4.0 hours) from 23:25 to 03:22 UTC. Global
+route is the longest stage before the ECO stage and ran at about 1.3 cores for most of its 2,554 s.
