@@ -40,8 +40,8 @@ routed netlist is the part still open.
        layout of the gated RTL. A core released one cycle early sees a steady n30 clock, because CONTROL.RATE resets
        to n30. On r5c's routed and extracted layout of the gated RTL the sweep put the generator first at 19 of 19
        points at SS and at FF (runs/signoff_r5.rst), and again on r6a (runs/signoff_r6.rst), on r7, the first layout
-       on the frozen outline (runs/signoff_r7.rst), and on r8 and r9 (runs/signoff_r8.rst, runs/signoff_r9.rst, not
-       signed off)
+       on the frozen outline (runs/signoff_r7.rst), and on r8 and r9 (runs/signoff_r8.rst; runs/signoff_r9.rst, signed off
+       as release 1.2)
      - closed by the routed layout
    * - DR-2
      - high

@@ -325,9 +325,9 @@ put 19 BUFx24 delay buffers between a clk_core leaf and the forwarded clock's bu
 moves the edge and costs power without a timing reason. The flow after r7 takes such delay buffers out at the
 clock-tree stage. On run r8, built by that flow, the builder put none there, and the edge leaves the pin 24.4 ps
 ahead of the mean at SS and 31.2 ps ahead at FF in both rate modes (scripts/forwarded_clock.tcl, one corner loaded
-in each session). Run r9, the same flow from an empty build folder, built the same layout. Neither r8 nor r9 is
-signed off (r8's wires lost their patches in the ECO stage; r9's release run failed the rtl check, which passed alone
-on the same files), so until a layout from this flow is, the r7 figures above are the ones the DSP has to use.
+in each session). Run r9, the same flow from an empty build folder, built the same layout and is signed off (release
+1.2, runs/signoff_r9.rst), so the r9 figures of this paragraph replace r7's above for the DSP; the other figures of
+this section are r7's and were not read again on r9.
 
 The n30 timing models carry clk_core_out as one arc from clk_pll, and the n15 models have no arc for it (section
 Hand-off views), so in n15 the SoC takes the latency from flat timing of the hand-off netlist.
