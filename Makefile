@@ -181,20 +181,25 @@ gds: final
 
 # Hand-off views from the routed database: abstract and netlists, parasitics, a standalone SDC of each mode at each
 # corner, and timing models of both rate modes. Each session loads one corner and runs on two threads. The abstract
-# runs beside the extraction, then each mode and corner beside the others, its model after its own SDC.
+# runs beside the extraction, then each corner beside the others: its n30 SDC and model, then its n15 SDC and model,
+# which takes the load tables of the outputs that no port clock reaches in n15 from the n30 model. The shift SDCs
+# run beside them.
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODELS := n30 n15
 VIEWS_RUN = VIEWS_DB=$(BUILD_DIR)/final/final.odb VIEWS_DIR=$(BUILD_DIR)/views THREADS=2
 VIEWS_FILES = $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(MODES),$(BUILD_DIR)/views/wetzlar_otas_$(mode)_$(corner).sdc) \
-	$(foreach mode,$(VIEWS_MODELS),$(BUILD_DIR)/views/wetzlar_otas_$(mode)_$(corner).lib) \
+	$(foreach mode,$(VIEWS_MODELS),$(BUILD_DIR)/views/wetzlar_otas_$(mode)_$(corner).lib \
+	$(BUILD_DIR)/views/wetzlar_otas_$(mode)_$(corner)_early.lib) \
 	$(BUILD_DIR)/views/wetzlar_otas_$(corner).spef) $(BUILD_DIR)/views/wetzlar_otas.lef $(BUILD_DIR)/views/wetzlar_otas.v
-views_lines = for corner in $(VIEWS_CORNERS); do for mode in $(MODES); do \
-		model=; \
-		case " $(VIEWS_MODELS) " in *" $$mode "*) model="&& VIEWS_STEP=model $(VIEWS_RUN) $(OPENROAD) scripts/write_views.tcl";; esac; \
-		$(call session,$(BUILD_DIR)/views/logs/$${mode}_$$corner.log,export VIEWS_MODE=$$mode VIEWS_CORNER=$$corner; \
-		VIEWS_SPEF=$(BUILD_DIR)/views/wetzlar_otas_$$corner.spef \
-		VIEWS_SDC=$(BUILD_DIR)/views/wetzlar_otas_$${mode}_$$corner.sdc $(VIEWS_RUN) \
-		$(OPENROAD) scripts/gen_views_sdc.tcl $$model); done; done
+views_sdc = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(BUILD_DIR)/views/wetzlar_otas_$(2).spef \
+	VIEWS_SDC=$(BUILD_DIR)/views/wetzlar_otas_$(1)_$(2).sdc $(VIEWS_RUN) $(OPENROAD) scripts/gen_views_sdc.tcl
+views_model = VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SHAPES=$(3) $(VIEWS_RUN) $(OPENROAD) \
+	scripts/write_views.tcl
+views_lines = for corner in $(VIEWS_CORNERS); do \
+		$(call session,$(BUILD_DIR)/views/logs/models_$$corner.log,$(call views_sdc,n30,$$corner) && \
+		$(call views_model,n30,$$corner,) && $(call views_sdc,n15,$$corner) && \
+		$(call views_model,n15,$$corner,$(BUILD_DIR)/views/wetzlar_otas_n30_$$corner.lib)); \
+		$(call session,$(BUILD_DIR)/views/logs/shift_$$corner.log,$(call views_sdc,shift,$$corner)); done
 .PHONY: views
 views: gds
 	$(call run_stage,views,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/gds/wetzlar_otas.gds $(SETTINGS) $(SDC) \
@@ -237,13 +242,16 @@ signoff-record:
 	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/record -j $(THREADS) --record
 
 # CI: the flow through global placement, then its constraint, macro and supply checks in each mode beside the
-# floorplan check
+# floorplan check and that check's utilization test on two floorplan copies outside the tolerance
 ci-flow: gpl
-	@rm -f $(BUILD_DIR)/gpl/ci_check_*.status $(BUILD_DIR)/gpl/check_floorplan.log; \
+	@rm -f $(BUILD_DIR)/gpl/ci_check_*.status $(BUILD_DIR)/gpl/check_floorplan.log $(BUILD_DIR)/gpl/utilization.status; \
 	for mode in $(MODES); do \
 		( CHECK_MODE=$$mode $(OPENROAD) flow/ci_check.tcl > $(BUILD_DIR)/gpl/ci_check_$$mode.log 2>&1; \
 		echo $$? > $(BUILD_DIR)/gpl/ci_check_$$mode.status ) & \
 	done; \
+	( bash tests/floorplan/utilization_checks.sh floorplan $(BUILD_DIR)/scan/scan.odb $(BUILD_DIR)/gpl/gpl.odb \
+		$(BUILD_DIR)/gpl/utilization > $(BUILD_DIR)/gpl/utilization.log 2>&1; \
+		echo $$? > $(BUILD_DIR)/gpl/utilization.status ) & \
 	FLOORPLAN_DB=$(BUILD_DIR)/scan/scan.odb PLACED_DB=$(BUILD_DIR)/gpl/gpl.odb $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(BUILD_DIR)/gpl/check_floorplan.log 2>&1; \
 	floorplan_status=$$?; \
@@ -260,6 +268,8 @@ ci-flow: gpl
 	done; \
 	cat $(BUILD_DIR)/gpl/check_floorplan.log; \
 	[ $$floorplan_status -eq 0 ] || status=1; \
+	cat $(BUILD_DIR)/gpl/utilization.log; \
+	[ "$$(cat $(BUILD_DIR)/gpl/utilization.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status
 
 check-floorplan: place

@@ -585,24 +585,41 @@ file. Times are in ps and capacitances in fF, as in the kit's Liberty.
 Timing models
 -------------
 
-Each model is written by write_timing_model in a session that loads one corner, from the standalone SDC of that
-mode and corner and the SPEF of that corner. The tool leaves out derates, uncertainty, port delays and loads. It
-also counts a clock port's driving cell into every arc, so the clock ports have none in these sessions. The data
-inputs keep the BUFx2 of the port environment, so each input arc includes that buffer's delay from an ideal edge.
+Each mode and corner has a late model (``wetzlar_otas_<mode>_<corner>.lib``) and an early model
+(``wetzlar_otas_<mode>_<corner>_early.lib``). The SoC reads the pair with ``read_liberty -max`` and ``read_liberty
+-min``, so that setup uses the latest clock-to-output arrival and hold the earliest. Liberty has no place for both in
+one arc, and OpenSTA keeps only the first of two timing groups between the same pins, so the two cannot share one
+file. The two models differ only in their clock-to-output arcs. Setup, hold and clock insertion are the same in
+both.
 
-write_timing_model relates arcs only to clocks whose pin is a port. In n30 clk_core is clk_pll passed by the rate
-mux, so the session folds clk_core into clk_pll, and the report stream gets its arcs to clk_pll. In n15 clk_core
-comes from the block's own divider and cannot be folded, so the n15 models have no arcs for report_ready,
-report_data, report_valid and clk_core_out. The SoC has to time the report stream in n15 flat, from the netlist,
-SPEF and SDC of this folder.
+Each pair is written in a session that loads one corner, from the standalone SDC of that mode and corner and the
+SPEF of that corner. write_timing_model writes the setup and hold arcs and the clock insertion. Derates, uncertainty,
+port delays and loads are no part of any arc. The tool also counts a clock port's driving cell into every arc, so
+the clock ports have none in these sessions. The data inputs keep the BUFx2 of the port environment, so each input
+arc includes that buffer's delay from an ideal edge.
 
-The tool writes a forwarded clock as a rising-edge and a falling-edge arc, and only the rise of the first and the
-fall of the second are real. scripts/write_views.tcl therefore rewrites clk_core_out as one positive-unate arc
-from clk_pll, which the SoC's timer can carry a generated clock through.
+The clock-to-output arcs are written by scripts/write_views.tcl, because write_timing_model gives the latest arrival
+only and relates arcs only to clocks whose pin is a port. Each arc is the flat arrival at the port's own load, latest
+or earliest, plus the change of the port driver's delay with load from write_timing_model's table of the same port.
+Each clock counts from an edge of a port clock:
 
-Clock-to-output arcs hold the latest arrival only, at every corner, so a hold check at the SoC's receiving register
-sees the block's late clock-to-output. The SRAMs have typical views only, so every arc that passes through a macro
-is an estimate at SS and FF, and the SDC's 10% SRAM derate is not in the models.
+* In n30 clk_core is clk_pll passed by the rate mux, so the session folds clk_core into clk_pll, and the report
+  stream's arcs relate to clk_pll.
+* In n15 clk_core is the inverted clk_div2 of the block's divider, and both of its edges follow rising edges of
+  clk_pll. The report stream's arcs and the setup and hold of report_ready and scan_in relate to the rising edge
+  of clk_pll, with the divider's delay inside them. The arcs do not say which rising edges. The report stream moves
+  only at the clk_pll edges at which clk_core_out rises, every second one, so the SoC sets a multicycle path of 2
+  from clk_pll to the DSP's report registers and defines clk_core_out as a clock divided by 2 from clk_pll. The
+  clock insertion of clk_pll covers clk_core's registers in the same way (its rise values); the fall values cover
+  the registers on clk_pll itself.
+* clk_core_out follows both edges of clk_pll in n30 and is written as one positive-unate arc, which the SoC's timer
+  carries a generated clock through. In n15 both of its edges follow the rising edge of clk_pll, and it is written
+  as a rising-edge arc.
+
+In n15 write_timing_model leaves the report stream and clk_core_out without a table, so those ports take the change
+of delay with load from the n30 model of the same corner, and the views stage writes each corner's n30 model before
+its n15 model. The SRAMs have typical views only, so every arc
+that passes through a macro is an estimate at SS and FF, and the SDC's 10% SRAM derate is not in the models.
 
 Parasitics
 ----------
@@ -635,9 +652,9 @@ the other project checks.
        reaches outside it
    * - Liberty
      - scripts/check_views_liberty.py
-     - every setup, hold, clock-to-output and clock insertion arc of each model against flat timing at the same
-       mode and corner, within tolerances derived in the script (0.01 ps for checks and insertion, 0.05 ps for
-       output tables)
+     - every setup, hold and clock insertion arc and every latest and earliest clock-to-output arrival of each
+       model pair against flat timing at the same mode and corner, within tolerances derived in the script (0.01
+       ps for checks and insertion, 0.05 ps for output tables). A flat arc that a model leaves out fails the check
 
 On run r5c every check passed. The LEF check found all 251 pins in place. The SDC check found the same endpoints in
 all nine modes and corners (86,932 endpoint checks in n30 and n15, 72,815 in shift), and every endpoint's slack agreed

@@ -42,6 +42,10 @@ lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 set mid_x [expr {($core_x1 + $core_x2) / 2}]
 set mid_y [expr {($core_y1 + $core_y2) / 2}]
 set floorplan_utilization [core_utilization $block]
+if {abs($floorplan_utilization - $target_utilization) > $utilization_tolerance} {
+    fail [format "starting utilization %.2f%%, target %.0f%% +-%.1f point" [expr {100 * $floorplan_utilization}] \
+        [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 if {abs(($die_x2 - $die_x1) - $die_size_x) > 1e-6 || abs(($die_y2 - $die_y1) - $die_size_y) > 1e-6} {
     fail [format "die %.3f x %.3f um, frozen outline %.3f x %.3f um" [expr {$die_x2 - $die_x1}] \
         [expr {$die_y2 - $die_y1}] $die_size_x $die_size_y]

@@ -2,8 +2,6 @@
 source [file join [file dirname [file normalize [info script]]] utilization.tcl]
 
 set slvt_limit 0.35
-set target_utilization 0.53
-set utilization_tolerance 0.01
 
 set failures 0
 proc fail {message} {
@@ -24,7 +22,7 @@ odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
 set start_utilization [core_utilization [[$floorplan_db getChip] getBlock]]
 odb::dbDatabase_destroy $floorplan_db
 if {abs($start_utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "starting utilization %.2f%%, target %.0f%% +-%.0f point" [expr {100 * $start_utilization}] \
+    fail [format "starting utilization %.2f%%, target %.0f%% +-%.1f point" [expr {100 * $start_utilization}] \
         [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 

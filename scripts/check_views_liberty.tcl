@@ -76,17 +76,31 @@ foreach launch $launch_clocks {
     unset_input_delay -clock $launch $inputs
 }
 
-# Outputs: the latest arrival of each clock edge at the port, with the path's tag naming clock and edge
+# Outputs: the latest and earliest arrival of each clock edge at the port, with the edge's time from the clock's
+# waveform, which for a generated clock is the time of the master edge that it follows
+sta::update_generated_clks
+set edge_times [dict create]
+foreach clock [all_clocks] {
+    lassign [$clock waveform] rise fall
+    dict set edge_times [get_name $clock] ^ $rise
+    dict set edge_times [get_name $clock] v $fall
+}
 foreach port [all_outputs] {
     set name [get_full_name $port]
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach edge {rise fall} {
-        set paths [$vertex path_iterator $edge max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            puts $handle [format "output %s %s %s %s" $name $edge [ps [$path arrival]] [list [$path tag]]]
+        foreach side {max min} {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^]) } [$path tag] -> clock mark]} {
+                    continue
+                }
+                puts $handle [format "output %s %s %s %s %s %s %s" $name $edge $side [ps [$path arrival]] $clock \
+                    [expr {$mark eq "^" ? "rise" : "fall"}] [ps [dict get $edge_times $clock $mark]]]
+            }
+            $paths finish
         }
-        $paths finish
     }
 }
 

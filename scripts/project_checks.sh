@@ -61,9 +61,13 @@ for corner in SS TT FF; do
         start "views_liberty_${mode}_$corner" check "views_liberty_${mode}_$corner" python3 scripts/check_views_liberty.py \
             --db "$build/final/final.odb" --spef "$views/wetzlar_otas_$corner.spef" \
             --sdc "$views/wetzlar_otas_${mode}_$corner.sdc" --lib "$views/wetzlar_otas_${mode}_$corner.lib" \
-            --corner $corner --work "$logs/views"
+            --early-lib "$views/wetzlar_otas_${mode}_${corner}_early.lib" --corner $corner --work "$logs/views"
     done
 done
+# The model check on copies of the n15 SS models without early arcs and without the report stream
+start views_liberty_bad check views_liberty_bad bash tests/views/model_checks.sh "$build/final/final.odb" \
+    "$views/wetzlar_otas_SS.spef" "$views/wetzlar_otas_n15_SS.sdc" "$views/wetzlar_otas_n15_SS.lib" \
+    "$views/wetzlar_otas_n15_SS_early.lib" SS "$logs/views_bad"
 start views_lef check views_lef env VIEWS_DB="$build/final/final.odb" VIEWS_LEF="$views/wetzlar_otas.lef" \
     openroad -no_init -exit scripts/check_views_lef.tcl
 
@@ -74,6 +78,8 @@ start clock_final check clock_final python3 scripts/check_clock.py "$build/final
 # SLVT share and starting utilization
 start layout check layout env LAYOUT_DB="$build/final/final.odb" FLOORPLAN_DB="$build/scan/scan.odb" \
     openroad -no_init -exit scripts/check_layout.tcl
+start layout_utilization check layout_utilization bash tests/floorplan/utilization_checks.sh layout \
+    "$build/scan/scan.odb" "$build/final/final.odb" "$build/checks/utilization"
 
 wait
 

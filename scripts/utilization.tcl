@@ -1,3 +1,7 @@
+# Starting utilization target. A target stated as 53% holds to half a point, in CI and at sign-off alike.
+set target_utilization 0.53
+set utilization_tolerance 0.005
+
 # Utilization as the floorplan counts it: standard cells and macros over the L-shaped core
 proc core_utilization {block} {
     set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]

@@ -184,6 +184,7 @@ read_spef $out/wetzlar_otas_$corner.spef
 # A clock on an output port (clk_core_out) is left out, because the model would relate arcs to an output.
 set port_clocks {}
 set aliases [dict create]
+set generated [dict create]
 set dropped {}
 set forwarded {}
 set lines {}
@@ -203,6 +204,7 @@ foreach line [split [read $handle] \n] {
             dict set aliases $name $root
             continue
         }
+        dict set generated $name [list $master $divide [string match *-invert* $rest]]
     }
     lappend lines $line
 }
@@ -230,7 +232,13 @@ foreach line $lines {
 close $handle
 puts "write_views: clocks folded [dict get $aliases], left out $dropped"
 
-# The clock ports lose their driving cell, because write_timing_model would count its delay into every arc
+# Port delays, loads, derates and uncertainty are no part of an arc. The clock ports lose their driving cell,
+# because the model would count its delay into every arc.
+set skipped {set_input_delay set_output_delay set_load set_timing_derate set_clock_uncertainty}
+foreach command $skipped {
+    rename $command skipped_$command
+    proc $command {args} {}
+}
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
     set clock_ports {}
@@ -250,8 +258,13 @@ proc set_driving_cell {args} {
 read_sdc $model_sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+foreach command $skipped {
+    rename $command {}
+    rename skipped_$command $command
+}
 
-write_timing_model -library_name wetzlar_otas_${mode}_$corner -cell_name $top $out/wetzlar_otas_${mode}_$corner.lib
+set lib_file $out/wetzlar_otas_${mode}_$corner.lib
+write_timing_model -library_name wetzlar_otas_${mode}_$corner -cell_name $top $lib_file
 
 # Index of the brace that closes the group opened by the first brace at or after start
 proc group_end {text start} {
@@ -270,62 +283,419 @@ proc group_end {text start} {
     error "write_views: unbalanced group in the timing model"
 }
 
-proc subgroup {group name} {
-    set start [string first "$name\(" $group]
+# Start and end of a pin's group
+proc pin_span {text name} {
+    set start [string first "pin(\"$name\")" $text]
     if {$start < 0} {
-        error "write_views: no $name in a timing group of the model"
+        error "write_views: no pin $name in the timing model"
     }
-    return "        [string range $group $start [group_end $group $start]]\n"
+    return [list $start [group_end $text $start]]
 }
 
-# write_timing_model gives a forwarded clock a rising_edge and a falling_edge arc, each with both output edges,
-# and only the rise of the first and the fall of the second are real (the other halves hold arrivals that were
-# never found). The pin gets the positive-unate arc that a forwarded clock is, built from those two halves,
-# so that the SoC's timer can carry clk_pll through it.
-set lib_file $out/wetzlar_otas_${mode}_$corner.lib
-set handle [open $lib_file]
-set text [read $handle]
-close $handle
-foreach port $forwarded {
-    set start [string first "pin(\"$port\")" $text]
-    if {$start < 0} {
-        continue
-    }
-    set finish [group_end $text $start]
-    set pin [string range $text $start $finish]
-    set arcs [dict create]
+# The timing groups of a pin's group, each as {start end text}, offsets within the pin
+proc timing_groups {pin} {
+    set groups {}
     set position 0
     while {[set found [string first "timing()" $pin $position]] >= 0} {
         set close [group_end $pin $found]
-        set group [string range $pin $found $close]
-        if {[regexp {timing_type : (rising_edge|falling_edge);} $group -> type]} {
-            dict set arcs $type $group
-        }
+        lappend groups [list $found $close [string range $pin $found $close]]
         set position [expr {$close + 1}]
     }
-    if {[dict size $arcs] != 2} {
-        continue
-    }
-    regexp {related_pin : "([^"]+)";} [dict get $arcs rising_edge] -> related
-    set arc "      timing() \{\n        related_pin : \"$related\";\n        timing_sense : positive_unate;\n"
-    append arc "        timing_type : combinational;\n"
-    append arc [subgroup [dict get $arcs rising_edge] cell_rise] [subgroup [dict get $arcs rising_edge] rise_transition]
-    append arc [subgroup [dict get $arcs falling_edge] cell_fall] [subgroup [dict get $arcs falling_edge] fall_transition]
-    append arc "      \}\n    \}"
-    set header [string range $pin 0 [expr {[string first "timing()" $pin] - 1}]]
-    set text [string replace $text $start $finish "[string trimright $header " "]$arc"]
-    puts "write_views: $port written as one positive-unate arc from $related"
+    return $groups
 }
-set handle [open $lib_file w]
-puts -nonewline $handle $text
-close $handle
 
-# Provenance line ahead of the library group
+proc in_ps {seconds} {
+    expr {$seconds * 1e12}
+}
+
+# Every clock of the model stands for an edge of a port clock. A divide-by-1 clock keeps the edge, or takes the
+# other one when inverted, and a divided clock comes from the rising edge that its divider counts.
+proc root_edge {clock edge} {
+    global port_clocks generated
+    if {$clock in $port_clocks} {
+        return [list $clock $edge]
+    }
+    if {![dict exists $generated $clock]} {
+        return {}
+    }
+    lassign [dict get $generated $clock] master divide invert
+    if {$divide != 1} {
+        set edge rise
+    } elseif {$invert} {
+        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    return [root_edge $master $edge]
+}
+
+proc path_clock_edge {path} {
+    if {[regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> clock mark]} {
+        return [list $clock [expr {$mark eq "^" ? "rise" : "fall"}]]
+    }
+    return {}
+}
+
+sta::update_generated_clks
+set edge_times [dict create]
+foreach clock [all_clocks] {
+    lassign [$clock waveform] rise fall
+    dict set edge_times [get_name $clock] [dict create rise $rise fall $fall]
+}
+
 set handle [open $lib_file]
 set text [read $handle]
 close $handle
-set handle [open $lib_file w]
-puts $handle "/* WETZLAR-OTAS timing model, mode $mode at $corner, written by scripts/write_views.tcl (write_timing_model)\n\
-   from the routed database. Arcs through the SRAMs rest on their typical-only views and are estimates. */"
-puts -nonewline $handle $text
-close $handle
+
+# Clock-to-output arcs, late and early, replace the late-only arcs of write_timing_model and reach the outputs of
+# divided clocks too. Each table is the flat arrival at the port's own load plus the change of the port driver's
+# delay with load, which write_timing_model's table of the same port gives. A port that this mode's model leaves
+# without a table takes that change from VIEWS_SHAPES, the n30 model at the same corner.
+proc at_load {index numbers load} {
+    set segment 1
+    while {$segment < [llength $index] - 1 && [lindex $index $segment] < $load} {
+        incr segment
+    }
+    set low [lindex $index $segment-1]
+    set high [lindex $index $segment]
+    set first [lindex $numbers $segment-1]
+    return [expr {$first + ([lindex $numbers $segment] - $first) * ($load - $low) / ($high - $low)}]
+}
+
+proc table_numbers {body name} {
+    set pattern {\([^)]*\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}
+    if {![regexp $name$pattern $body -> index numbers]} {
+        return {}
+    }
+    set index [split [string map {" " ""} $index] ,]
+    set numbers [split [string map {" " ""} $numbers] ,]
+    foreach number $numbers {
+        if {![string is double -strict $number] || abs($number) > 1e6} {
+            return {}
+        }
+    }
+    return [list $index $numbers]
+}
+
+# Delay change and slew over load for each output edge, preferring the arc of the edge's own clock edge, on
+# which write_timing_model found a real arrival
+proc load_shapes {text port} {
+    set start [string first "pin(\"$port\")" $text]
+    if {$start < 0} {
+        return {}
+    }
+    set pin [string range $text $start [group_end $text $start]]
+    regexp {capacitance : ([0-9.eE+-]+);} $pin -> own
+    set shapes [dict create]
+    foreach edge {rise fall} {
+        set preferred [expr {$edge eq "rise" ? "rising_edge" : "falling_edge"}]
+        set candidates {}
+        foreach group [timing_groups $pin] {
+            set body [lindex $group 2]
+            if {[regexp "timing_type : $preferred;" $body]} {
+                set candidates [linsert $candidates 0 $body]
+            } elseif {[regexp {timing_type : (rising_edge|falling_edge|combinational);} $body]} {
+                lappend candidates $body
+            }
+        }
+        foreach body $candidates {
+            set delay [table_numbers $body cell_$edge]
+            set slew [table_numbers $body ${edge}_transition]
+            if {$delay ne {} && $slew ne {}} {
+                lassign $delay index numbers
+                set base [at_load $index $numbers $own]
+                dict set shapes $edge [list $index [lmap number $numbers { expr {$number - $base} }] [lindex $slew 1]]
+                break
+            }
+        }
+    }
+    return $shapes
+}
+
+proc number_list {numbers} {
+    join [lmap number $numbers { format %.5f $number }] ,
+}
+
+proc table_group {name index numbers} {
+    return "        $name\(model_load) \{\n          index_1(\"[number_list $index]\");\n          values(\"[number_list $numbers]\");\n        \}\n"
+}
+
+proc output_group {related type sense tables} {
+    set group "      timing() \{\n        related_pin : \"$related\";\n"
+    if {$sense ne ""} {
+        append group "        timing_sense : $sense;\n"
+    }
+    append group "        timing_type : $type;\n$tables      \}\n"
+}
+
+# Delay and slew tables of the output edges that an arc holds, at the given arrivals
+proc tables {shapes edges} {
+    set tables ""
+    foreach edge {rise fall} {
+        if {![dict exists $edges $edge]} {
+            continue
+        }
+        if {![dict exists $shapes $edge]} {
+            return {}
+        }
+        lassign [dict get $shapes $edge] index change slew
+        append tables [table_group cell_$edge $index [lmap number $change { expr {$number + [dict get $edges $edge]} }]]
+        append tables [table_group ${edge}_transition $index $slew]
+    }
+    return $tables
+}
+
+# Flat arrivals at each output's own load, latest and earliest, by port clock and edge
+set shape_text ""
+if {[info exists ::env(VIEWS_SHAPES)] && $::env(VIEWS_SHAPES) ne ""} {
+    set handle [open $::env(VIEWS_SHAPES)]
+    set shape_text [read $handle]
+    close $handle
+}
+sta::find_timing
+set output_arcs 0
+set output_groups [dict create]
+foreach port [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]] {
+    set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+    set arcs [dict create]
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set clock_edge [path_clock_edge $path]
+                if {$clock_edge eq {}} {
+                    continue
+                }
+                set root [root_edge {*}$clock_edge]
+                if {$root eq {}} {
+                    error "write_views: $port is reached by [join $clock_edge " "], which no port clock drives"
+                }
+                set delay [in_ps [expr {[$path arrival] - [dict get $edge_times {*}$clock_edge]}]]
+                if {[dict exists $arcs $root $side $edge]} {
+                    set held [dict get $arcs $root $side $edge]
+                    set delay [expr {$side eq "max" ? max($held, $delay) : min($held, $delay)}]
+                }
+                dict set arcs $root $side $edge $delay
+            }
+            $paths finish
+        }
+    }
+    if {[dict size $arcs] == 0} {
+        continue
+    }
+
+    set shapes [load_shapes $text $port]
+    foreach edge {rise fall} {
+        if {![dict exists $shapes $edge]} {
+            set shapes [load_shapes $shape_text $port]
+            break
+        }
+    }
+
+    # A forwarded clock that follows each edge of its port clock is one positive-unate arc, late and early, so that
+    # the SoC's timer carries the clock through it
+    set roots [lsort -unique [lmap key [dict keys $arcs] { lindex $key 0 }]]
+    set follows [expr {$port in $forwarded && [llength $roots] == 1 && [dict size $arcs] == 2}]
+    dict for {source sides} $arcs {
+        dict for {side edges} $sides {
+            if {[dict keys $edges] ne [lindex $source 1]} {
+                set follows 0
+            }
+        }
+    }
+    set groups [dict create max "" min ""]
+    if {$follows} {
+        set root [lindex $roots 0]
+        foreach side {max min} {
+            set edges [dict create]
+            foreach edge {rise fall} {
+                dict set edges $edge [dict get $arcs [list $root $edge] $side $edge]
+            }
+            set tables [tables $shapes $edges]
+            if {$tables eq ""} {
+                error "write_views: no load table for $port"
+            }
+            dict append groups $side [output_group $root combinational positive_unate $tables]
+            incr output_arcs
+        }
+    } else {
+        dict for {source sides} $arcs {
+            lassign $source root root_edge
+            foreach side {max min} {
+                set tables [tables $shapes [dict get $sides $side]]
+                if {$tables eq ""} {
+                    error "write_views: no load table for $port"
+                }
+                dict append groups $side \
+                    [output_group $root [expr {$root_edge eq "rise" ? "rising_edge" : "falling_edge"}] "" $tables]
+                incr output_arcs
+            }
+        }
+    }
+
+    dict set output_groups $port $groups
+}
+
+# Setup and hold at inputs that registers of a divided clock take. write_timing_model relates only port clocks,
+# so these are found here from each port clock at time 0, as it finds the others from an unclocked input.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
+set roots {}
+dict for {name info} $generated {
+    set root [root_edge $name rise]
+    if {$root ne {} && [lindex $root 0] ni $roots && [llength [all_registers -clock [get_clocks $name]]] > 0} {
+        lappend roots [lindex $root 0]
+    }
+}
+set checks [dict create]
+foreach launch $roots {
+    set_input_delay 0 -clock [get_clocks $launch] $inputs
+    foreach port $inputs {
+        set name [get_full_name $port]
+        foreach {side check} {max setup min hold} {
+            foreach edge {rise fall} {
+                foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 10000000 \
+                        -endpoint_path_count 1] {
+                    set clock_edge [$end target_clk_edge]
+                    if {$clock_edge eq "NULL"} {
+                        continue
+                    }
+                    set target [get_name [$end target_clk]]
+                    if {$target in $port_clocks} {
+                        continue
+                    }
+                    set root [root_edge $target [expr {[$clock_edge transition] eq "^" ? "rise" : "fall"}]]
+                    if {[lindex $root 0] ne $launch} {
+                        continue
+                    }
+                    set data [$end data_arrival_time]
+                    set latency [$end target_clk_delay]
+                    set margin [$end margin]
+                    set value [in_ps [expr {$side eq "max" ? $data - $latency + $margin : $latency - $data + $margin}]]
+                    set key [list {*}$root $check $edge]
+                    if {![dict exists $checks $name $key] || [dict get $checks $name $key] < $value} {
+                        dict set checks $name $key $value
+                    }
+                }
+            }
+        }
+    }
+    unset_input_delay -clock [get_clocks $launch] $inputs
+}
+set input_arcs 0
+dict for {port keys} $checks {
+    set arcs [dict create]
+    dict for {key value} $keys {
+        lassign $key root root_edge check edge
+        dict set arcs [list $root $root_edge $check] $edge $value
+    }
+    set groups ""
+    dict for {arc edges} $arcs {
+        lassign $arc root root_edge check
+        append groups "      timing() \{\n        related_pin : \"$root\";\n"
+        append groups "        timing_type : ${check}_[expr {$root_edge eq "rise" ? "rising" : "falling"}];\n"
+        dict for {edge value} $edges {
+            append groups "        ${edge}_constraint(scalar) \{\n          values(\"[number_list $value]\");\n        \}\n"
+        }
+        append groups "      \}\n"
+        incr input_arcs
+    }
+    lassign [pin_span $text $port] start finish
+    set pin [string trimright [string range $text $start [expr {$finish - 1}]]]
+    set text [string replace $text $start $finish "$pin\n$groups    \}"]
+}
+
+# Clock insertion of the divided clocks' registers, from the port clock's edge, joins the port's clock tree path
+foreach port $port_clocks {
+    set rise_latency [dict create]
+    dict for {name info} $generated {
+        if {[root_edge $name rise] ne [list $port rise]} {
+            continue
+        }
+        foreach pin [all_registers -rise_clock [get_clocks $name] -clock_pins] {
+            set vertex [lindex [$pin vertices] 0]
+            foreach side {max min} {
+                set paths [$vertex path_iterator rise $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {[path_clock_edge $path] ne [list $name rise]} {
+                        continue
+                    }
+                    set latency [in_ps [expr {[$path arrival] - [dict get $edge_times $name rise]}]]
+                    if {![dict exists $rise_latency $side] || ($side eq "max" ? $latency > [dict get $rise_latency $side] \
+                            : $latency < [dict get $rise_latency $side])} {
+                        dict set rise_latency $side $latency
+                    }
+                }
+                $paths finish
+            }
+        }
+    }
+    if {[dict size $rise_latency] == 0} {
+        continue
+    }
+    lassign [pin_span $text $port] start finish
+    set pin [string range $text $start $finish]
+    foreach group [lreverse [timing_groups $pin]] {
+        lassign $group first last body
+        if {![regexp {timing_type : (min|max)_clock_tree_path;} $body -> side]} {
+            continue
+        }
+        if {![regexp -indices {cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $body -> span]} {
+            error "write_views: no rise insertion in the clock tree path of $port"
+        }
+        set held [string range $body {*}$span]
+        set latency [dict get $rise_latency $side]
+        set latency [expr {$side eq "max" ? max($held, $latency) : min($held, $latency)}]
+        set body [string replace $body {*}$span [number_list $latency]]
+        set pin [string replace $pin $first $last $body]
+    }
+    set text [string replace $text $start $finish $pin]
+    puts "write_views: $port insertion [join [lmap {side value} $rise_latency {format "%s %.3f ps" $side $value}] ", "] \
+        through its divided clocks"
+}
+
+# The index of the new tables goes after the last template
+set start [string last "lu_table_template(" $text]
+if {$start < 0} {
+    set start [string first "cell (" $text]
+    set finish [expr {$start - 1}]
+} else {
+    set finish [group_end $text $start]
+}
+set template "\n  lu_table_template(model_load) \{\n    variable_1 : total_output_net_capacitance;\n"
+append template "    index_1(\"[number_list {0.72 1.44 2.88 5.76 11.52 23.04 46.08}]\");\n  \}"
+set text [string replace $text $finish $finish "[string index $text $finish]$template"]
+
+# The late model, and the early model for the SoC's minimum-delay analysis (read_liberty -min). They differ only
+# in the clock-to-output arcs.
+foreach {side file} [list max $lib_file min [file rootname $lib_file]_early.lib] {
+    set model $text
+    dict for {port groups} $output_groups {
+        lassign [pin_span $model $port] start finish
+        set pin [string range $model $start $finish]
+        foreach group [lreverse [timing_groups $pin]] {
+            lassign $group first last body
+            if {[regexp {timing_type : (rising_edge|falling_edge|combinational);} $body]} {
+                set pin [string replace $pin $first [expr {$last + 1}] ""]
+            }
+        }
+        set pin [string trimright [string range $pin 0 end-1]]
+        set model [string replace $model $start $finish "$pin\n[dict get $groups $side]    \}"]
+    }
+    set name wetzlar_otas_${mode}_$corner
+    if {$side eq "min"} {
+        set model [string map [list "library ($name)" "library (${name}_early)"] $model]
+    }
+    set handle [open $file w]
+    puts $handle "/* WETZLAR-OTAS timing model, mode $mode at $corner, [expr {$side eq "max" ? "late" : "early"}] arcs,\
+        written by scripts/write_views.tcl\n   (write_timing_model) from the routed database. Arcs through the\
+        SRAMs rest on their typical-only views\n   and are estimates. */"
+    puts -nonewline $handle $model
+    close $handle
+}
+puts "write_views: $output_arcs clock-to-output arcs, late and early, $input_arcs checks of divided clocks"
