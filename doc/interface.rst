@@ -222,8 +222,9 @@ frame correction. A frame correction is requested only when CONTROL.CORR_ENABLE 
 the magnitude of the frame error exceeds CORR_DEADBAND.
 
 A new FRAME_CYCLES value takes effect in the frame under way, two clk_dfe cycles after it reaches the frame timer.
-That frame then ends when the counter reaches the new length plus the correction applied at its start, or in the next
-cycle if the counter is already past that point. The testbench relies on this to shorten the first frame after reset.
+That frame then ends when the counter reaches the new length plus the correction applied at its start, or, if the
+counter is already past that point, in the first cycle in which the frame timer uses the new length. The testbench
+relies on this to shorten the first frame after reset.
 When a new length and a correction meet at one wrap, that frame lasts the new FRAME_CYCLES + corr.
 
 A ring write reaches the frame timer through a toggle handshake into clk_dfe. Counted from the clk_core edge at
@@ -248,6 +249,10 @@ OSC_CORR and STATUS.LOOP stay as they were, holdover does not end and no correct
 
 With the reset value K = 2 no noise window is stored, and a donor at 0 dB SNR per antenna, the weakest that the loop
 must hold, has most of its SSBs stored. The design specification derives K from the reference model's ratios.
+
+The loop acquires a donor at 0 dB as long as the free-running oscillator moves its SSB by at most 4 samples per
+SSB_PERIOD (about 26 ppm at 20 ms and 7.68 Msps, 52 ppm at 3.84 Msps). With a larger error few SSBs or none are
+stored, and from 6 samples on the loop stays in search.
 
 A record is also not stored when its SSB index is 8 or more, when it arrives before the loop has seen a local wrap
 after a core reset, or when an Lmax 8 record is discarded without its half-frame bit (HF_DISCARDS).
@@ -301,7 +306,8 @@ report is lost either, and a stalled stream delays corrections instead.
      - 1 when the DMRS gave the half frame (Lmax 4)
    * - [32:30]
      - freq
-     - offset index, -15 kHz + index x 30 / (FREQ_OFFSETS - 1) kHz
+     - offset index, -15 kHz + index x 30 / (FREQ_OFFSETS - 1) kHz. With FREQ_OFFSETS 5 or 7 the index may be
+       one step from the grid point nearest the donor's offset.
    * - [29]
      - rate
      - rate of the captured samples, 1 for 3.84 Msps
@@ -525,7 +531,10 @@ signed value is two's complement.
      - PEAK_THRESHOLD
      - RW
      - 0x0001_0000
-     - [31:0] power that the combined power of a peak candidate must exceed
+     - [31:0] power that the combined power of a peak candidate must exceed. Set it above the correlation of the
+       donor's own SSB, up to about 22% of its strongest beam's peak power, and below the weakest beam to be
+       tracked. A clean SSB at 24 LSB RMS per I or Q component gives a peak power of about 10,000,000, so the
+       reset value must be raised for any donor above about 4 LSB RMS.
    * - 0x06
      - HOLDOVER_FRAMES
      - RW
@@ -824,7 +833,8 @@ the generator first, but the core synchronizer's clear can then rise briefly, an
    * - correction in flight
      - delivered whole or not at all, and one that has reached the frame timer is still applied
      - delivered whole before the reset or dropped, and one waiting for the wrap is lost. The loop does not repeat
-       it and measures again after two local wraps.
+       it and measures again after two local wraps. For a lost or dropped correction the loop still counts the
+       oscillator value as applied from its next local wrap.
      - no change
    * - report stream
      - report_valid low, report_ready ignored, FIFO emptied, a report in progress is cut
@@ -855,18 +865,20 @@ The first transfer after each reset is defined as follows.
   is answered 01. Samples written while the core half of the FIFO is in reset are discarded by it without being
   counted. Once the writer side has seen the core reset (two clk_dfe edges after the core registers enter it), it
   takes no sample and counts none until the release has crossed back. After the rise it takes samples again from the
-  third, fourth or fifth rising clk_dfe edge, and every sample from the fifth edge on is processed. A frame start
-  (timing_frame_start high) enters the writer at the same edge as a sample of its cycle, and one that the writer
-  would not take as a sample is lost, so no sample after the release carries a frame start from inside the reset.
-  The first sample marked as a frame start is the first one at or after a frame start that the writer takes, which is
-  certain from the fifth edge on, and the timing loop has no wrap before it.
+  third, fourth or fifth rising clk_dfe edge, and every sample from the fifth edge on is processed. The timeline
+  restarts at 0, so the first sample's time is its spacing (the clk_dfe cycles since the last sample that the
+  writer took, at most 63). A frame start (timing_frame_start high) enters the writer at the same edge as a sample
+  of its cycle, and one that the writer would not take as a sample is lost, so no sample after the release carries
+  a frame start from inside the reset. The first sample marked as a frame start is the first one at or after a
+  frame start that the writer takes, which is certain from the fifth edge on, and the timing loop has no wrap
+  before it.
 * After rst_dfe_n rises, samples are accepted no later than the eighth rising clk_dfe edge. Earlier samples, the one
   in the first cycle after the rise included, are dropped without being counted, and no sample is replayed. The
-  counter reads 0 in the first cycle out of reset, and the first timing_frame_start comes FRAME_CYCLES cycles later,
-  when it reads 0 again.
+  counter reads 0 until the fifth rising clk_dfe edge after the rise (the sixth in the recovery window) and counts
+  from it, so timing_frame_start is first high FRAME_CYCLES cycles after the fourth edge (the fifth).
 * After rst_ring_n rises, the first frame whose byte 0 arrives at or after the fifth rising clk_ring edge is handled
-  normally, its register access included. Bytes that arrived earlier do not come out, and ring_out_data stays 0 until
-  bytes that arrived after the release reach it 20 cycles later.
+  normally, its register access included. Bytes that arrive before the fifth rising clk_ring edge after the rise do
+  not come out, and ring_out_data stays 0 until the bytes that arrived from that edge on reach it 20 cycles later.
 
 Scan
 ====

@@ -242,13 +242,48 @@ for the reference model's donor (case C, two-tap channel, SNR per antenna as the
      - 2.66 to 3.20
      - all
 
-The weakest donor that the loop must hold is at 0 dB SNR per antenna. K = 2, the reset value n = 1, is the only power of
-two that separates it from noise. It stores 96 % of that donor's SSBs and none of the 2,100 noise windows, and a locked
-donor at +10 dB that fades by 10 dB keeps storing. K = 4 would reject every donor, since the DMRS ratio stays at 3.2 or
-below. The rule costs sensitivity, because the detectors still decode a donor at -9 dB that is never stored. The model's
-SNR counts the SSB's power over its 240 subcarriers against the noise over the 256 bins of the sample rate, which is 0.3
-dB below the SNR per subcarrier. Ratios computed for a coherent correlation over the whole sequence are several times
-larger and do not apply to these grouped metrics.
+The weakest donor that the loop must hold is at 0 dB SNR per antenna. K = 2, the reset value n = 1, is the only power
+of two that separates it from noise. It stores 96 % of that donor's SSBs and none of the 2,100 noise windows, and a
+locked donor at +10 dB that fades by 10 dB keeps storing as long as its faded peak stays above PEAK_THRESHOLD. K = 4
+would reject every donor, since the DMRS ratio stays at 3.2 or below. The rule costs sensitivity, because the
+detectors still decode a donor at -9 dB that is never stored. The model's SNR counts the SSB's power over its 240
+subcarriers against the noise over the 256 bins of the sample rate, which is 0.3 dB below the SNR per subcarrier.
+Ratios computed for a coherent correlation over the whole sequence are several times larger and do not apply to these
+grouped metrics.
+
+The rule also bounds the oscillator error at which the loop acquires. The beam sequencer places each capture at the
+peak measured one SSB_PERIOD earlier, so a free-running oscillator error moves the SSB inside its capture by the error
+times SSB_PERIOD. The FFT window then starts off the useful part, the linear phase over the 16 subcarriers of a DMRS
+group cancels part of each group sum, and the DMRS ratio falls below K. The reference model gives the share stored
+with K = 2 when the capture of a donor at 0 dB is moved by m samples, for the donor of the table above and two more
+cells at 7.68 Msps, the same three cells in case A at 3.84 Msps, and the first donor with a flat channel (200 or 400
+windows each, the SSB moved earlier and later):
+
+.. list-table:: Share stored with K = 2 when the SSB moves inside its capture, donor at 0 dB
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Move (samples per SSB_PERIOD)
+     - stored
+   * - 0
+     - 83.5 to 97.5 %
+   * - 3
+     - 25.0 to 84.5 %
+   * - 4
+     - 1.5 to 57.0 %
+   * - 5
+     - 0 to 21.5 %
+   * - 6
+     - 1 window of 3,200
+   * - 7 and 8
+     - none
+
+Every cell still stores SSBs at a move of 4 samples, and from 6 samples on the loop never collects the four records
+of its first fit. The loop therefore acquires a donor at 0 dB up to N = 4 samples per SSB_PERIOD. At the reset
+SSB_PERIOD of 20 ms (2,457,600 clk_dfe cycles) this is 4 x 16 / 2,457,600 = 26 ppm at 7.68 Msps and 4 x 32 /
+2,457,600 = 52 ppm at 3.84 Msps, and the limit falls in proportion at longer periods (3.3 ppm at 160 ms and 7.68
+Msps). A stronger donor stores a larger share at each move (at +10 dB, 97 to 100 % at 5 samples and 7 to 90 % at
+6).
 
 Results
 =======

@@ -126,7 +126,8 @@ carry between them is exact.
 
 The applied value c is 0 after reset. When a correction handshake completes, the osc value of that request
 becomes c at the first local wrap that follows, and it is first used for the sample after the wrap sample.
-This is the wrap at which the frame timer applies the correction. The loop needs at least 13 core cycles
+This is the wrap at which the frame timer applies the correction, unless a lone rst_dfe_n has lost or dropped
+it, in which case the loop still counts it as applied. The loop needs at least 13 core cycles
 between pass strobes, which the 128-cycle pass guarantees.
 
 A record needs the steering phase at the time its peak was measured, which lies one SSB period or more in the
