@@ -53,5 +53,19 @@ The bad inputs were made in scratch copies under build/, never in the repository
      - ``local_density: FAIL, densest window 0.034 above the limit 0.010``, exit 1; a missing variable or a
        database without rows or placed cells stops it with an error
 
+   * - ``scripts/check_floorplan.tcl`` and ``scripts/check_layout.tcl``, starting utilization
+     - copies of r10's scan-stage database at 54.26% and 52.2% (``tests/floorplan/set_utilization.tcl``)
+     - ``check_floorplan FAIL starting utilization 54.26%, target 53% +-0.5 point`` and the same at 52.20%, exit
+       1. The floorplan check before its tolerance was restored passed both copies with 0 failures. CI and the
+       project checks run these copies on every run (``tests/floorplan/utilization_checks.sh``)
+   * - ``scripts/check_views_liberty.py``
+     - the n15 SS model pair written from r10's clock-tree database with placement parasitics, once with the late
+       model given as the early one and once with the timing groups of report_ready, report_data, report_valid and
+       clk_core_out taken out (``tests/views/model_checks.sh``)
+     - ``FAIL early output arc clk_core_out fall clk_pll rise: model 302.068 ps, flat 287.223 ps`` on the first,
+       and 268 flat arcs missing from the model on the second, exit 1 on both. The project checks run both copies on
+       every run (views_liberty_bad). The check before the change waived the flat arcs of clk_core and
+       clk_core_out and passed models without them
+
 The ``ci`` driver itself (``scripts/ci.sh``) counts a step that cannot run, such as the early sign-off after a
 failed flow, as failed.
