@@ -2,28 +2,28 @@
 WETZLAR-OTAS integration notes
 ==============================
 
-WETZLAR-OTAS is delivered as a hardened block for the SoC floorplan. Its outline is an L, and on run r7 its bounding
-box is 335.232 x 210.600 um with the lower-right 166.536 x 104.220 um left free for the DFE's decimator. The block
-routes on M1 to M7 and leaves M8 and M9 to the SoC's power grid over it, and its power pins are M7 straps. The sample
-input and clk_dfe sit on the notch's vertical edge, clk_pll and clk_scan on the notch's horizontal edge at the inner
-corner, the timing outputs, the report stream and clk_core_out on the top edge, and the ring, clk_ring, the resets and
-scan on the left edge. Register-level behaviour is in the WETZLAR-OTAS interface specification, and these notes cover
-what the SoC has to provide around the block.
+WETZLAR-OTAS is delivered as a hardened block for the SoC floorplan. Its outline is an L. On run r10, the layout of
+record, its bounding box is 335.232 x 210.600 um, and the notch at its lower right, x 168.696 to 335.232 and y 0 to
+104.220 um from the lower-left corner, is left free for the DFE's decimator. The block routes on M1 to M7 and leaves
+M8 and M9 to the SoC's power grid over it, and its power pins are M7 straps. The sample input and clk_dfe sit on the
+notch's vertical edge, clk_pll and clk_scan on the notch's horizontal edge at the inner corner, the timing outputs,
+the report stream and clk_core_out on the top edge, and the ring, clk_ring, the resets and scan on the left edge.
+Register-level behaviour is in the WETZLAR-OTAS interface specification, and these notes cover what the SoC has to
+provide around the block.
 
 Pins
 ====
 
-The positions below are read from the power-grid database of run r7. The pins are placed with the floorplan and do
-not move in the later stages. flow/floorplan.tcl places the pins relative to the outline, which is held at the size
-frozen at the RTL freeze, so a new layout with the same floorplan puts every pin at the same place, while a change
-of outline moves them. Positions are pin centres in um, with the origin at the lower-left corner of the bounding
-box. On run r7 the left edge is at x 0, the top edge at y 210.600, the notch's vertical edge at x 168.696 and its
-horizontal edge at y 104.220. Signal pins are 0.024 x 0.096 um, on M4 along the vertical edges and on M5 along the
-horizontal ones. Bus bits follow each other in rising order, from bottom to top on a vertical edge and from left to
-right on the top edge. clk_dfe sits between sample_data[31] and sample_data[32], and clk_core_out between
-report_data[32] and report_data[33].
+The positions below are read from the power-grid database of run r10, the layout of record. The pins are placed
+with the floorplan and do not move in the later stages, and the routed database of r10 has every pin at the same
+place. flow/floorplan.tcl places the pins relative to the outline, which is held at the size frozen at the
+RTL freeze, so a new layout with the same floorplan puts every pin at the same place, while a change of outline moves
+them. Positions are pin centres in um from the lower-left corner of the bounding box. Signal pins are 0.024 x 0.096
+um, on M4 along the vertical edges and on M5 along the horizontal ones. Bus bits follow each other in rising order,
+from bottom to top on a vertical edge and from left to right on the top edge. clk_dfe sits between sample_data[31]
+and sample_data[32], and clk_core_out between report_data[32] and report_data[33].
 
-.. list-table:: Signal pins on run r7
+.. list-table:: Signal pins on run r10
    :header-rows: 1
    :widths: 22 7 8 20 8 35
 
@@ -185,8 +185,8 @@ report_data[32] and report_data[33].
      - y 94.140 to 112.092
 
 
-On run r7 the densest edge is the left one, 56 pins over 66 um at a pitch of 1.15 to 1.2 um. The 66 pins on the
-notch's vertical edge have a pitch of about 1.5 um. On r7 VDD and VSS are 31 M7 straps each, described under Power.
+The densest edge is the left one, with 56 pins over 66 um at a pitch of 1.15 to 1.2 um. The 66 pins on the notch's
+vertical edge have a pitch of about 1.5 um. VDD and VSS are M7 straps, described under Power and IR drop.
 
 Clocks
 ======
@@ -211,10 +211,10 @@ Clocks
      - up to 100 MHz
      - used only with scan_mode at 1
 
-clk_pll feeds only the clock generator, which makes clk_core from it in n30 and from its own divide-by-2 in n15. In n30
-clk_core is clk_pll passed through two NAND3 stages, and the specification allows no high or low phase shorter than
-470 ps at the rate mux output in any cycle. A clk_pll half period is 470.588 ps, so very little is left for the
-duty-cycle error and jitter of the SoC's PLL and clock route.
+clk_pll feeds only the clock generator, which makes clk_core from it in n30 and from its own divide-by-2 in n15.
+In n30 clk_core is clk_pll passed through two NAND3 stages, and the specification allows no high or low phase
+shorter than 470 ps at the rate mux output in any cycle. A clk_pll half period is 470.588 ps, so very little is left
+for the duty-cycle error and jitter of the SoC's PLL and clock route.
 
 Let H be the high phase and T the period of one clk_pll cycle at the block pin, jitter included, and d the amount by
 which the block's n30 path lengthens the high phase. The phases at the mux output are H + d and T - H - d, and both
@@ -225,12 +225,12 @@ must be at least 470 ps, so every cycle needs::
 At the nominal period this is a window of 1.18 ps for H, which the PLL's duty cycle, its period and phase jitter and
 the duty-cycle error of the SoC's clock route share. The block's d depends on the input transition, because the n30
 gates delay their rising output more as the clk_pll edge slows (run record Rate-switch phase at the mux output). On
-run r7 d grows by 0.482 ps at SS and 0.702 ps at FF from 8 to 14 ps (r5c 0.429 and 0.682 ps), so the transition at the
-pin must stay between 8 and 14 ps. The sign-off SDC drives every input, clk_pll too, from the specification's port
-driver (BUFx2_ASAP7_75t_L). The rate-switch check judges d with that driver and with ideal ramps of 8 and 14 ps at the
-pin.
+run r10, the layout of record, d grows by 0.361 ps at SS and 0.672 ps at FF from 8 to 14 ps, so the transition at
+the pin must stay between 8 and 14 ps. The sign-off SDC drives every input, clk_pll too, from the specification's
+port driver (BUFx2_ASAP7_75t_L). The rate-switch check judges d with that driver and with ideal ramps of 8 and 14 ps
+at the pin.
 
-.. list-table:: Lengthening d of the high phase by the n30 path on run r7 (ps)
+.. list-table:: Lengthening d of the high phase by the n30 path on run r10 (ps)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -238,32 +238,32 @@ pin.
      - clk_pll transition 8 ps
      - clk_pll transition 14 ps
    * - SS
-     - 0.336
-     - 0.818
+     - 0.432
+     - 0.793
    * - FF
-     - 0.075
-     - 0.777
+     - 0.037
+     - 0.709
 
-Each figure is the shortest high phase at the mux output in r7's rate-switch run less 470.588 ps, which equals 470.588
-ps less the shortest low phase of the same run. The phase requirement is met on run r7 at an 8 ps clk_pll transition,
-with a shortest phase of 470.252 ps at SS and 470.513 ps at FF, and missed at 14 ps, with 469.770 ps at SS and 469.811
-ps at FF. It is listed as open in signoff/pending. Taken over both corners and both ends of the transition range, r7's
-d narrows the window above to 469.925 to 470.358 ps for H (r5c 469.928 to 470.351 ps), which leaves out a clk_pll with
-an exact 50% duty cycle (470.588 ps). The duty-cycle figure for the PLL will be set from the layout of record.
+Each figure is the shortest high phase at the mux output in the rate-switch run of r10 less 470.588 ps, which equals
+470.588 ps less the shortest low phase of the same run. The phase requirement is met at an 8 ps clk_pll transition,
+with a shortest phase of 470.156 ps at SS and 470.551 ps at FF, and missed at 14 ps, with 469.795 ps at SS and
+469.879 ps at FF. It is listed as open in signoff/pending. Taken over both corners and both ends of the transition
+range, d narrows the window above to 469.963 to 470.383 ps for H, which leaves out a clk_pll with an exact 50% duty
+cycle (470.588 ps). The SoC's PLL and clock route must keep H inside it in every cycle.
 
 Clock insertion
 ---------------
 
 The sign-off counts every port budget from the mean clock arrival at the block's registers, so the SoC needs the
 block's insertion from each clock pin to place its own edges. The targets are 420 ps for clk_core from the clk_pll
-pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. On run r7 every insertion is within its target, the
-largest being clk_core's 381 ps in n15 at SS, and the skew at SS is 60 ps for clk_core, 71 ps for clk_dfe and 6 ps
-for clk_ring. The earliest clk_dfe register, ``u_ingress.wrap_in``, hangs on a level-3 net of the tree beside its
-buffer instead of on a leaf, one stage earlier than the rest; the clk_dfe skew of r5c and r6a was 23 to 24 ps. The
-reports of r7's final extraction (scripts/clock_report.tcl) give the earliest and the latest register of each tree,
-and the mean arrival lies between them. clk_dfe and clk_ring read the same in n30 and n15.
+pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. On run r10, the layout of record, every insertion is
+within its target, the largest being clk_core's in n15 at SS. The skew is 61 ps for clk_core, 24 ps for clk_dfe and
+4 ps for clk_ring at SS, and 54, 25 and 4 ps at FF, the same in every mode. The clock reports of the final
+extraction (scripts/clock_report.tcl) give the earliest and the latest register of each tree, and the mean arrival
+lies between them. clk_dfe and clk_ring read the same in n30 and n15. In shift every tree is clocked from the
+clk_scan pin.
 
-.. list-table:: Insertion from the clock pin to the earliest and the latest register on run r7 (ps)
+.. list-table:: Insertion from the clock pin to the earliest and the latest register on run r10 (ps)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -271,17 +271,26 @@ and the mean arrival lies between them. clk_dfe and clk_ring read the same in n3
      - SS
      - FF
    * - clk_core from clk_pll, n30
-     - 259 to 319
-     - 173 to 228
+     - 265 to 327
+     - 180 to 234
    * - clk_core from clk_pll, n15
-     - 321 to 381
-     - 208 to 263
-   * - clk_dfe
-     - 191 to 263
-     - 126 to 185
-   * - clk_ring
-     - 209 to 215
-     - 128 to 133
+     - 327 to 388
+     - 215 to 269
+   * - clk_dfe, n30 and n15
+     - 216 to 241
+     - 143 to 167
+   * - clk_ring, n30 and n15
+     - 182 to 187
+     - 113 to 118
+   * - clk_core from clk_scan, shift
+     - 308 to 369
+     - 199 to 252
+   * - clk_dfe tree from clk_scan, shift
+     - 245 to 269
+     - 157 to 182
+   * - clk_ring tree from clk_scan, shift
+     - 311 to 316
+     - 193 to 197
 
 clk_core_out
 ------------
@@ -290,11 +299,11 @@ clk_core_out forwards clk_core from the block's clock tree to the DSP, which clo
 it. It runs at 1062.5 MHz in n30, at 531.25 MHz in n15 and on clk_scan in shift, and it follows every change of leg
 and every core reset without a short phase (section Rate switch). The report stream's budgets count from the mean
 clk_core arrival at the block's registers, so the DSP has to know where clk_core_out's edge lies against that
-arrival in each mode and corner. On run r7 the edge leaves the pin 412 ps after the mean at SS and 267 ps after it at
-FF, in both rate modes. The figures come from scripts/forwarded_clock.tcl, which takes each arrival midway between
-its early and late value, as the port budgets do.
+arrival in each mode and corner. On run r10, the layout of record, the edge leaves the pin ahead of the mean in both
+rate modes, by the same amount in each. The figures come from scripts/forwarded_clock.tcl with one corner loaded in
+each session. It takes each arrival midway between its early and late value, as the port budgets do.
 
-.. list-table:: Rising edge of clk_core_out at its pin and the mean clk_core arrival at the registers, run r7 (ps)
+.. list-table:: Rising edge of clk_core_out at its pin and the mean clk_core arrival at the registers, run r10 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -303,34 +312,23 @@ its early and late value, as the port budgets do.
      - Mean at the registers
      - Difference
    * - n30, SS
-     - 675.2
-     - 263.0
-     - +412.2
+     - 241.8
+     - 266.2
+     - -24.4
    * - n30, FF
-     - 449.2
-     - 182.7
-     - +266.5
+     - 153.8
+     - 185.0
+     - -31.2
    * - n15, SS
-     - 731.6
-     - 319.4
-     - +412.2
+     - 297.5
+     - 322.0
+     - -24.4
    * - n15, FF
-     - 482.0
-     - 215.5
-     - +266.5
+     - 186.1
+     - 217.4
+     - -31.2
 
-On run r6a the same edge left the pin 46.5 ps (SS) and 42.7 ps (FF) ahead of the mean. On r7 the clock-tree builder
-put 19 BUFx24 delay buffers between a clk_core leaf and the forwarded clock's buffer ``u_clock_gen.u_core_out_buf``,
-390 ps of the path at SS (run record of r7). Nothing in the block is timed against clk_core_out's edge, so the chain
-moves the edge and costs power without a timing reason. The flow after r7 takes such delay buffers out at the
-clock-tree stage. On run r8, built by that flow, the builder put none there, and the edge leaves the pin 24.4 ps
-ahead of the mean at SS and 31.2 ps ahead at FF in both rate modes (scripts/forwarded_clock.tcl, one corner loaded
-in each session). Run r9, the same flow from an empty build folder, built the same layout and is signed off (release
-1.2, runs/signoff_r9.rst), so the r9 figures of this paragraph replace r7's above for the DSP; the other figures of
-this section are r7's and were not read again on r9.
-
-The n30 timing models carry clk_core_out as one arc from clk_pll, and the n15 models have no arc for it (section
-Hand-off views), so in n15 the SoC takes the latency from flat timing of the hand-off netlist.
+The timing models of both rate modes carry clk_core_out as an arc from clk_pll (section Timing models).
 
 Port budgets
 ============
@@ -423,10 +421,9 @@ Speeding up to a 30 kHz donor:
 3. Switch the DFE to 7.68 Msps.
 
 The change of leg holds clk_core and clk_core_out low for at most four clk_pll cycles, and a STATUS read in the ring
-frame after the write already shows it. No sample is lost and the frame timer runs on. On run r7 the shortest phase
-at the mux output over the simulated switches was 469.770 ps (SS, 14 ps clk_pll transition), short of 470 ps as
-described under Clocks. CONTROL.PATTERN and CONTROL.LMAX describe the donor and are set for the new donor before
-CONTROL.ENABLE is raised.
+frame after the write already shows it. No sample is lost and the frame timer runs on. The shortest phase at the mux
+output over these switches is the one given under Clocks. CONTROL.PATTERN and CONTROL.LMAX describe the donor and
+are set for the new donor before CONTROL.ENABLE is raised.
 
 Resets
 ======
@@ -457,18 +454,18 @@ Some effects reach past the block.
 Power and IR drop
 =================
 
-The block's power pins are vertical straps on M7, each 0.544 um wide, and each net repeats every 10.8 um. On run r7
-there are 31 VDD and 31 VSS straps. Each VDD strap has a VSS strap 1.152 um to its left, centre to centre, and no
-strap stands alone. The rightmost pair is at x 327.080 (VSS) and 328.232 (VDD). In r7's power-grid database the
-straps start at y 1.071 over the lower-left arm and at y 104.292 over the upper-right arm, and those of both nets end
-at y 209.529.
+The block's power pins are vertical straps on M7, each 0.544 um wide, and each net repeats every 10.8 um. On run r10,
+the layout of record, there are 31 VDD and 31 VSS straps. Each VDD strap has a VSS strap 1.152 um to its left,
+centre to centre, and no strap stands alone. The rightmost pair is at x 327.080 (VSS) and 328.232 (VDD). The straps
+start at y 1.071 over the lower-left arm and at y 104.292 over the upper-right arm, and those of both nets end at y
+209.529.
 
 The block's own static drop is limited to 3% per rail (21 mV of the 0.7 V nominal supply), measured from feed points
 on its M7 pins. We assume that the SoC's M8 straps cross the pins at 10.8 um per net and put a feed point at every
-crossing of a strap with a pin of the same net, 454 for VDD and 439 for VSS on r7's grid (signoff/feed_points.toml).
-The SoC's drop from its bumps down to those crossings comes on top of the 3% and is the integrator's to budget. The
-grid above the block is left with the SoC's total static budget less the block's 3%, and not less the block's
-present figure, which will move with the layout.
+crossing of a strap with a pin of the same net, 454 for VDD and 439 for VSS on the grid of r10
+(signoff/feed_points.toml). The SoC's drop from its bumps down to those crossings comes on top of the 3% and is the
+integrator's to budget. The grid above the block is left with the SoC's total static budget less the block's 3%, and
+not less the block's present figure, which will move with the layout.
 
 The feed pitch follows from the drop along an M7 pin between two feed points. The densest load in the block is a
 256x128 macro, 6 mW over 16.72 x 84 um, which is 6.1 uA/um2 at 0.7 V. A pin that serves a 10.8 um wide strip carries
@@ -484,43 +481,38 @@ analysis has to be repeated with the real crossings.
 
 The analysis loads the cells and the macros with the power of the sustained n30 workload on the final netlist, and
 it adds 3 mW to each 256x64 and the 128x64 macro and 6 mW to each 256x128 at 1.0625 GHz, 48 mW for the 14 macros. On
-run r5c the workload power was 144.2 mW, of which 41.8 mW came from the macros' own Liberty and 48 mW from the added
-figures, and VDD dropped 1.06% (7.39 mV). The release run of sign-off on r5c left no result for VSS. On run r6a the
-worse of the two rails dropped 1.18% (8.26 mV). On run r7, the layout of record, the workload power was 144.65 mW,
-VDD dropped 1.17% (8.19 mV) and VSS 1.14% (7.97 mV), both worst at the delay-line macro, within the 3% limit. On run r3a VDD was
-the worse rail, at 1.17% (8.18 mV). All of these are estimates.
+run r10, the layout of record, the workload power is 144.64 mW, of which the macros take 89.81 mW with the added 48
+mW included. VDD drops 1.17% (8.19 mV) and VSS 1.14% (7.97 mV), both worst at the delay-line macro, within the 3%
+limit. Like every power figure, these are estimates (section Estimates).
 
 The notch
 =========
 
-The notch, x 168.696 to 335.232 and y 0 to 104.220 on run r7, is free for the DFE's decimator. The abstract obstructs
-M1 to M7 over the L only, standing back from each pin by the layer's minimum spacing, and leaves M8 and M9 open over
-the whole block. A LEF macro has only a rectangle for its size, so the SoC's placer has to be told that the notch
-inside the bounding box is free.
+The abstract obstructs M1 to M7 over the L only, standing back from each pin by the layer's minimum spacing, and
+leaves M8 and M9 open over the whole block. A LEF macro has only a rectangle for its size, so the SoC's placer has to
+be told that the notch inside the bounding box is free for the DFE's decimator.
 
 Two edges of the notch carry pins, and the decimator has to leave room to reach them.
 
-* The 66 pins of the sample input and clk_dfe lie on M4 along the vertical edge, from y 3.6 to 101.7 on run r7. They
-  are reached on M4 from the notch, so the M4 tracks in front of them must stay free of the decimator's blockages and
-  wiring.
-* clk_pll and clk_scan lie on M5 on the horizontal edge at x 171.660 and 174.636 on run r7, close to the inner
-  corner. clk_pll carries the tight phase window derived under Clocks, so its driver belongs close by in the notch,
-  with a short route whose transition stays within 8 to 14 ps and no aggressor running alongside it.
+* The pins of the sample input and clk_dfe lie on M4 along the vertical edge. They are reached on M4 from the
+  notch, so the M4 tracks in front of them must stay free of the decimator's blockages and wiring.
+* clk_pll and clk_scan lie on M5 on the horizontal edge close to the inner corner. clk_pll carries the tight phase
+  window derived under Clocks, so its driver belongs close by in the notch, with a short route whose transition
+  stays within 8 to 14 ps and no aggressor running alongside it.
 
-Inside the L, the clock generator sits at the inner corner and a row of six SRAM macros runs along the notch's
-horizontal edge from x 209.8 to 334.1, with their lower edge at y 105.3 (r7). The block keeps its own cells 1.08 um
-inside its edges. The project specifies no keep-out width in the notch, so the clearances in front of the pins are for
-the integrator to set with the SoC's routing rules.
+Inside the L, the clock generator sits at the inner corner, and on run r10 a row of six SRAM macros runs along the
+notch's horizontal edge from x 209.8 to 334.1, with their lower edge at y 105.3. The block keeps its own cells 1.08
+um inside its edges. The project specifies no keep-out width in the notch, so the clearances in front of the pins are
+for the integrator to set with the SoC's routing rules.
 
 Estimates
 =========
 
-The SRAM macros have typical-only timing and power views, so every figure that passes through a macro is an estimate.
-These are every timing figure of the block (setup and hold slack, the port budgets' slack, the hand-off timing models'
-arcs through a macro), the workload power, and the IR drop, whose load rests on that power and on the assumed 3
-and 6 mW per macro. The sign-off derates the macros by 10% each way to cover the missing corners. The figures marked
-as coming from the layout of record will be taken from that layout when it exists, and the ones that pass through a
-macro are estimates as well.
+The SRAM macros have typical-only timing and power views, and every timing and power figure of these notes rests on
+them, so each of them is an estimate. These are the clock insertion and skew, the edge of clk_core_out, the
+lengthening d and the clk_pll window that rests on it, the slack of the block and of its port budgets, the arcs of
+the hand-off timing models, the workload power, and the IR drop, whose load rests on that power and on the assumed 3
+and 6 mW per macro. The sign-off derates the macros by 10% each way to cover the missing corners.
 
 Scan
 ====
@@ -536,8 +528,9 @@ Hand-off views
 
 The SoC receives the block as the views below. ``make views`` builds them from the routed database of record
 (build/final/final.odb) into build/views, and ``make signoff`` builds them first. Each OpenROAD session loads one
-corner and runs on two threads. The whole target took 22 minutes for run r3a and 218 s for run r7. None of the views
-is committed, so sign-off's rebuilt check has nothing to compare. The files described here come from run r7.
+corner and runs on two threads. On run r10, the layout of record, the whole target took 599 s, and the files
+described here come from that run. None of the views is committed, so sign-off's rebuilt check has nothing to
+compare.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +542,8 @@ is committed, so sign-off's rebuilt check has nothing to compare. The files desc
      - the layout merged with the kit's cell layouts, the SRAMs left empty as the kit ships them
    * - wetzlar_otas.lef
      - abstract with pins and obstructions (built, not committed)
-   * - wetzlar_otas_MODE_CORNER.lib
-     - timing model for n30 and n15 at SS, TT and FF (built, not committed)
+   * - wetzlar_otas_MODE_CORNER.lib, wetzlar_otas_MODE_CORNER_early.lib
+     - late and early timing models for n30 and n15 at SS, TT and FF (built, not committed)
    * - wetzlar_otas.v, wetzlar_otas_pg.v
      - routed netlist with the scan chains stitched, without and with supply pins
    * - wetzlar_otas_CORNER.spef
@@ -564,23 +557,24 @@ Abstract
 --------
 
 A LEF macro has only a rectangle for its size, and the kit's technology LEF defines no OVERLAP layer, so the SIZE is
-the bounding box (335.232 x 210.6 um on run r7) and the obstructions draw the L. M1 to M7 are obstructed over the
-whole L and nowhere in the notch, and each obstruction stands back from every pin by its layer's minimum spacing. M8
-and M9 carry nothing, so the SoC's power grid can run across the whole block. The SoC's placer has to be allowed to
-put the DFE's decimator inside the bounding box, in the notch. Signal pins are 0.024 x 0.096 um, on M4 along the
-vertical edges (the left edge and the notch's vertical edge) and on M5 along the horizontal ones. VDD and VSS are M7
-straps, 31 of each on r7.
+the bounding box and the obstructions draw the L. M1 to M7 are obstructed over the whole L and nowhere in the notch,
+and each obstruction stands back from every pin by its layer's minimum spacing. M8 and M9 carry nothing, so the SoC's
+power grid can run across the whole block. The SoC's placer has to be allowed to put the DFE's decimator inside the
+bounding box, in the notch. The signal pins are those of the table under Pins, on M4 along the left edge and the
+notch's vertical edge and on M5 along the horizontal edges, and VDD and VSS are the M7 straps described under Power
+and IR drop.
 
 Constraints
 -----------
 
 The sign-off SDC takes its mode from the environment and counts every port budget from the register nearest the mean
-clock arrival, which it picks on the layout at each corner. The picks differ from corner to corner (for clk_core in
-n30 on run r5c, u_timing_loop.write_pointer[4] at SS and u_fft.bottom_word[89] at FF; picked again on each layout), so
-there is one standalone SDC for each mode and corner. scripts/gen_views_sdc.tcl writes them. It reads the sign-off SDC
-on the routed layout as sign-off does, records every constraint with its objects and reference registers by name, and
-carries the source's comments along as the reasons. The result needs no environment variable, flow variable or other
-file. Times are in ps and capacitances in fF, as in the kit's Liberty.
+clock arrival, which it picks on the layout at each corner. The picks differ from corner to corner. For clk_core in
+n30 on run r10 they are u_beam_sequencer.bank_freq[12][0] at SS and u_fft.u_butterfly.parts[1].sum_s3[5] at FF, and
+every new layout gets its own. There is therefore one standalone SDC for each mode and corner, written by
+scripts/gen_views_sdc.tcl. It reads the sign-off SDC on the routed layout as sign-off does, records every constraint
+with its objects and reference registers by name, and carries the source's comments along as the reasons. The result
+needs no environment variable, flow variable or other file. Times are in ps and capacitances in fF, as in the kit's
+Liberty.
 
 Timing models
 -------------
@@ -656,11 +650,14 @@ the other project checks.
        model pair against flat timing at the same mode and corner, within tolerances derived in the script (0.01
        ps for checks and insertion, 0.05 ps for output tables). A flat arc that a model leaves out fails the check
 
-On run r5c every check passed. The LEF check found all 251 pins in place. The SDC check found the same endpoints in
-all nine modes and corners (86,932 endpoint checks in n30 and n15, 72,815 in shift), and every endpoint's slack agreed
-to the 0.001 ps that the check prints, against a tolerance of 0.02 ps for OpenSTA's single-precision sums. The six
-models agreed with flat timing to 0.0001 ps on input arcs, 0.0002 ps on output tables and 0.0009 ps on insertion. In
-n15 the check waives 778 flat arcs of clk_core and 2 of clk_core_out, which the models cannot hold, as described
-above. Each check was seen to fail on a broken copy of its input on run r3a: a pin moved by 48 nm and an obstruction
-added on M8 in the LEF, a sample input budget raised from 3260 to 3400 ps in an SDC (140 ps of slack at the sample
-endpoints), and one setup value raised by 2 ps in a model. These broken copies were not run again on r5c.
+On run r10, the layout of record, every view check passed. The LEF check found all 251 pins in place. The SDC check
+found the same endpoints in all nine modes and corners (86,932 endpoint checks in n30 and n15, 72,907 in shift), and
+every endpoint's slack agreed to the 0.001 ps that the check prints, against a tolerance of 0.02 ps for OpenSTA's
+single-precision sums. Each of the six model pairs holds 335 input arcs, 298 late and 298 early output arcs and 6
+insertion arcs, and no flat arc is missing from any of them. They agreed with flat timing to 0.0001 ps on input
+arcs, 0.0005 ps on late and 0.0003 ps on early output arcs and 0.0009 ps on insertion.
+
+The model check also runs on two bad copies of the n15 SS pair with the project checks (views_liberty_bad), and on
+run r10 it failed on both, as it must. With the late model given as the early one, all 298 early output arcs failed,
+by up to 39.6 ps (clk_core_out falling, for example, 275.397 ps in the model against 261.524 ps flat). With the
+report stream's ports and clk_core_out taken out of both models, it found 268 flat arcs missing from the model.

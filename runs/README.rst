@@ -502,3 +502,16 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        28 passed, only rtl failing (111 RTL registers without a partner, 806 next states, as in r8); drc and routing
        pass, so the ECO fix holds; rtl then passed alone on the same files, and a second release run alone at 14
        jobs ended SIGNOFF PASS, 29 passed. Release 1.2 (signoff_r9.rst)
+   * - r10
+     - 24fb7b7, fd5ff50's flow; views of 59e683c (late and early model pairs), clean clone, empty build folder,
+       new machine
+     - release run of sign-off
+     - +20.3
+     - 0
+     - +4.8 (FF)
+     - 0
+     - sign-off: fail (rtl)
+     - 19,045
+     - r9's layout built again (every stage figure equal), then one unattended ``make signoff`` that rebuilt the
+       views; 25 of 26 project checks passed, the rate switch at 14 ps the one failure; release run SIGNOFF FAIL, 28
+       passed, only rtl with r9's first run's signature; not rerun (signoff_r10.rst)
