@@ -219,19 +219,20 @@ feed-points: pdn
 	diff -u signoff/feed_points.toml $(BUILD_DIR)/pdn/feed_points.toml
 
 # Sign-off: the layout from a clean checkout, the project's own checks on all THREADS, and then the sign-off command
-# alone with THREADS jobs; its output is printed at the end. Sign-off's rtl check searches the registers' invariants
-# (merged registers, recoded states) for at most 30 minutes of wall-clock time, a figure that patience does not scale,
-# and when the time runs out it keeps no guess, so the registers that synthesis merged lose their partners and the
-# check fails. Run beside the project checks, the check failed twice so on unchanged files and passed alone, so
-# nothing else runs beside sign-off. SIGNOFF_ARGS passes more options to the sign-off command, for example --release for a release run.
-# The command refuses --release and --record together: the figures are recorded in a run of their own
-# (make signoff-record).
+# alone with half of THREADS as jobs; its output is printed at the end. Sign-off's rtl check searches the registers'
+# invariants (merged registers, recoded states) for at most 30 minutes of wall-clock time, a bound that patience does
+# not scale, and when the time runs out it keeps no guess, so the registers that synthesis merged lose their partners
+# and the check fails. On unchanged files the search ran out beside the project checks and in a sign-off run alone at
+# 14 jobs on 15 cores, and finished in runs of the rtl check alone, so sign-off leaves half the machine idle.
+# SIGNOFF_ARGS passes more options to the sign-off command, for example --release for a release run. The command
+# refuses --release and --record together: the figures are recorded in a run of their own (make signoff-record).
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 signoff: gds feed-points views
 	@mkdir -p $(BUILD_DIR)/signoff; \
 	status=0; \
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \
-	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(THREADS) \
+	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff/full.log 2>&1 || status=1; \
 	cat $(BUILD_DIR)/signoff/full.log; \
 	exit $$status
