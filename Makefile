@@ -218,22 +218,21 @@ feed-points: pdn
 	FEED_DB=$(BUILD_DIR)/pdn/pdn.odb FEED_FILE=$(BUILD_DIR)/pdn/feed_points.toml $(OPENROAD) scripts/feed_points.tcl
 	diff -u signoff/feed_points.toml $(BUILD_DIR)/pdn/feed_points.toml
 
-# Sign-off: the layout from a clean checkout, the project's own checks on all THREADS, and then the sign-off command
-# alone with half of THREADS as jobs; its output is printed at the end. Sign-off's rtl check searches the registers'
-# invariants (merged registers, recoded states) for at most 30 minutes of wall-clock time, a bound that patience does
-# not scale, and when the time runs out it keeps no guess, so the registers that synthesis merged lose their partners
-# and the check fails. On unchanged files the search ran out beside the project checks and in a sign-off run alone at
-# 14 jobs on 15 cores, and finished in runs of the rtl check alone, so sign-off leaves half the machine idle.
+# Sign-off: the layout from a clean checkout, then the sign-off command beside the project's own checks. The checks
+# take four of THREADS (half of them below eight) and sign-off the rest; its output is printed when both are done.
 # SIGNOFF_ARGS passes more options to the sign-off command, for example --release for a release run. The command
 # refuses --release and --record together: the figures are recorded in a run of their own (make signoff-record).
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+CHECK_THREADS = $(shell echo $$(( $(THREADS) >= 8 ? 4 : ($(THREADS) + 1) / 2 )))
+SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) - $(CHECK_THREADS) > 0 ? $(THREADS) - $(CHECK_THREADS) : 1 )))
 signoff: gds feed-points views
 	@mkdir -p $(BUILD_DIR)/signoff; \
+	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+		> $(BUILD_DIR)/signoff/full.log 2>&1 & \
+	signoff_job=$$!; \
 	status=0; \
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \
-	signoff run signoff/wetzlar_otas.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff/full.log 2>&1 || status=1; \
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(CHECK_THREADS) bash scripts/project_checks.sh || status=1; \
+	wait $$signoff_job || status=1; \
 	cat $(BUILD_DIR)/signoff/full.log; \
 	exit $$status
 

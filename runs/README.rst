@@ -515,3 +515,16 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - r9's layout built again (every stage figure equal), then one unattended ``make signoff`` that rebuilt the
        views; 25 of 26 project checks passed, the rate switch at 14 ps the one failure; release run SIGNOFF FAIL, 28
        passed, only rtl with r9's first run's signature; not rerun (signoff_r10.rst)
+   * - r11a, r11b
+     - r10's build folder and files; ``make signoff`` at cf3693e and 62fb58b, sign-off alone after the project
+       checks at 14 and at 7 jobs
+     - release runs of sign-off
+     - +20.3
+     - 0
+     - +4.8 (FF)
+     - 0
+     - sign-off: fail (rtl)
+     - 19,045
+     - every layout stage and the views unchanged by content hash; 25 of 26 project checks passed each time, the
+       rate switch at 14 ps the one failure; both release runs SIGNOFF FAIL, 28 passed, only rtl with r10's
+       signature; listed as a fault of the command (signoff_r11.rst)
