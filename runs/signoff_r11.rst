@@ -83,13 +83,23 @@ The rtl check alone
 -------------------
 
 After r11b, ``signoff run signoff/wetzlar_otas.toml -D build=build --out <own folder> -j 4 --only rtl`` on r10's
-files, alone on the machine, started at 07:01 UTC.
+files, alone on the machine from 07:01 to 07:26 UTC, ended::
+
+    PASS  rtl          7 of 7 items passed, 1466 s
+            note: not a full proof: 156 of 64949 compare points rest on 20000 random cycles ...
+
+Its registers item reads "21149 of 21305 registers' next states proved equal to the RTL" and its random item "0
+differences from the RTL in 64 random runs of 20000 cycles", as r9's lone runs did. Its list of registers only in the
+RTL holds seven folded bits of the first ``[[retimed]]`` list, and no netlist register is without a partner. It
+began the coarse-synthesis reading 7 minutes after reading the RTL, where the release runs began it after 41 to 73
+minutes.
 
 Conclusion
 ----------
 
 Three release runs of r10's layout, one beside the project checks and two alone at 14 and 7 jobs, failed only the
-rtl check, each with the same signature; the same signature appeared in r6a, r8 and r9's first release run, and r9's
-second release run passed. The miss is listed in ``signoff/pending`` as a fault of the sign-off command, with the
-lone rtl check standing in. Release 1.2 (r9) stays the signed-off release; r10's views, with the n15 report stream
-and clk_core_out arcs and the early models, are not carried by a passing release run.
+rtl check, each with the same signature, and the check alone on the same files passed; the same signature appeared
+in r6a, r8 and r9's first release run, and r9's second release run passed. The miss is listed in
+``signoff/pending`` as a fault of the sign-off command, with the lone rtl check standing in. Release 1.2 (r9) stays
+the signed-off release; r10's views, with the n15 report stream and clk_core_out arcs and the early models, are not
+carried by a passing release run.
