@@ -60,7 +60,7 @@ MAX_WRAP_PHASE = 31
 CAPTURE_MARGIN = 40
 SWITCH_DOWN_SAMPLE = 64
 RECORD_MARGIN = 100
-WINDOW_MARGIN = 150
+WINDOW_MARGIN = 140
 FADE_DB = -10.0
 ENABLE_LATENCY = 4
 # Frame errors and corrections are exact integers in the block and here
@@ -109,6 +109,11 @@ CASES = [
          lmax=4, nid1=268, nid2=1, beams=[(0, 0.0, 15e3)], half_cycles=36864, period="half",
          frame_error=-5, snr_db=10.0, seed=18, rate_switch=True),
     # A cell of the same NID2 2 dB below the donor in window 2 halves the SSS ratio and leaves the DMRS ratio above 2
+    # The beam lies 150 samples into its windows, so its capture one period ahead would start before the window's
+    # tables come out, and each table captures it two periods ahead
+    dict(name="early_beam", title="a beam 150 samples into its windows, captured two periods ahead, 7.68 Msps",
+         spacing=16, pattern=0, lmax=4, nid1=85, nid2=0, beams=[(3, 0.0, 0.0)], half_cycles=11136, period="frame",
+         half_frames="first", frame_period=2, windows=6, first_peak=150, snr_db=20.0, seed=22),
     dict(name="interferer", title="a second cell of the same NID2 in one window, SSS ratio below K, 7.68 Msps",
          spacing=16, pattern=2, lmax=4, nid1=123, nid2=1, beams=[(0, 0.0, 0.0)], half_samples=1296, period="half",
          windows=3, first_peak=240, snr_db=14.0, interferer=dict(nid1=200, window=2, power_db=-2.0, seed=31),
@@ -323,15 +328,20 @@ def check_window_margins(case, truth, windows, times, count):
                                      f"from a window edge")
 
 
-def check_capture_margins(case, outcome):
+def check_capture_margins(case, outcome, config):
     """The tracker confirms a peak 64 samples after it, so a window's tables come out some 65 samples after the
-    window end, and a capture must start well after that."""
+    window end. A capture one period ahead must start well after that, and a beam captured two periods ahead must
+    have its first-period start well before it, so that the block and the model agree on the period."""
     for capture in outcome["captures"]:
-        window = next(w for w in outcome["windows"] if w["start"] <= capture["cap_time"] < w["end"])
-        margin = (capture["cap_time"] - window["start"]) // capture["spacing"]
-        if margin < CAPTURE_MARGIN + rx.TRACKER_HALF_SPAN:
+        first_period = capture["cap_time"] - (capture["periods"] - 1) * config.ssb_period
+        window = next(w for w in outcome["windows"] if w["start"] <= first_period < w["end"])
+        margin = (first_period - window["start"]) // capture["spacing"]
+        if capture["periods"] == 1 and margin < rx.TABLE_READY:
             raise ValueError(f"{case['name']}: capture of burst {capture['burst']} starts only {margin} samples "
                              f"into its window")
+        if capture["periods"] == 2 and margin >= CAPTURE_MARGIN:
+            raise ValueError(f"{case['name']}: capture of burst {capture['burst']} would start {margin} samples "
+                             f"into its window one period ahead, too close to the tables for a certain deferral")
 
 
 def enable_corrections(case, plan, config, outcome, times):
@@ -513,7 +523,7 @@ def build_case(case, replica, replica_source, acc_shift):
         raise ValueError(f"{case['name']}: the sequencer skipped {len(outcome['skipped'])} beams")
 
     check_window_margins(case, truth, outcome["windows"], times, count)
-    check_capture_margins(case, outcome)
+    check_capture_margins(case, outcome, config)
     if case.get("corr_from_window") is not None:
         enable_corrections(case, plan, config, outcome, times)
 

@@ -13,6 +13,11 @@ TIMELINE_FIRST_SPACING = 63
 CAPTURE_SAMPLES = 1280
 CAPTURE_LEAD = 127 + 8
 TRACKER_HALF_SPAN = 64
+# The model captures a beam two SSB periods ahead when its capture one period ahead would start less than this
+# many samples into its window. The tracker confirms a window's last peaks 65 samples after the window end, and the
+# block defers a beam whose start has passed when its table arrives, a few samples later; the case generator keeps
+# every first-period start out of the span from 40 samples to this bound, where the two could differ.
+TABLE_READY = 104
 TRACKER_EXCLUSION = 512
 TABLE_ENTRIES = 8
 SSS_GROUP = 8
@@ -247,8 +252,17 @@ def schedule_captures(windows, times, spacings, config):
         beams = sorted(tables[strongest], key=lambda entry: entry["time"])
         # every report of the window carries the strongest peak's power, not its own beam's
         window_power = max([entry["power"] for entry in beams], default=0)
+        # A beam whose capture one period ahead would start before the window's tables reach the sequencer is
+        # captured two periods ahead, after the table's other beams
+        plans = []
         for beam_number, entry in enumerate(beams):
-            predicted = entry["time"] + config.ssb_period
+            periods = 1
+            if entry["time"] + config.ssb_period - CAPTURE_LEAD * entry["spacing"] < \
+                    following["start"] + TABLE_READY * entry["spacing"]:
+                periods = 2
+            plans.append((periods, beam_number, entry))
+        for periods, beam_number, entry in sorted(plans, key=lambda plan: plan[0]):
+            predicted = entry["time"] + periods * config.ssb_period
             cap_time = predicted - CAPTURE_LEAD * entry["spacing"]
             first = int(np.searchsorted(times, cap_time))
             if first + CAPTURE_SAMPLES > count:
@@ -262,7 +276,8 @@ def schedule_captures(windows, times, spacings, config):
             record_time = end_time + config.record_samples * entry["spacing"]
             buffer_free[free[0]] = release
             last_end = end_time
-            captures.append({"burst": following["burst"], "segment": following["segment"], "nid2": strongest,
+            captures.append({"burst": following["burst"] + periods - 1, "segment": following["segment"],
+                             "nid2": strongest, "periods": periods, "measured_time": entry["time"],
                              "f_idx": entry["f_idx"], "peak_time": predicted, "cap_time": cap_time,
                              "first_sample": first, "end_time": end_time, "record_time": record_time,
                              "beam": beam_number, "spacing": int(spacings[first]), "power": window_power})
@@ -465,10 +480,10 @@ class TimingLoop:
                 enabled = value
         return enabled
 
-    def record(self, time, boundary, peak_time):
-        """A record arriving at time, with its donor frame boundary and predicted peak time; None if ignored."""
+    def record(self, time, boundary, measured_time):
+        """A record arriving at time, with its donor frame boundary and measured peak time; None if ignored."""
         self.advance(time)
-        phase = self.steering_phase(peak_time - self.config.ssb_period)
+        phase = self.steering_phase(measured_time)
         if phase is None:
             return None, None
         self.frames_without_record = 0
@@ -516,7 +531,8 @@ def run_loop(outcome, config, first_wrap, end_time):
     for capture, result in pairs:
         if not capture["stored"]:
             continue
-        error, _ = loop.record(capture["record_time"], frame_boundary(capture, result, config), capture["peak_time"])
+        error, _ = loop.record(capture["record_time"], frame_boundary(capture, result, config),
+                               capture["measured_time"])
         capture["frame_error"] = error
     loop.advance(end_time)
     return loop

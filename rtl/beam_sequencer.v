@@ -3,7 +3,9 @@
 // strongest entry becomes the beam table, sorted into time order. A plan step
 // then picks the beams whose capture windows do not overlap, beams starved in
 // the previous window first, and the run step starts each capture on the pass
-// sample just ahead of its start time when a capture buffer is free.
+// sample just ahead of its start time when a capture buffer is free. A beam
+// whose start one period ahead has passed before the table arrived is captured
+// two periods ahead, in a second run pass after the others.
 module beam_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -33,6 +35,7 @@ module beam_sequencer (
     output reg  [31:0] cap_power,
     output reg  [7:0]  cap_burst,
     output reg  [2:0]  cap_beam,
+    output reg         cap_late,
 
     output reg  [7:0]  burst_number
 );
@@ -55,6 +58,7 @@ module beam_sequencer (
     localparam [2:0] RUN_WAIT     = 3'd3;
     localparam [2:0] RUN_MARGIN   = 3'd4;
     localparam [2:0] RUN_CHECK    = 3'd5;
+    localparam [2:0] RUN_ADVANCE  = 3'd6;
 
     reg  [2:0]  state;
 
@@ -72,6 +76,7 @@ module beam_sequencer (
     reg  [7:0]  beam_accepted;
     reg  [7:0]  beam_issued;
     reg  [7:0]  beam_starved;
+    reg  [7:0]  beam_late;
 
     // Window constants
     reg         pass_slow;
@@ -133,6 +138,8 @@ module beam_sequencer (
     // Run step
     reg  [2:0]  run_phase;
     reg  [3:0]  run_rank;
+    reg         run_late;
+    reg         run_advanced;
     reg  [31:0] run_time;
     reg  [31:0] run_start;
     reg  [31:0] run_peak;
@@ -328,6 +335,7 @@ module beam_sequencer (
             beam_accepted <= 8'd0;
             beam_issued   <= 8'd0;
             beam_starved  <= 8'd0;
+            beam_late     <= 8'd0;
             table_slow    <= 1'b0;
             choose_index  <= 2'd0;
             best_found    <= 1'b0;
@@ -348,6 +356,8 @@ module beam_sequencer (
             plan_overlap  <= 1'b0;
             run_phase     <= RUN_LOAD;
             run_rank      <= 4'd0;
+            run_late      <= 1'b0;
+            run_advanced  <= 1'b0;
             next_buffer   <= 1'b0;
             cap_start     <= 1'b0;
             cap_buffer    <= 1'b0;
@@ -355,6 +365,7 @@ module beam_sequencer (
             cap_freq      <= 3'd0;
             cap_burst     <= 8'd0;
             cap_beam      <= 3'd0;
+            cap_late      <= 1'b0;
         end else begin
             cap_start <= 1'b0;
 
@@ -365,6 +376,7 @@ module beam_sequencer (
                 end
                 beam_count  <= 4'd0;
                 beam_issued <= 8'd0;
+                beam_late   <= 8'd0;
             end
 
             if (table_event && peak_last) begin
@@ -487,6 +499,7 @@ module beam_sequencer (
                                         state     <= STATE_RUN;
                                         run_phase <= RUN_LOAD;
                                         run_rank  <= 4'd0;
+                                        run_late  <= 1'b0;
                                     end else begin
                                         plan_pass <= 1'b1;
                                     end
@@ -497,15 +510,24 @@ module beam_sequencer (
 
                     STATE_RUN: begin
                         case (run_phase)
+                            // The first pass serves the accepted ranks one period ahead, the second pass
+                            // the ranks that the first found passed, two periods ahead
                             RUN_LOAD: begin
                                 if (run_rank >= beam_count) begin
-                                    state <= STATE_IDLE;
-                                end else if (!beam_accepted[run_rank[2:0]]) begin
+                                    if (!run_late && (beam_late != 8'd0)) begin
+                                        run_late <= 1'b1;
+                                        run_rank <= 4'd0;
+                                    end else begin
+                                        state <= STATE_IDLE;
+                                    end
+                                end else if (!beam_accepted[run_rank[2:0]] ||
+                                             (run_late && !beam_late[run_rank[2:0]])) begin
                                     run_rank <= run_rank + 4'd1;
                                 end else begin
-                                    run_time  <= beam_time[run_rank[2:0]];
-                                    run_freq  <= beam_freq[run_rank[2:0]];
-                                    run_phase <= RUN_SUM;
+                                    run_time     <= beam_time[run_rank[2:0]];
+                                    run_freq     <= beam_freq[run_rank[2:0]];
+                                    run_advanced <= 1'b0;
+                                    run_phase    <= RUN_SUM;
                                 end
                             end
                             // Capture start and predicted peak, low halves first
@@ -519,7 +541,13 @@ module beam_sequencer (
                                 run_start[31:16] <= run_time[31:16] + start_offset[31:16] +
                                                     {15'd0, run_start_carry};
                                 run_peak[31:16]  <= run_time[31:16] + period[31:16] + {15'd0, run_peak_carry};
-                                run_phase        <= RUN_WAIT;
+                                run_phase        <= (run_late && !run_advanced) ? RUN_ADVANCE : RUN_WAIT;
+                            end
+                            // Second pass: the entry time moves one period ahead and the sums are formed again
+                            RUN_ADVANCE: begin
+                                run_time     <= run_peak;
+                                run_advanced <= 1'b1;
+                                run_phase    <= RUN_SUM;
                             end
                             // The upper half of the pass time is held, as the next pass sample may replace it
                             RUN_WAIT: begin
@@ -536,7 +564,10 @@ module beam_sequencer (
                             end
                             default: begin
                                 if (run_margin[31] || run_margin == 32'd0) begin
-                                    // Start already passed: skipped
+                                    // Start already passed: left to the second pass, or skipped in it
+                                    if (!run_late) begin
+                                        beam_late[run_rank[2:0]] <= 1'b1;
+                                    end
                                     run_rank  <= run_rank + 4'd1;
                                     run_phase <= RUN_LOAD;
                                 end else if (run_margin <= issue_lead) begin
@@ -549,8 +580,9 @@ module beam_sequencer (
                                         cap_power     <= best_power;
                                         cap_nid2      <= beam_nid2;
                                         cap_freq      <= run_freq;
-                                        cap_burst     <= burst_number;
+                                        cap_burst     <= burst_number + {7'd0, run_late};
                                         cap_beam      <= run_rank[2:0];
+                                        cap_late      <= run_late;
                                         beam_issued[run_rank[2:0]] <= 1'b1;
                                     end
                                     run_rank  <= run_rank + 4'd1;

@@ -21,6 +21,7 @@ module ssb_capture (
     input  wire [31:0] cap_power,
     input  wire [7:0]  cap_burst,
     input  wire [2:0]  cap_beam,
+    input  wire        cap_late,
     output wire [1:0]  buffer_busy,
 
     output reg         capture_done,
@@ -32,6 +33,7 @@ module ssb_capture (
     output reg  [31:0] capture_power,
     output reg  [7:0]  capture_burst,
     output reg  [2:0]  capture_beam,
+    output reg         capture_late,
 
     input  wire        cap_rd_en,
     input  wire        cap_rd_buffer,
@@ -85,6 +87,8 @@ module ssb_capture (
     reg  [31:0] power1;
     reg  [7:0]  burst0;
     reg  [7:0]  burst1;
+    reg         late0;
+    reg         late1;
     reg  [2:0]  beam0;
     reg  [2:0]  beam1;
 
@@ -255,6 +259,7 @@ module ssb_capture (
             peak_time0 <= cap_peak_time;
             power0 <= cap_power;
             burst0 <= cap_burst;
+            late0 <= cap_late;
             beam0 <= cap_beam;
         end
         if (write_now0 && (count0 == 11'd0)) begin
@@ -267,6 +272,7 @@ module ssb_capture (
             peak_time1 <= cap_peak_time;
             power1 <= cap_power;
             burst1 <= cap_burst;
+            late1 <= cap_late;
             beam1 <= cap_beam;
         end
         if (write_now1 && (count1 == 11'd0)) begin
@@ -295,6 +301,7 @@ module ssb_capture (
             capture_peak_time <= peak_time0;
             capture_power <= power0;
             capture_burst <= burst0;
+            capture_late <= late0;
             capture_beam <= beam0;
         end else if (issue1) begin
             capture_buffer <= 1'b1;
@@ -304,6 +311,7 @@ module ssb_capture (
             capture_peak_time <= peak_time1;
             capture_power <= power1;
             capture_burst <= burst1;
+            capture_late <= late1;
             capture_beam <= beam1;
         end
     end

@@ -21,6 +21,7 @@ module ssb_fft #(
     input  wire [31:0] capture_peak_time,
     input  wire [31:0] capture_power,
     input  wire [7:0]  capture_burst,
+    input  wire        capture_late,
 
     output reg         cap_rd_en,
     output reg         cap_rd_buffer,
@@ -43,6 +44,7 @@ module ssb_fft #(
     output reg  [15:0] ssb_quality,
     output reg         ssb_stored,
     output reg  [7:0]  ssb_burst,
+    output reg         ssb_late,
 
     output reg         pbch_valid,
     input  wire        pbch_ready,
@@ -137,6 +139,8 @@ module ssb_fft #(
     reg  [31:0]  power_1;
     reg  [7:0]   burst_0;
     reg  [7:0]   burst_1;
+    reg          late_0;
+    reg          late_1;
     reg          job_lmax8;
     reg  [1:0]   job_ratio_shift;
 
@@ -146,6 +150,7 @@ module ssb_fft #(
     wire [31:0]  job_peak_time;
     wire [31:0]  job_power;
     wire [7:0]   job_burst;
+    wire         job_late;
     wire         start_job;
     wire         pick;
 
@@ -377,6 +382,7 @@ module ssb_fft #(
     assign job_peak_time = job_buffer ? peak_time_1 : peak_time_0;
     assign job_power = job_buffer ? power_1 : power_0;
     assign job_burst = job_buffer ? burst_1 : burst_0;
+    assign job_late = job_buffer ? late_1 : late_0;
     assign start_job = (state == STATE_IDLE) && (pending != 2'b00);
     assign pick = (pending == 2'b11) ? older : pending[1];
 
@@ -413,6 +419,7 @@ module ssb_fft #(
             peak_time_0 <= capture_peak_time;
             power_0 <= capture_power;
             burst_0 <= capture_burst;
+            late_0 <= capture_late;
         end
         if (capture_done && capture_buffer) begin
             nid2_1 <= capture_nid2;
@@ -421,6 +428,7 @@ module ssb_fft #(
             peak_time_1 <= capture_peak_time;
             power_1 <= capture_power;
             burst_1 <= capture_burst;
+            late_1 <= capture_late;
         end
         if (start_job) begin
             job_lmax8 <= (lmax != 2'd0);
@@ -1268,6 +1276,7 @@ module ssb_fft #(
             ssb_quality <= (margin_high[13:9] != 5'd0) ? 16'hFFFF : {margin_high[8:0], margin_low[14:8]};
             ssb_stored <= sss_pass && ratio_pass;
             ssb_burst <= job_burst;
+            ssb_late <= job_late;
         end
     end
 

@@ -38,6 +38,7 @@ module timing_loop (
     input  wire [31:0] ssb_peak_time,
     input  wire [15:0] ssb_quality,
     input  wire [7:0]  ssb_burst,
+    input  wire        ssb_late,
     input  wire        ssb_stored,
 
     output reg         corr_request,
@@ -179,6 +180,8 @@ module timing_loop (
     // Record intake pipeline
     reg  [4:0]  intake_valid;
     reg  [31:0] intake_peak;
+    reg         intake_late;
+    wire [31:0] intake_back;
     reg  [2:0]  intake_index;
     reg         intake_accepted;
     reg         intake_half_frame;
@@ -527,6 +530,7 @@ module timing_loop (
     end
 
     assign intake_offset = intake_rate ? {intake_span, 5'd0} : {1'b0, intake_span, 4'd0};
+    assign intake_back   = intake_late ? {period_length[30:0], 1'b0} : period_length;
 
     always @(posedge clk) begin
         if (ssb_valid) begin
@@ -538,16 +542,17 @@ module timing_loop (
             intake_rate       <= ssb_rate;
             intake_quality    <= ssb_quality;
             intake_burst      <= ssb_burst;
+            intake_late       <= ssb_late;
             intake_pattern    <= pattern;
         end
 
-        // Measured peak, one SSB period before the predicted one
+        // Measured peak, one SSB period before the predicted one, or two for a capture two periods ahead
         if (intake_valid[0]) begin
             {intake_measured_borrow, intake_measured[15:0]} <= {1'b0, intake_peak[15:0]} -
-                                                               {1'b0, period_length[15:0]};
+                                                               {1'b0, intake_back[15:0]};
         end
         if (intake_valid[1]) begin
-            intake_measured[31:16] <= intake_peak[31:16] - period_length[31:16] -
+            intake_measured[31:16] <= intake_peak[31:16] - intake_back[31:16] -
                                       {15'd0, intake_measured_borrow};
         end
 

@@ -206,6 +206,7 @@ module wetzlar_otas #(
     wire [31:0] cap_peak_time;
     wire [7:0]  cap_burst;
     wire [2:0]  cap_beam;
+    wire        cap_late;
     wire [31:0] cap_power;
     wire [1:0]  buffer_busy;
     wire [7:0]  burst_number;
@@ -234,6 +235,7 @@ module wetzlar_otas #(
         .cap_power      (cap_power),
         .cap_burst      (cap_burst),
         .cap_beam       (cap_beam),
+        .cap_late       (cap_late),
         .burst_number   (burst_number)
     );
 
@@ -245,6 +247,7 @@ module wetzlar_otas #(
     wire        capture_rate;
     wire [31:0] capture_peak_time;
     wire [7:0]  capture_burst;
+    wire        capture_late;
     wire [31:0] capture_power;
     /* verilator lint_off UNUSEDSIGNAL */
     // Integration: the capture's beam number has no reader yet
@@ -271,6 +274,7 @@ module wetzlar_otas #(
         .cap_peak_time     (cap_peak_time),
         .cap_burst         (cap_burst),
         .cap_beam          (cap_beam),
+        .cap_late          (cap_late),
         .cap_power         (cap_power),
         .buffer_busy       (buffer_busy),
         .capture_done      (capture_done),
@@ -282,6 +286,7 @@ module wetzlar_otas #(
         .capture_burst     (capture_burst),
         .capture_power     (capture_power),
         .capture_beam      (capture_beam),
+        .capture_late      (capture_late),
         .cap_rd_en         (cap_rd_en),
         .cap_rd_buffer     (cap_rd_buffer),
         .cap_rd_addr       (cap_rd_addr),
@@ -305,6 +310,7 @@ module wetzlar_otas #(
     wire [15:0] ssb_quality;
     wire        ssb_stored;
     wire [7:0]  ssb_burst;
+    wire        ssb_late;
     wire        pbch_valid;
     wire        pbch_ready;
     wire [63:0] pbch_data;
@@ -324,6 +330,7 @@ module wetzlar_otas #(
         .capture_rate      (capture_rate),
         .capture_peak_time (capture_peak_time),
         .capture_burst     (capture_burst),
+        .capture_late      (capture_late),
         .capture_power     (capture_power),
         .cap_rd_en         (cap_rd_en),
         .cap_rd_buffer     (cap_rd_buffer),
@@ -345,6 +352,7 @@ module wetzlar_otas #(
         .ssb_quality       (ssb_quality),
         .ssb_stored        (ssb_stored),
         .ssb_burst         (ssb_burst),
+        .ssb_late          (ssb_late),
         .pbch_valid        (pbch_valid),
         .pbch_ready        (pbch_ready),
         .pbch_data         (pbch_data),
@@ -396,6 +404,7 @@ module wetzlar_otas #(
         .ssb_peak_time       (ssb_peak_time),
         .ssb_quality         (ssb_quality),
         .ssb_burst           (ssb_burst),
+        .ssb_late            (ssb_late),
         .ssb_stored          (ssb_stored),
         .corr_request        (corr_request),
         .corr_frame          (corr_frame),

@@ -267,3 +267,9 @@ plusargs = ["+test=fade"]
 top = "register_tb"
 files = ["tb/register_tb.v"]
 plusargs = ["+test=registers"]
+
+# A beam 150 samples into its windows, captured two SSB periods ahead (WETZLAR-OTAS testbench, section Runs)
+[[extra_bench]]
+top = "wetzlar_otas_tb"
+files = ["tb/wetzlar_otas_tb.v"]
+plusargs = ["+test=early_beam"]

@@ -51,7 +51,8 @@ if ! sh scripts/cell_models.sh "$work/cells" > "$work/cells.log" 2>&1; then
     record cells 1
 fi
 
-for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb report_stream_tb clock_gen_tb timing_loop_tb; do
+for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb beam_sequencer_late_tb report_stream_tb clock_gen_tb \
+    timing_loop_tb; do
     extra=()
     [ "$bench" = clock_gen_tb ] && extra=("$work"/cells/*.v)
     if ! build "$bench" "${extra[@]}" > "$work/$bench.build.log" 2>&1; then

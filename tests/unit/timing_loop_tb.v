@@ -80,7 +80,7 @@ module timing_loop_tb;
         .pass_frame_start (pass_frame_start), .pass_wrap_phase (pass_wrap_phase),
         .ssb_valid (ssb_valid), .ssb_index (ssb_index), .ssb_half_frame (ssb_half_frame),
         .ssb_hf_known (ssb_hf_known), .ssb_rate (ssb_rate), .ssb_peak_time (ssb_peak_time),
-        .ssb_quality (ssb_quality), .ssb_burst (ssb_burst), .ssb_stored (ssb_stored),
+        .ssb_quality (ssb_quality), .ssb_burst (ssb_burst), .ssb_late (1'b0), .ssb_stored (ssb_stored),
         .corr_request (corr_request), .corr_frame (corr_frame), .corr_osc (corr_osc), .corr_busy (corr_busy),
         .corr_report_valid (corr_report_valid), .corr_report_ready (corr_report_ready),
         .corr_report_state (corr_report_state), .corr_report_osc (corr_report_osc),
