@@ -18,6 +18,9 @@ TRACKER_HALF_SPAN = 64
 # block defers a beam whose start has passed when its table arrives, a few samples later; the case generator keeps
 # every first-period start out of the span from 40 samples to this bound, where the two could differ.
 TABLE_READY = 104
+# The block takes a predicted peak within this many cycles of the previous table's last capture two periods ahead
+# for the same SSB
+GUARD_CYCLES = 8192
 TRACKER_EXCLUSION = 512
 TABLE_ENTRIES = 8
 SSS_GROUP = 8
@@ -243,22 +246,29 @@ def schedule_captures(windows, times, spacings, config):
     buffer_free = [0, 0]
     last_end = -1
     count = len(times)
+    # predicted peak of the last capture two periods ahead of the previous table
+    guard = None
     for position, window in enumerate(windows[:-1]):
         following = windows[position + 1]
         if following["segment"] != window["segment"] or not window["closed"]:
+            guard = None
             continue
+        previous_guard, guard = guard, None
         tables = window["tables"]
         strongest = max(range(3), key=lambda nid2: max([e["power"] for e in tables[nid2]], default=-1))
         beams = sorted(tables[strongest], key=lambda entry: entry["time"])
         # every report of the window carries the strongest peak's power, not its own beam's
         window_power = max([entry["power"] for entry in beams], default=0)
-        # A beam whose capture one period ahead would start before the window's tables reach the sequencer is
-        # captured two periods ahead, after the table's other beams
+        # A beam whose capture one period ahead would start before the window's tables reach the sequencer, or
+        # whose SSB one period ahead the previous table captured two periods ahead, is captured two periods ahead,
+        # after the table's other beams
         plans = []
         for beam_number, entry in enumerate(beams):
             periods = 1
             if entry["time"] + config.ssb_period - CAPTURE_LEAD * entry["spacing"] < \
                     following["start"] + TABLE_READY * entry["spacing"]:
+                periods = 2
+            if previous_guard is not None and abs(entry["time"] + config.ssb_period - previous_guard) < GUARD_CYCLES:
                 periods = 2
             plans.append((periods, beam_number, entry))
         for periods, beam_number, entry in sorted(plans, key=lambda plan: plan[0]):
@@ -276,6 +286,8 @@ def schedule_captures(windows, times, spacings, config):
             record_time = end_time + config.record_samples * entry["spacing"]
             buffer_free[free[0]] = release
             last_end = end_time
+            if periods == 2:
+                guard = predicted
             captures.append({"burst": following["burst"] + periods - 1, "segment": following["segment"],
                              "nid2": strongest, "periods": periods, "measured_time": entry["time"],
                              "f_idx": entry["f_idx"], "peak_time": predicted, "cap_time": cap_time,

@@ -5,7 +5,9 @@
 // the previous window first, and the run step starts each capture on the pass
 // sample just ahead of its start time when a capture buffer is free. A beam
 // whose start one period ahead has passed before the table arrived is captured
-// two periods ahead, in a second run pass after the others.
+// two periods ahead, in a second run pass after the others. The next table
+// then takes the same beam two periods ahead too, so that no SSB is captured
+// twice and none is left out.
 module beam_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -140,6 +142,15 @@ module beam_sequencer (
     reg  [3:0]  run_rank;
     reg         run_late;
     reg         run_advanced;
+    reg  [31:0] run_repeat;
+    reg         run_repeat_borrow;
+    wire        run_repeat_near;
+
+    // Predicted peak of the last capture two periods ahead, kept for the table after the one that issued it
+    reg         late_issued;
+    reg  [31:0] late_peak;
+    reg         guard_valid;
+    reg  [31:0] guard_peak;
     reg  [31:0] run_time;
     reg  [31:0] run_start;
     reg  [31:0] run_peak;
@@ -209,6 +220,10 @@ module beam_sequencer (
 
     assign plan_eligible  = ({1'b0, plan_rank} < beam_count) && !beam_accepted[plan_rank] &&
                             (beam_starved[plan_rank] != plan_pass);
+
+    // The same SSB as the guarded capture: its predicted peak within 2^13 cycles, less than the 512 samples that
+    // keep two entries of a table apart
+    assign run_repeat_near = (run_repeat[31:13] == 19'h00000) || (run_repeat[31:13] == 19'h7FFFF);
 
     assign preferred_free = !buffer_busy[next_buffer];
     assign other_free     = !buffer_busy[!next_buffer];
@@ -358,6 +373,8 @@ module beam_sequencer (
             run_rank      <= 4'd0;
             run_late      <= 1'b0;
             run_advanced  <= 1'b0;
+            late_issued   <= 1'b0;
+            guard_valid   <= 1'b0;
             next_buffer   <= 1'b0;
             cap_start     <= 1'b0;
             cap_buffer    <= 1'b0;
@@ -377,6 +394,10 @@ module beam_sequencer (
                 beam_count  <= 4'd0;
                 beam_issued <= 8'd0;
                 beam_late   <= 8'd0;
+                // A capture two periods ahead lies in the window that this table predicts
+                guard_valid <= late_issued;
+                guard_peak  <= late_peak;
+                late_issued <= 1'b0;
             end
 
             if (table_event && peak_last) begin
@@ -557,14 +578,20 @@ module beam_sequencer (
                                     run_pass_high <= pass_latched[31:16];
                                     run_phase     <= RUN_MARGIN;
                                 end
+                                {run_repeat_borrow, run_repeat[15:0]} <= {1'b0, run_peak[15:0]} -
+                                                                         {1'b0, guard_peak[15:0]};
                             end
                             RUN_MARGIN: begin
                                 run_margin[31:16] <= run_start[31:16] - run_pass_high - {15'd0, run_margin_borrow};
+                                run_repeat[31:16] <= run_peak[31:16] - guard_peak[31:16] -
+                                                     {15'd0, run_repeat_borrow};
                                 run_phase         <= RUN_CHECK;
                             end
                             default: begin
-                                if (run_margin[31] || run_margin == 32'd0) begin
-                                    // Start already passed: left to the second pass, or skipped in it
+                                if (run_margin[31] || run_margin == 32'd0 ||
+                                    (!run_late && guard_valid && run_repeat_near)) begin
+                                    // Start already passed, or the SSB captured already by the previous table two
+                                    // periods ahead: left to the second pass, or skipped in it
                                     if (!run_late) begin
                                         beam_late[run_rank[2:0]] <= 1'b1;
                                     end
@@ -583,6 +610,10 @@ module beam_sequencer (
                                         cap_burst     <= burst_number + {7'd0, run_late};
                                         cap_beam      <= run_rank[2:0];
                                         cap_late      <= run_late;
+                                        if (run_late) begin
+                                            late_issued <= 1'b1;
+                                            late_peak   <= run_peak;
+                                        end
                                         beam_issued[run_rank[2:0]] <= 1'b1;
                                     end
                                     run_rank  <= run_rank + 4'd1;

@@ -1,16 +1,15 @@
 // Unit testbench for beam_sequencer: beams near the start of their window, whose capture one period ahead starts
 // before the window's table arrives, are captured two periods ahead, after the other beams of the table.
 // Tables come 65 samples after each window end, as the peak tracker emits them. Two beams per window: one at
-// +OFFSET samples (a plusarg, default 150) and one at +1,600 samples, which is served one period ahead. The
-// table of a window reaches the sequencer about 68 samples into the next window, so a beam up to 195 samples into
+// +OFFSET samples (a plusarg, default 150) and one at +1,600 samples, which is served one period ahead, with
+// +spacing=16 (n30, default) or 32 (n15) clk_dfe cycles per sample. The
+// table of a window reaches the sequencer about 67 samples into the next window, so a beam up to 195 samples into
 // its window must be captured two periods ahead and a beam from 216 samples on one period ahead; in between
-// either is right, as long as the beam is captured.
+// either is right, as long as the beam is captured. +wobble=N moves the beam N samples later in odd windows, so
+// that it can straddle the two, and no SSB may then be captured twice.
 `timescale 1ns/1ps
 module beam_sequencer_late_tb;
 
-    localparam PERIOD  = 44536;
-    localparam SPACING = 16;
-    localparam STROBE  = 16;
     localparam WINDOWS = 6;
     localparam OTHER_BEAM = 1600;
 
@@ -19,7 +18,7 @@ module beam_sequencer_late_tb;
     reg rst_n = 1'b0;
 
     reg         enable = 1'b0;
-    reg  [31:0] ssb_period = PERIOD;
+    reg  [31:0] ssb_period = 32'd44536;
     reg         peak_out_valid = 1'b0;
     reg  [1:0]  peak_out_nid2 = 2'd0;
     reg  [31:0] peak_out_time = 32'd0;
@@ -28,7 +27,7 @@ module beam_sequencer_late_tb;
     reg         peak_out_last = 1'b0;
     reg         pass_strobe = 1'b0;
     reg  [31:0] pass_time = 32'd0;
-    reg  [5:0]  pass_spacing = SPACING;
+    reg  [5:0]  pass_spacing = 6'd16;
     reg  [1:0]  buffer_busy = 2'b00;
     wire        cap_start;
     wire        cap_buffer;
@@ -54,6 +53,15 @@ module beam_sequencer_late_tb;
     );
 
     integer offset;
+    integer wobble;
+    integer window_offset;
+    integer table_window;
+    integer peaks [0:63];
+    integer peak_count = 0;
+    integer k;
+    integer SPACING;
+    integer STROBE;
+    integer PERIOD;
     integer window;
     integer window_start;
     integer table_due;
@@ -68,18 +76,30 @@ module beam_sequencer_late_tb;
         if (!$value$plusargs("offset=%d", offset)) begin
             offset = 150;
         end
+        if (!$value$plusargs("wobble=%d", wobble)) begin
+            wobble = 0;
+        end
+        if (!$value$plusargs("spacing=%d", SPACING)) begin
+            SPACING = 16;
+        end
+        pass_spacing = SPACING;
+        // The core runs 128 cycles per sample in n30 and 256 in n15; the period is 2,783.5 samples in both
+        STROBE = 8 * SPACING;
+        PERIOD = 44536 * SPACING / 16;
+        ssb_period = PERIOD;
         first_start = 1000;
     end
 
     // One table: the beam near the window start and the later one, both NID2 0
     task emit_table;
         input integer start;
+        input integer number;
         begin
             @(posedge clk);
             peak_out_valid <= 1'b1;
             peak_out_last  <= 1'b0;
             peak_out_nid2  <= 2'd0;
-            peak_out_time  <= start + offset * SPACING;
+            peak_out_time  <= start + (offset + (number % 2) * wobble) * SPACING;
             peak_out_power <= 32'd5000;
             peak_out_freq  <= 3'd2;
             @(posedge clk);
@@ -102,6 +122,7 @@ module beam_sequencer_late_tb;
         window_start = first_start;
         pass_time = window_start;
         table_due = -1;
+        table_window = 0;
         for (window = 0; window <= WINDOWS; window = window + 1) begin
             while (pass_time < window_start + PERIOD) begin
                 repeat (STROBE - 1) @(posedge clk);
@@ -110,12 +131,13 @@ module beam_sequencer_late_tb;
                 @(posedge clk);
                 pass_strobe <= 1'b0;
                 if (table_due >= 0 && pass_time >= table_due + PERIOD + 65 * SPACING) begin
-                    emit_table(table_due);
+                    emit_table(table_due, table_window);
                     table_due = -1;
                 end
             end
             if (window < WINDOWS) begin
                 table_due = window_start;
+                table_window = window;
             end
             window_start = window_start + PERIOD;
         end
@@ -139,10 +161,21 @@ module beam_sequencer_late_tb;
         if (cap_start) begin
             $display("burst %0d: capture beam %0d start %0d peak %0d (pass %0d) late %0d",
                      cap_burst, cap_beam, cap_time, cap_peak_time, pass_time, cap_late);
-            expected_late = (cap_beam == 0) && (offset <= 195);
+            window_offset = offset + ((cap_burst - 1 - cap_late) % 2) * wobble;
+            expected_late = (cap_beam == 0) && (window_offset <= 195);
             peak = first_start + (cap_burst - 1 - cap_late) * PERIOD +
-                   (cap_beam == 0 ? offset : OTHER_BEAM) * SPACING + (1 + cap_late) * PERIOD;
-            if (cap_late != expected_late && !(cap_beam == 0 && offset > 195 && offset < 216)) begin
+                   (cap_beam == 0 ? window_offset : OTHER_BEAM) * SPACING + (1 + cap_late) * PERIOD;
+            for (k = 0; k < peak_count; k = k + 1) begin
+                if (peaks[k] == peak) begin
+                    $display("ERROR: the SSB at %0d is captured a second time", peak);
+                    errors = errors + 1;
+                end
+            end
+            if (peak_count < 64) begin
+                peaks[peak_count] = peak;
+                peak_count = peak_count + 1;
+            end
+            if (cap_late != expected_late && !(cap_beam == 0 && window_offset > 195 && window_offset < 216)) begin
                 $display("ERROR: capture two periods ahead is %0d, expected %0d", cap_late, expected_late);
                 errors = errors + 1;
             end
