@@ -181,10 +181,16 @@ was larger. We accept this as a known approximation.
 
 The beam sequencer takes the NID2 with the strongest entry and its entries (up to eight beams) as the beam table. It
 predicts each beam's next peak at time + SSB_PERIOD and starts a capture at the predicted peak minus (127 + 8) x
-spacing, because the PSS useful part begins 127 samples before the peak and we keep 8 samples of guard. A capture
-holds 1,280 samples. The two buffers alternate. A beam is skipped in a window when no buffer is free at its start or
-when it overlaps the previous capture, and skipped beams are served first in later windows. Overlap does occur, for
-example in case B, where the SSBs of index 0 and 1 start 4 symbols (1,096 samples) apart, closer than one capture.
+spacing, because the PSS useful part begins 127 samples before the peak and we keep 8 samples of guard. A window's
+tables come out 65 samples after its end, once the tracker has confirmed its last peaks, so for a beam less than
+about 200 samples into its window that start has passed before the table that schedules it exists. Such a beam is
+predicted at time + 2 x SSB_PERIOD instead and served after the table's other beams, so a beam kept in a window's
+table is captured wherever it lies in the window. The next table takes the same beam two periods ahead too, since
+its SSB one period ahead is the one already captured, so a beam whose position moves by a sample around the boundary
+is captured once in every window. A capture holds 1,280 samples. The two buffers alternate. A beam is skipped in a
+window when no buffer is free at its start or when it overlaps the previous capture, and skipped beams are served
+first in later windows. Overlap does occur, for example in case B, where the SSBs of index 0 and 1 start 4 symbols
+(1,096 samples) apart, closer than one capture.
 
 The capture unit writes sample j of a window (0 to 1,279) into macro j/256 at address j mod 256. It starts with the
 first broadcast sample whose time is at or after the capture time, and a buffer stays busy until the FFT releases it.
@@ -316,7 +322,8 @@ Four rules keep the history consistent. Each of them answers a failing case of t
 * The fit removes the loop's own oscillator steering. The oscillator that the loop steers also clocks clk_dfe, so the
   timeline runs at the steered rate. phi is the phase that our steering has added, taken with the opposite sign (the
   integral of -osc_corr x 10^-9 over the timeline, each correction counted from the wrap at which it takes effect).
-  Each record takes phi at the time its peak was measured, which is its report's peak time minus SSB_PERIOD, so that
+  Each record takes phi at the time its peak was measured, which is its report's peak time minus SSB_PERIOD (minus
+  two for a capture two periods ahead, which the beam sequencer marks and the capture carries), so that
   x is on the free-running oscillator's time. Steering added after that time only moves the capture that the beam
   sequencer predicted, not the donor, and a phase taken later, at the record's arrival or its last wrap, steps with
   every change of osc_corr and is read as drift. For example, -100 ppb held for one frame of 1,228,800 cycles adds
@@ -325,9 +332,9 @@ Four rules keep the history consistent. Each of them answers a failing case of t
   move only the frame timer and never the timeline.
 * The SSB pattern is configured, not detected. CONTROL.PATTERN (case A, B or C) is read wherever an SSB index is
   turned into a symbol position, in the timing loop and in the reference model. The beam sequencer needs no pattern,
-  because it predicts each beam from that beam's own peak one SSB period earlier. At 30 kHz the PSS, SSS and DMRS
-  cannot tell case B from case C, and reading one as the other puts SSB index 0 at symbol 2 instead of 4, a frame
-  error of two symbols (8,768 clk_dfe cycles).
+  because it predicts each beam from that beam's own peak one or two SSB periods earlier. At 30 kHz the PSS, SSS and
+  DMRS cannot tell case B from case C, and reading one as the other puts SSB index 0 at symbol 2 instead of 4, a
+  frame error of two symbols (8,768 clk_dfe cycles).
 * Lmax 8 records wait for the half-frame bit in a queue of eight. The HALF_FRAME write carries the burst number, and
   it resolves only the waiting records of that burst. A record still waiting when window burst + HF_TIMEOUT ends is
   discarded and counted in HF_DISCARDS, so a missing write never blocks later records. The outcomes of writes that

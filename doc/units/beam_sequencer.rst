@@ -4,8 +4,11 @@ Beam sequencer
 The beam sequencer (``beam_sequencer``) decides which SSBs are captured. At the end of every search window the
 peak tracker hands over its tables. The sequencer keeps the beams of the strongest NID2 as the beam table,
 predicts each beam one SSB period ahead and starts a capture just before each predicted SSB, as long as a
-capture buffer is free and the capture does not overlap another one. Beams that miss out in one window are
-served first in the next. It runs on clk_core and takes the current time from the pass broadcast.
+capture buffer is free and the capture does not overlap another one. A beam whose capture start one period ahead
+has already passed when the table arrives, because it lies in the first samples of its window, is predicted two
+periods ahead instead, so a beam kept in a window's table is captured wherever it lies in the window. Beams that
+miss out in one window are served first in the next. It runs on clk_core and takes the current time from the pass
+broadcast.
 
 Ports
 -----
@@ -42,10 +45,12 @@ Ports
      - out
      - 1
      - one-cycle capture start
-   * - ``cap_buffer``, ``cap_time``, ``cap_nid2``, ``cap_freq``, ``cap_peak_time``, ``cap_burst``, ``cap_beam``
+   * - ``cap_buffer``, ``cap_time``, ``cap_nid2``, ``cap_freq``, ``cap_peak_time``, ``cap_burst``, ``cap_beam``,
+       ``cap_late``
      - out
-     - 1, 32, 2, 3, 32, 8, 3
-     - capture fields, valid with ``cap_start`` and held until the next one
+     - 1, 32, 2, 3, 32, 8, 3, 1
+     - capture fields, valid with ``cap_start`` and held until the next one; ``cap_late`` marks a capture two
+       periods ahead
    * - ``burst_number``
      - out
      - 8
@@ -56,8 +61,9 @@ Windows and burst numbers
 
 While ENABLE is 0 the sequencer is idle, ``burst_number`` is 0 and the starved flags below are clear. The
 first search window after ENABLE rises is window 0. Every ``peak_out_last`` ends a window and increments
-``burst_number``, so the beams found in window k are captured in window k + 1 with ``cap_burst`` = k + 1. The
-same number reaches the SSB record, the reports and the HALF_FRAME write. The peak inputs are registered once
+``burst_number``, so the beams found in window k are captured in window k + 1 with ``cap_burst`` = k + 1, or
+in window k + 2 with ``cap_burst`` = k + 2 when they are captured two periods ahead. The same number reaches the
+SSB record, the reports and the HALF_FRAME write. The peak inputs are registered once
 before use.
 
 Beam table
@@ -81,13 +87,15 @@ The spacing s of the table is 16 if the last pass sample before the window end h
    * - Quantity
      - Value (modulo 2^32)
    * - predicted peak, ``cap_peak_time``
-     - t + P
+     - t + m P
    * - capture start, ``cap_time``
-     - t + P - 135 s
+     - t + m P - 135 s
    * - capture length L
      - 1280 s
    * - start lead
      - 16 s
+
+m is 1, or 2 for a beam that the first run pass below found passed (``cap_late`` = 1).
 
 Plan
 ----
@@ -102,12 +110,34 @@ and so on.
 Run
 ---
 
-Accepted beams are served in rank order. For the current beam, the sequencer evaluates each pass sample
-with margin = ``cap_time`` - ``pass_time`` (signed):
+Accepted beams are served in two passes over the ranks in order. The first pass serves every accepted beam with
+m = 1 and the second serves, with m = 2, the beams that the first pass found passed. For the current beam, the
+sequencer evaluates each pass sample with margin = ``cap_time`` - ``pass_time`` (signed):
 
-- margin <= 0: the start has passed and the beam is skipped,
+- margin <= 0: the start has passed; in the first pass the beam is left to the second, in the second it is
+  skipped,
+- first pass, and the predicted peak lies within 2^13 cycles of the guarded peak below: the SSB has been captured
+  already, and the beam is left to the second pass,
 - 0 < margin <= 16 s: the capture starts now, if a buffer is free, otherwise the beam is skipped,
 - margin > 16 s: the sequencer waits for the next pass sample.
+
+The tables of a window arrive about 68 samples after the window end (the tracker confirms the last peaks 65 samples
+after it), so a beam up to about 200 samples into its window is captured two periods ahead and a beam beyond that
+one period ahead. The table times lie within one window of P, so every start of the second pass lies after every
+start of the first, and a capture two periods ahead is issued, 16 samples ahead of its start, at most about 55
+samples into its window, before the next table arrives and ends the run. The entry time of the second pass is moved
+by P through the same adders (one more step of three cycles), and ``cap_late`` goes with the capture to the timing
+loop, which takes the measured peak 2P before ``cap_peak_time`` for such a record.
+
+The guarded peak is the predicted peak of the last capture two periods ahead that the previous table started. The
+capture two periods ahead of table k takes the same SSB as a capture one period ahead of table k + 1 would, so a
+beam near the boundary whose position moves by a sample from window to window would be captured twice, or, if the
+second capture were just dropped, be left out in the next window. With the guard the beam stays two periods ahead
+from table to table, once in every window, until ENABLE is cleared. 2^13 cycles is 512 samples at 7.68 Msps and 256
+at 3.84 Msps, less than the 512 samples that keep two entries of a table apart. The guard holds one peak, that of the
+latest beam in the window captured two periods ahead. A second beam near the boundary in the same table, beside a
+beam that stays two periods ahead from an earlier window, could still be captured twice; this takes two beams of
+the strongest NID2 within the first part of the window and is not tested.
 
 The buffers alternate. The capture takes the buffer after the one used last (buffer 0 first after ENABLE)
 if that one is free, else the other one, and the next capture prefers the buffer after the one just used.

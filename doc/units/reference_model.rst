@@ -62,30 +62,35 @@ Receiver
 The model takes two numbers from the RTL sources, so that it cannot drift away from the block: FREQ_OFFSETS, the
 default of the top level's parameter in ``rtl/wetzlar_otas.v`` (3, 5 or 7), and ACC_SHIFT from ``rtl/pss_lane.v``.
 It stops with an error when either cannot be read. The correlator uses the replica table for FREQ_OFFSETS offsets
-from ``tests/cases/replica.txt``, which holds the tables for 3, 5 and 7, and computes the accumulator of every sample,
-NID2, antenna and offset in integers, then the arithmetic shift by ACC_SHIFT, the saturation to 16 bits, the squares
-and the antenna sum. The best offset of each NID2 goes to the peak tracker, which applies the 64-sample rule, the
-512-sample merge and the eight-entry tables per window, exactly as specified. At each window end the beam sequencer
-takes the strongest NID2's entries, predicts them one SSB_PERIOD later and schedules a capture of 1,280 samples from
-135 samples before each predicted peak. Every capture of the window carries the power of that NID2's strongest
-entry, which is the power word of its SSB report. A buffer counts as busy until 400 samples after its capture ends,
-and the generator stops with an error if the model ever skips a beam, so no case depends on the skip rule.
+from ``tests/cases/replica.txt``, which holds the tables for 3, 5 and 7, and computes the accumulator of every
+sample, NID2, antenna and offset in integers, then the arithmetic shift by ACC_SHIFT, the saturation to 16 bits, the
+squares and the antenna sum. The best offset of each NID2 goes to the peak tracker, which applies the 64-sample
+rule, the 512-sample merge and the eight-entry tables per window, exactly as specified. At each window end the beam
+sequencer takes the strongest NID2's entries, predicts them one SSB_PERIOD later and schedules a capture of 1,280
+samples from 135 samples before each predicted peak. A beam whose capture would then start less than 104 samples
+into its window, before the window's tables reach the sequencer, is predicted two SSB_PERIODs later instead, with
+the burst number of the window that it is captured in, and is scheduled after the window's other beams. So is a beam
+whose prediction one period ahead lies within 8,192 cycles of the previous table's last capture two periods ahead,
+as in the block. Every capture of the window carries the power of that NID2's strongest entry, which is the power
+word of its SSB report. A buffer counts as busy until 400 samples after its capture ends, and the generator stops
+with an error if the model ever skips a beam, so no case depends on the skip rule.
 
-Each capture is derotated by its offset at the capture's rate, and its four symbols are transformed from window samples
-8 + 274s. The SSS metric (groups of 8 bins) picks NID1 and the DMRS metric (groups of 4 resource elements) picks i_bar.
-``ssb_fixed.py`` then processes the same 1,280 window samples with the arithmetic of the SSB capture and FFT
-specification (rounding, scaling, saturation and the order of the PBCH words), and gives the quality min(65535,
-floor((M1 - M2) / 256)), the storage rule at the STORE_RATIO value in force when the capture ends and, for Lmax 8, the
-576 PBCH words. Only captures that meet the storage rule reach the timing loop. The loop turns each of them into the
-frame boundary T and measures the error against the local wraps, which are the frame-start cycles in which the counter
-reads 0. Sample 0 is on sample_data in the cycle in which the counter reads the case's start phase (``lead``), so the
-first wrap lies that many cycles before sample 0. The loop keeps the records with the steering phase at the measured
-peak, the capture's predicted peak time minus SSB_PERIOD, as the block does. It fits the drift over at least four
-records and requests a correction when the error exceeds CORR_DEADBAND. It applies a requested correction at the next
-local wrap and ignores the error until the wrap after that. The loop counts as locked once the fit has run, and a
-locked loop enters holdover at the HOLDOVER_FRAMES-th local wrap after the last record. The loop sees a wrap only
-through the first sample at or after it, so wraps after the last sample of a case do not count. The model places a
-record 400 samples after its capture ends (600 for Lmax 8, where the PBCH report and the HALF_FRAME write come first).
+Each capture is derotated by its offset at the capture's rate, and its four symbols are transformed from window
+samples 8 + 274s. The SSS metric (groups of 8 bins) picks NID1 and the DMRS metric (groups of 4 resource elements)
+picks i_bar. ``ssb_fixed.py`` then processes the same 1,280 window samples with the arithmetic of the SSB capture
+and FFT specification (rounding, scaling, saturation and the order of the PBCH words), and gives the quality
+min(65535, floor((M1 - M2) / 256)), the storage rule at the STORE_RATIO value in force when the capture ends and,
+for Lmax 8, the 576 PBCH words. Only captures that meet the storage rule reach the timing loop. The loop turns each
+of them into the frame boundary T and measures the error against the local wraps, which are the frame-start cycles
+in which the counter reads 0. Sample 0 is on sample_data in the cycle in which the counter reads the case's start
+phase (``lead``), so the first wrap lies that many cycles before sample 0. The loop keeps the records with the
+steering phase at the measured peak, the capture's predicted peak time minus SSB_PERIOD (two for a capture two
+periods ahead), as the block does. It fits the drift over at least four records and requests a correction when the
+error exceeds CORR_DEADBAND. It applies a requested correction at the next local wrap and ignores the error until
+the wrap after that. The loop counts as locked once the fit has run, and a locked loop enters holdover at the
+HOLDOVER_FRAMES-th local wrap after the last record. The loop sees a wrap only through the first sample at or after
+it, so wraps after the last sample of a case do not count. The model places a record 400 samples after its capture
+ends (600 for Lmax 8, where the PBCH report and the HALF_FRAME write come first).
 
 Making a case
 =============
@@ -96,10 +101,12 @@ timed register writes), generates the samples, and then checks its own result be
 * the weakest true PSS peak must be at least 2.5 times the strongest spurious local maximum of the donor's NID2, and
   PEAK_THRESHOLD is their geometric mean,
 * a faded burst's peak must stay below half the threshold,
-* every peak must lie at least 150 samples inside its search window, so that a few samples of ring latency at
+* every peak must lie at least 140 samples inside its search window, so that a few samples of ring latency at
   ENABLE or at a timed write change nothing,
-* every capture must start at least 104 samples into its window, because the tracker confirms a peak 64 samples
-  after it and a window's tables come out about 65 samples after the window end,
+* every capture one period ahead must start at least 104 samples into its window, because the tracker confirms a
+  peak 64 samples after it and a window's tables come out about 65 samples after the window end, and a beam
+  captured two periods ahead must have its start one period ahead less than 40 samples into that window, so that
+  the block, which decides by the time at which the tables arrive, takes the same period as the model,
 * every record must lie at least 100 samples from any local wrap, because the record times are estimates,
 * every capture must decode to the true NID1, SSB index and half frame, with an offset index in the accepted range
   (the nearest grid point, or both neighbours for a beam 0.4 of a step or more from every grid point),

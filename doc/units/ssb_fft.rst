@@ -252,12 +252,13 @@ Ratios computed for a coherent correlation over the whole sequence are several t
 grouped metrics.
 
 The rule also bounds the oscillator error at which the loop acquires. The beam sequencer places each capture at the
-peak measured one SSB_PERIOD earlier, so a free-running oscillator error moves the SSB inside its capture by the error
-times SSB_PERIOD. The FFT window then starts off the useful part, the linear phase over the 16 subcarriers of a DMRS
-group cancels part of each group sum, and the DMRS ratio falls below K. The reference model gives the share stored
-with K = 2 when the capture of a donor at 0 dB is moved by m samples, for the donor of the table above and two more
-cells at 7.68 Msps, the same three cells in case A at 3.84 Msps, and the first donor with a flat channel (200 or 400
-windows each, the SSB moved earlier and later):
+peak measured one SSB_PERIOD earlier (two for a beam in the first samples of its window), so a free-running
+oscillator error moves the SSB inside its capture by the error times SSB_PERIOD (or twice that). The FFT window then
+starts off the useful part, the linear phase over the 16 subcarriers of a DMRS group cancels part of each group sum,
+and the DMRS ratio falls below K. The reference model gives the share stored with K = 2 when the capture of a donor
+at 0 dB is moved by m samples, for the donor of the table above and two more cells at 7.68 Msps, the same three
+cells in case A at 3.84 Msps, and the first donor with a flat channel (200 or 400 windows each, the SSB moved
+earlier and later):
 
 .. list-table:: Share stored with K = 2 when the SSB moves inside its capture, donor at 0 dB
    :header-rows: 1
@@ -299,8 +300,8 @@ the PBCH report from them.
    * - Field
      - Bits
      - Value
-   * - ssb_nid2, ssb_freq, ssb_rate, ssb_peak_time, ssb_burst
-     - 2, 3, 1, 32, 8
+   * - ssb_nid2, ssb_freq, ssb_rate, ssb_peak_time, ssb_burst, ssb_late
+     - 2, 3, 1, 32, 8, 1
      - from the capture command and the window's rate
    * - ssb_power
      - 32
@@ -340,14 +341,14 @@ Interfaces
      - in
      - correlator's sample broadcast
    * - cap_start, cap_buffer, cap_time[31:0], cap_nid2[1:0], cap_freq[2:0], cap_peak_time[31:0], cap_power[31:0],
-       cap_burst[7:0], cap_beam[2:0]
+       cap_burst[7:0], cap_beam[2:0], cap_late
      - in
      - capture command from the beam sequencer
    * - buffer_busy[1:0]
      - out
      - window b busy from its command until released
    * - capture_done, capture_buffer, capture_nid2, capture_freq, capture_rate, capture_peak_time, capture_power,
-       capture_burst, capture_beam
+       capture_burst, capture_beam, capture_late
      - out
      - one-cycle completion with the window's metadata
    * - cap_rd_en, cap_rd_buffer, cap_rd_addr[10:0]
@@ -392,7 +393,7 @@ Interfaces
      - out, in
      - record handshake with the report stream
    * - ssb_nid2, ssb_nid1, ssb_index, ssb_half_frame, ssb_hf_known, ssb_freq, ssb_rate, ssb_peak_time, ssb_power,
-       ssb_quality, ssb_burst, ssb_stored
+       ssb_quality, ssb_burst, ssb_late, ssb_stored
      - out
      - record fields
    * - pbch_valid, pbch_ready, pbch_data[63:0], pbch_last

@@ -65,10 +65,11 @@ Ports
      - 1, 32, 6, 1, 5
      - pass broadcast of the correlator
    * - ``ssb_valid``, ``ssb_index``, ``ssb_half_frame``, ``ssb_hf_known``, ``ssb_rate``, ``ssb_peak_time``,
-       ``ssb_quality``, ``ssb_burst``, ``ssb_stored``
+       ``ssb_quality``, ``ssb_burst``, ``ssb_late``, ``ssb_stored``
      - in
-     - 1, 6, 1, 1, 1, 32, 16, 8, 1
-     - SSB record of ``ssb_fft`` (pulse, always accepted), ``ssb_stored`` = 0 when it failed the storage rule
+     - 1, 6, 1, 1, 1, 32, 16, 8, 1, 1
+     - SSB record of ``ssb_fft`` (pulse, always accepted), ``ssb_late`` = 1 for a capture two SSB periods ahead,
+       ``ssb_stored`` = 0 when it failed the storage rule
    * - ``corr_request``
      - out
      - 1
@@ -189,16 +190,17 @@ The peak offset in samples is O = 274 l + X + 145, with X = 4 ceil(l/14) when ``
 (7.68 Msps) and X = 2 ceil(l/7) when ``ssb_rate`` = 1 (3.84 Msps). The boundary for half-frame 0 is
 T0 = ``ssb_peak_time`` - 16 O (7.68 Msps) or - 32 O (3.84 Msps), modulo 2^32.
 
-The beam sequencer places each capture at the peak that the tracker measured plus SSB_PERIOD, and
-``ssb_peak_time`` is that predicted time. The donor was therefore seen at t_m = ``ssb_peak_time`` - SSB_PERIOD
-(modulo 2^32, with SSB_PERIOD as it is at the record's arrival), and everything that the loop's steering added
-to the timeline after t_m is bookkeeping of the prediction, not a property of the donor. At its arrival the
-record takes the newest log segment whose start s is at or before t_m (t_m - s as a signed 32-bit value is 0 or
-more, or the segment has no start). It keeps that segment's c, P_r and R_r, and t_m - t_r. A record for which no
-segment qualifies is ignored like one with an SSB index of 8 or more. That takes four corrections applied
-between t_m and the record's arrival, which is about one SSB period. SSB_PERIOD must not be written between a
-window and the record of a capture that the window predicts, because the record would then be placed with the
-new value.
+The beam sequencer places each capture at the peak that the tracker measured plus SSB_PERIOD, or plus twice
+SSB_PERIOD for a beam in the first samples of its window (``ssb_late`` = 1), and ``ssb_peak_time`` is that predicted
+time. The donor was therefore seen at t_m = ``ssb_peak_time`` - SSB_PERIOD, or - 2 SSB_PERIOD when ``ssb_late`` is 1
+(modulo 2^32, with SSB_PERIOD as it is at the record's arrival), and everything that the loop's steering added to
+the timeline after t_m is bookkeeping of the prediction, not a property of the donor. At its arrival the record
+takes the newest log segment whose start s is at or before t_m (t_m - s as a signed 32-bit value is 0 or more, or
+the segment has no start). It keeps that segment's c, P_r and R_r, and t_m - t_r. A record for which no segment
+qualifies is ignored like one with an SSB index of 8 or more. That takes four corrections applied between t_m and
+the record's arrival, which is about one SSB period (two for a late record). SSB_PERIOD must not be written between
+a window and the record of a capture that the window predicts, because the record would then be placed with the new
+value.
 
 Records wait in eight slots. A record with ``ssb_hf_known`` = 1 is released at once with its
 ``ssb_half_frame``. A record with ``ssb_hf_known`` = 0 (Lmax 8) waits until a HALF_FRAME write carries its

@@ -5,8 +5,9 @@
 // +spacing=16 (n30, default) or 32 (n15) clk_dfe cycles per sample. The
 // table of a window reaches the sequencer about 67 samples into the next window, so a beam up to 195 samples into
 // its window must be captured two periods ahead and a beam from 216 samples on one period ahead; in between
-// either is right, as long as the beam is captured. +wobble=N moves the beam N samples later in odd windows, so
-// that it can straddle the two, and no SSB may then be captured twice.
+// either is right, as long as the beam is captured. +wobble=N moves the beam N samples later in odd windows (a
+// sample or two, as the rounding of an SSB_PERIOD that is not a whole number of samples does), so that it can
+// straddle the two, and no beam may then be captured twice in one window.
 `timescale 1ns/1ps
 module beam_sequencer_late_tb;
 
@@ -56,8 +57,7 @@ module beam_sequencer_late_tb;
     integer wobble;
     integer window_offset;
     integer table_window;
-    integer peaks [0:63];
-    integer peak_count = 0;
+    reg     captured [0:1][0:15];
     integer k;
     integer SPACING;
     integer STROBE;
@@ -88,6 +88,10 @@ module beam_sequencer_late_tb;
         PERIOD = 44536 * SPACING / 16;
         ssb_period = PERIOD;
         first_start = 1000;
+        for (k = 0; k < 16; k = k + 1) begin
+            captured[0][k] = 1'b0;
+            captured[1][k] = 1'b0;
+        end
     end
 
     // One table: the beam near the window start and the later one, both NID2 0
@@ -165,16 +169,12 @@ module beam_sequencer_late_tb;
             expected_late = (cap_beam == 0) && (window_offset <= 195);
             peak = first_start + (cap_burst - 1 - cap_late) * PERIOD +
                    (cap_beam == 0 ? window_offset : OTHER_BEAM) * SPACING + (1 + cap_late) * PERIOD;
-            for (k = 0; k < peak_count; k = k + 1) begin
-                if (peaks[k] == peak) begin
-                    $display("ERROR: the SSB at %0d is captured a second time", peak);
-                    errors = errors + 1;
-                end
+            // One capture of each beam per window: a second one takes the same SSB again
+            if (captured[cap_beam == 0 ? 0 : 1][cap_burst[3:0]]) begin
+                $display("ERROR: beam %0d is captured a second time in window %0d", cap_beam, cap_burst);
+                errors = errors + 1;
             end
-            if (peak_count < 64) begin
-                peaks[peak_count] = peak;
-                peak_count = peak_count + 1;
-            end
+            captured[cap_beam == 0 ? 0 : 1][cap_burst[3:0]] = 1'b1;
             if (cap_late != expected_late && !(cap_beam == 0 && window_offset > 195 && window_offset < 216)) begin
                 $display("ERROR: capture two periods ahead is %0d, expected %0d", cap_late, expected_late);
                 errors = errors + 1;
@@ -195,6 +195,10 @@ module beam_sequencer_late_tb;
                 early_captures = early_captures + 1;
             end else begin
                 late_captures = late_captures + 1;
+            end
+            if (cap_beam > 1) begin
+                $display("ERROR: beam number %0d", cap_beam);
+                errors = errors + 1;
             end
         end
     end

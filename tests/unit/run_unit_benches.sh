@@ -59,6 +59,9 @@ for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb beam_sequen
         cp "$work/$bench.build.log" "$work/$bench.log"
         record "$bench" 1
         [ "$bench" = timing_loop_tb ] && record timing_loop_tb_period 1
+        if [ "$bench" = beam_sequencer_late_tb ]; then
+            for name in n15 straddle straddle_n15 one_period; do record "beam_sequencer_late_tb_$name" 1; done
+        fi
         continue
     fi
     verdict="PASS ${bench%_tb}"
@@ -67,6 +70,19 @@ for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb beam_sequen
     esac
     run "$bench" "$bench" "$verdict"
     record "$bench" $?
+
+    # Early beams in n15, a beam straddling the boundary between one and two periods ahead in both rates, and a
+    # beam served one period ahead
+    if [ "$bench" = beam_sequencer_late_tb ]; then
+        run beam_sequencer_late_tb_n15 beam_sequencer_late_tb "$verdict" +spacing=32
+        record beam_sequencer_late_tb_n15 $?
+        run beam_sequencer_late_tb_straddle beam_sequencer_late_tb "$verdict" +offset=199 +wobble=2
+        record beam_sequencer_late_tb_straddle $?
+        run beam_sequencer_late_tb_straddle_n15 beam_sequencer_late_tb "$verdict" +offset=200 +wobble=1 +spacing=32
+        record beam_sequencer_late_tb_straddle_n15 $?
+        run beam_sequencer_late_tb_one_period beam_sequencer_late_tb "$verdict" +offset=300
+        record beam_sequencer_late_tb_one_period $?
+    fi
 
     # Records that carry the predicted peak time, one SSB period of two frames after the measured one
     if [ "$bench" = timing_loop_tb ]; then
