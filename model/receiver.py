@@ -18,8 +18,8 @@ TRACKER_HALF_SPAN = 64
 # block defers a beam whose start has passed when its table arrives, a few samples later; the case generator keeps
 # every first-period start out of the span from 40 samples to this bound, where the two could differ.
 TABLE_READY = 104
-# The block takes a predicted peak within this many cycles of the previous table's last capture two periods ahead
-# for the same SSB
+# The block takes a predicted peak of the same NID2 within this many cycles of the previous table's last capture two
+# periods ahead for the same SSB
 GUARD_CYCLES = 8192
 TRACKER_EXCLUSION = 512
 TABLE_ENTRIES = 8
@@ -246,7 +246,7 @@ def schedule_captures(windows, times, spacings, config):
     buffer_free = [0, 0]
     last_end = -1
     count = len(times)
-    # predicted peak of the last capture two periods ahead of the previous table
+    # NID2 and predicted peak of the last capture two periods ahead of the previous table
     guard = None
     for position, window in enumerate(windows[:-1]):
         following = windows[position + 1]
@@ -268,7 +268,8 @@ def schedule_captures(windows, times, spacings, config):
             if entry["time"] + config.ssb_period - CAPTURE_LEAD * entry["spacing"] < \
                     following["start"] + TABLE_READY * entry["spacing"]:
                 periods = 2
-            if previous_guard is not None and abs(entry["time"] + config.ssb_period - previous_guard) < GUARD_CYCLES:
+            if previous_guard is not None and previous_guard[0] == strongest and \
+                    abs(entry["time"] + config.ssb_period - previous_guard[1]) < GUARD_CYCLES:
                 periods = 2
             plans.append((periods, beam_number, entry))
         for periods, beam_number, entry in sorted(plans, key=lambda plan: plan[0]):
@@ -287,7 +288,7 @@ def schedule_captures(windows, times, spacings, config):
             buffer_free[free[0]] = release
             last_end = end_time
             if periods == 2:
-                guard = predicted
+                guard = (strongest, predicted)
             captures.append({"burst": following["burst"] + periods - 1, "segment": following["segment"],
                              "nid2": strongest, "periods": periods, "measured_time": entry["time"],
                              "f_idx": entry["f_idx"], "peak_time": predicted, "cap_time": cap_time,

@@ -146,10 +146,13 @@ module beam_sequencer (
     reg         run_repeat_borrow;
     wire        run_repeat_near;
 
-    // Predicted peak of the last capture two periods ahead, kept for the table after the one that issued it
+    // NID2 and predicted peak of the last capture two periods ahead, kept for the table after the one that
+    // issued it
     reg         late_issued;
+    reg  [1:0]  late_nid2;
     reg  [31:0] late_peak;
     reg         guard_valid;
+    reg  [1:0]  guard_nid2;
     reg  [31:0] guard_peak;
     reg  [31:0] run_time;
     reg  [31:0] run_start;
@@ -221,9 +224,10 @@ module beam_sequencer (
     assign plan_eligible  = ({1'b0, plan_rank} < beam_count) && !beam_accepted[plan_rank] &&
                             (beam_starved[plan_rank] != plan_pass);
 
-    // The same SSB as the guarded capture: its predicted peak within 2^13 cycles, less than the 512 samples that
-    // keep two entries of a table apart
-    assign run_repeat_near = (run_repeat[31:13] == 19'h00000) || (run_repeat[31:13] == 19'h7FFFF);
+    // The same SSB as the guarded capture: the same NID2 and the predicted peak within 2^13 cycles, less than
+    // the 512 samples that keep two entries of one NID2 apart
+    assign run_repeat_near = (guard_nid2 == beam_nid2) &&
+                             ((run_repeat[31:13] == 19'h00000) || (run_repeat[31:13] == 19'h7FFFF));
 
     assign preferred_free = !buffer_busy[next_buffer];
     assign other_free     = !buffer_busy[!next_buffer];
@@ -396,6 +400,7 @@ module beam_sequencer (
                 beam_late   <= 8'd0;
                 // A capture two periods ahead lies in the window that this table predicts
                 guard_valid <= late_issued;
+                guard_nid2  <= late_nid2;
                 guard_peak  <= late_peak;
                 late_issued <= 1'b0;
             end
@@ -612,6 +617,7 @@ module beam_sequencer (
                                         cap_late      <= run_late;
                                         if (run_late) begin
                                             late_issued <= 1'b1;
+                                            late_nid2   <= beam_nid2;
                                             late_peak   <= run_peak;
                                         end
                                         beam_issued[run_rank[2:0]] <= 1'b1;
