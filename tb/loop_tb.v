@@ -795,6 +795,8 @@ module loop_tb;
     integer    weak_window = 256;
     reg        sweep_active = 1'b0;
     integer    sweep_window = 1000;
+    // HOLDOVER_FRAMES of false_alarm and fade, +holdover_frames=N to change it (tb/README.rst, section loop_tb)
+    integer    fade_holdover = 4;
     integer    level_captures [0:LEVELS-1];
     integer    level_power [0:LEVELS-1];
 
@@ -1264,7 +1266,10 @@ module loop_tb;
             end
             weak_window = NOMINAL_LAST + 1;
             sweep_window = WEAK_LAST + 2;
-            start(3, threshold);
+            if ($value$plusargs("holdover_frames=%d", fade_holdover)) begin
+                $display("HOLDOVER_FRAMES %0d instead of 4", fade_holdover);
+            end
+            start(fade_holdover, threshold);
             origin = samples_sent - 2;
             ring_read(REG_STORE_RATIO, data);
             $display("STORE_RATIO %0d, K = %0d", data[1:0], 1 << data[1:0]);
@@ -1302,7 +1307,7 @@ module loop_tb;
                 level_captures[level] = 0;
                 level_power[level] = 0;
             end
-            wait_wrap(record_wrap + 3);
+            wait_wrap(record_wrap + fade_holdover);
             expect_state(2);
             sweep_active = 1'b1;
             for (level = 0; level < LEVELS; level = level + 1) begin
@@ -1358,7 +1363,10 @@ module loop_tb;
             weak_window = FADE_FIRST;
             $display("fade: PEAK_THRESHOLD %0d, the donor at %0.1f dB and then %0.1f dB SNR", case_threshold / 10,
                      template_snr, template_snr - 10.0);
-            start(3, case_threshold / 10);
+            if ($value$plusargs("holdover_frames=%d", fade_holdover)) begin
+                $display("HOLDOVER_FRAMES %0d instead of 4", fade_holdover);
+            end
+            start(fade_holdover, case_threshold / 10);
             origin = samples_sent - 2;
 
             wait (boundary_next >= FADE_FIRST);
