@@ -273,3 +273,9 @@ plusargs = ["+test=registers"]
 top = "wetzlar_otas_tb"
 files = ["tb/wetzlar_otas_tb.v"]
 plusargs = ["+test=early_beam"]
+
+# A donor straddling the point where a capture one period ahead comes too late (WETZLAR-OTAS testbench, section loop_tb)
+[[extra_bench]]
+top = "loop_tb"
+files = ["tb/loop_tb.v"]
+plusargs = ["+test=straddle"]

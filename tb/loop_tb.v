@@ -640,7 +640,7 @@ module loop_tb;
                    boundary_first + boundary_next * FRAME) begin
                 position = last_time + (boundary_first + boundary_next * FRAME - donor_time) * local_rate;
                 boundary_local[boundary_next % MAX_WRAPS] = position;
-                place_burst(position, boundary_next);
+                place_burst(position + ((boundary_next % 2) ? straddle_cycles : 0), boundary_next);
                 boundary_next = boundary_next + 1;
             end
             if (samples_sent > 0) begin
@@ -691,6 +691,8 @@ module loop_tb;
     integer    expect_drift = 0;
     integer    corrections_seen = 0;
     reg        donor_report = 1'b0;       // the last report decoded to the donor
+    integer    donor_burst = -1;          // burst of the last donor report
+    integer    straddle_cycles = 0;       // odd frames' donor bursts this much later (straddle)
 
     // First symbol of SSB index i in case A, and its peak offset in cycles
     function integer offset_of;
@@ -951,6 +953,11 @@ module loop_tb;
             if (!stored && donor_report && donor_expected) begin
                 fail("a capture of the donor was not stored");
             end
+            // One capture of the donor's SSB per window
+            if (donor_report && head[59:52] == donor_burst) begin
+                fail("the donor's SSB of one window was reported twice");
+            end
+            if (donor_report) donor_burst = head[59:52];
             if (stored && donor_report) begin
                 donor_records = donor_records + 1;
                 if (head[59:52] >= weak_window) weak_records = weak_records + 1;
@@ -1055,6 +1062,7 @@ module loop_tb;
     // Common sequences
     // ------------------------------------------------------------------
     reg [31:0] control = 32'd0;
+    reg [31:0] start_control = 32'h41;    // CONTROL at the start: ENABLE and CORR_ENABLE
     integer    store_ratio = -1;
 
     task start;
@@ -1088,7 +1096,7 @@ module loop_tb;
             next_cycle = cycle + 2;
             streaming = 1'b1;
             wait_sample(20);
-            control = 32'h41;
+            control = start_control;
             ring_write(REG_CONTROL, control);
         end
     endtask
@@ -1390,6 +1398,40 @@ module loop_tb;
         end
     endtask
 
+    // Straddle: the donor's peak lies about 198 samples into its search window in even frames and 8 samples later in
+    // odd ones, across the point where the window's tables come too late for a capture one period ahead. The beam
+    // sequencer must then capture it two periods ahead in every window, once.
+    localparam integer STRADDLE_WINDOWS = 10;
+
+    task run_straddle;
+        integer origin;
+        begin
+            load_templates;
+            osc_error = 0;
+            background = template_noise;
+            donor_gain = 1.0;
+            donor_noise = 0.0;
+            // -4,352 cycles put the peak 402 samples into its window; 204 samples earlier it lies at 198
+            boundary_first = -4352.0 - 204 * 16;
+            straddle_cycles = 8 * 16;
+            // The jump of 128 cycles between frames reads as frame error and drift. Without corrections the loop
+            // never steers, so the steering phase of a record two periods ahead, which this bench takes one period
+            // before the predicted peak, stays 0 as the block's does.
+            start_control = 32'h01;
+            start(4, case_threshold);
+            origin = samples_sent - 2;
+            wait_sample(origin + (STRADDLE_WINDOWS + 1) * 1296 + 700);
+            wait (!checking);
+            $display("%0d donor records in %0d windows, the last of burst %0d", donor_records, STRADDLE_WINDOWS,
+                     donor_burst);
+            if (donor_records < STRADDLE_WINDOWS - 2) begin
+                fail("the donor was not captured in every window from window 2 on");
+            end
+            check_applied;
+            check_counts;
+        end
+    endtask
+
     initial begin
         $timeformat(-9, 3, " ns", 12);
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1400,6 +1442,7 @@ module loop_tb;
             "closed_loop": run_closed_loop;
             "false_alarm": run_false_alarm;
             "fade": run_fade;
+            "straddle": run_straddle;
             default: begin
                 $display("BENCH FAIL unknown test %0s", test_name);
                 $finish;
