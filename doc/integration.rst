@@ -11,17 +11,21 @@ the report stream and clk_core_out on the top edge, and the ring, clk_ring, the 
 Register-level behaviour is in the WETZLAR-OTAS interface specification, and these notes cover what the SoC has to
 provide around the block.
 
+Every figure of these notes is read from run r10, the layout of RTL 24fb7b7. The RTL has changed since (the beam
+sequencer's captures two periods ahead), and its layout, run r12, keeps the floorplan, outline and pins but has not
+reached its hand-off views, so its timing, clock and power figures are not yet known.
+
 Pins
 ====
 
-The positions below are read from the power-grid database of run r10, the layout of record. The pins are placed
-with the floorplan and do not move in the later stages, and the routed database of r10 has every pin at the same
-place. flow/floorplan.tcl places the pins relative to the outline, which is held at the size frozen at the
-RTL freeze, so a new layout with the same floorplan puts every pin at the same place, while a change of outline moves
-them. Positions are pin centres in um from the lower-left corner of the bounding box. Signal pins are 0.024 x 0.096
-um, on M4 along the vertical edges and on M5 along the horizontal ones. Bus bits follow each other in rising order,
-from bottom to top on a vertical edge and from left to right on the top edge. clk_dfe sits between sample_data[31]
-and sample_data[32], and clk_core_out between report_data[32] and report_data[33].
+The positions below are read from the power-grid database of run r10, the last layout with hand-off views. The pins
+are placed with the floorplan and do not move in the later stages, and the routed database of r10 has every pin at
+the same place. flow/floorplan.tcl places the pins relative to the outline, which is held at the size frozen at the
+RTL freeze, so a new layout with the same floorplan puts every pin at the same place, while a change of outline
+moves them. Positions are pin centres in um from the lower-left corner of the bounding box. Signal pins are 0.024 x
+0.096 um, on M4 along the vertical edges and on M5 along the horizontal ones. Bus bits follow each other in rising
+order, from bottom to top on a vertical edge and from left to right on the top edge. clk_dfe sits between
+sample_data[31] and sample_data[32], and clk_core_out between report_data[32] and report_data[33].
 
 .. list-table:: Signal pins on run r10
    :header-rows: 1
@@ -225,10 +229,10 @@ must be at least 470 ps, so every cycle needs::
 At the nominal period this is a window of 1.18 ps for H, which the PLL's duty cycle, its period and phase jitter and
 the duty-cycle error of the SoC's clock route share. The block's d depends on the input transition, because the n30
 gates delay their rising output more as the clk_pll edge slows (run record Rate-switch phase at the mux output). On
-run r10, the layout of record, d grows by 0.361 ps at SS and 0.672 ps at FF from 8 to 14 ps, so the transition at
-the pin must stay between 8 and 14 ps. The sign-off SDC drives every input, clk_pll too, from the specification's
-port driver (BUFx2_ASAP7_75t_L). The rate-switch check judges d with that driver and with ideal ramps of 8 and 14 ps
-at the pin.
+run r10, the last layout with hand-off views, d grows by 0.361 ps at SS and 0.672 ps at FF from 8 to 14 ps, so the
+transition at the pin must stay between 8 and 14 ps. The sign-off SDC drives every input, clk_pll too, from the
+specification's port driver (BUFx2_ASAP7_75t_L). The rate-switch check judges d with that driver and with ideal
+ramps of 8 and 14 ps at the pin.
 
 .. list-table:: Lengthening d of the high phase by the n30 path on run r10 (ps)
    :header-rows: 1
@@ -256,12 +260,12 @@ Clock insertion
 
 The sign-off counts every port budget from the mean clock arrival at the block's registers, so the SoC needs the
 block's insertion from each clock pin to place its own edges. The targets are 420 ps for clk_core from the clk_pll
-pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. On run r10, the layout of record, every insertion is
-within its target, the largest being clk_core's in n15 at SS. The skew is 61 ps for clk_core, 24 ps for clk_dfe and
-4 ps for clk_ring at SS, and 54, 25 and 4 ps at FF, the same in every mode. The clock reports of the final
-extraction (scripts/clock_report.tcl) give the earliest and the latest register of each tree, and the mean arrival
-lies between them. clk_dfe and clk_ring read the same in n30 and n15. In shift every tree is clocked from the
-clk_scan pin.
+pin and 350 ps for clk_dfe, with 80 ps of skew in each domain. On run r10, the last layout with hand-off views,
+every insertion is within its target, the largest being clk_core's in n15 at SS. The skew is 61 ps for clk_core, 24
+ps for clk_dfe and 4 ps for clk_ring at SS, and 54, 25 and 4 ps at FF, the same in every mode. The clock reports of
+the final extraction (scripts/clock_report.tcl) give the earliest and the latest register of each tree, and the mean
+arrival lies between them. clk_dfe and clk_ring read the same in n30 and n15. In shift every tree is clocked from
+the clk_scan pin.
 
 .. list-table:: Insertion from the clock pin to the earliest and the latest register on run r10 (ps)
    :header-rows: 1
@@ -295,13 +299,14 @@ clk_scan pin.
 clk_core_out
 ------------
 
-clk_core_out forwards clk_core from the block's clock tree to the DSP, which clocks its side of the report stream with
-it. It runs at 1062.5 MHz in n30, at 531.25 MHz in n15 and on clk_scan in shift, and it follows every change of leg
-and every core reset without a short phase (section Rate switch). The report stream's budgets count from the mean
-clk_core arrival at the block's registers, so the DSP has to know where clk_core_out's edge lies against that
-arrival in each mode and corner. On run r10, the layout of record, the edge leaves the pin ahead of the mean in both
-rate modes, by the same amount in each. The figures come from scripts/forwarded_clock.tcl with one corner loaded in
-each session. It takes each arrival midway between its early and late value, as the port budgets do.
+clk_core_out forwards clk_core from the block's clock tree to the DSP, which clocks its side of the report stream
+with it. It runs at 1062.5 MHz in n30, at 531.25 MHz in n15 and on clk_scan in shift, and it follows every change of
+leg and every core reset without a short phase (section Rate switch). The report stream's budgets count from the
+mean clk_core arrival at the block's registers, so the DSP has to know where clk_core_out's edge lies against that
+arrival in each mode and corner. On run r10, the last layout with hand-off views, the edge leaves the pin ahead of
+the mean in both rate modes, by the same amount in each. The figures come from scripts/forwarded_clock.tcl with one
+corner loaded in each session. It takes each arrival midway between its early and late value, as the port budgets
+do.
 
 .. list-table:: Rising edge of clk_core_out at its pin and the mean clk_core arrival at the registers, run r10 (ps)
    :header-rows: 1
@@ -454,11 +459,11 @@ Some effects reach past the block.
 Power and IR drop
 =================
 
-The block's power pins are vertical straps on M7, each 0.544 um wide, and each net repeats every 10.8 um. On run r10,
-the layout of record, there are 31 VDD and 31 VSS straps. Each VDD strap has a VSS strap 1.152 um to its left,
-centre to centre, and no strap stands alone. The rightmost pair is at x 327.080 (VSS) and 328.232 (VDD). The straps
-start at y 1.071 over the lower-left arm and at y 104.292 over the upper-right arm, and those of both nets end at y
-209.529.
+The block's power pins are vertical straps on M7, each 0.544 um wide, and each net repeats every 10.8 um. On run
+r10, the last layout with hand-off views, there are 31 VDD and 31 VSS straps. Each VDD strap has a VSS strap 1.152
+um to its left, centre to centre, and no strap stands alone. The rightmost pair is at x 327.080 (VSS) and 328.232
+(VDD). The straps start at y 1.071 over the lower-left arm and at y 104.292 over the upper-right arm, and those of
+both nets end at y 209.529.
 
 The block's own static drop is limited to 3% per rail (21 mV of the 0.7 V nominal supply), measured from feed points
 on its M7 pins. We assume that the SoC's M8 straps cross the pins at 10.8 um per net and put a feed point at every
@@ -481,9 +486,9 @@ analysis has to be repeated with the real crossings.
 
 The analysis loads the cells and the macros with the power of the sustained n30 workload on the final netlist, and
 it adds 3 mW to each 256x64 and the 128x64 macro and 6 mW to each 256x128 at 1.0625 GHz, 48 mW for the 14 macros. On
-run r10, the layout of record, the workload power is 144.64 mW, of which the macros take 89.81 mW with the added 48
-mW included. VDD drops 1.17% (8.19 mV) and VSS 1.14% (7.97 mV), both worst at the delay-line macro, within the 3%
-limit. Like every power figure, these are estimates (section Estimates).
+run r10, the last layout with hand-off views, the workload power is 144.64 mW, of which the macros take 89.81 mW
+with the added 48 mW included. VDD drops 1.17% (8.19 mV) and VSS 1.14% (7.97 mV), both worst at the delay-line
+macro, within the 3% limit. Like every power figure, these are estimates (section Estimates).
 
 The notch
 =========
@@ -528,9 +533,9 @@ Hand-off views
 
 The SoC receives the block as the views below. ``make views`` builds them from the routed database of record
 (build/final/final.odb) into build/views, and ``make signoff`` builds them first. Each OpenROAD session loads one
-corner and runs on two threads. On run r10, the layout of record, the whole target took 599 s, and the files
-described here come from that run. None of the views is committed, so sign-off's rebuilt check has nothing to
-compare.
+corner and runs on two threads. On run r10, the last layout with hand-off views, the whole target took 599 s, and
+the files described here come from that run. None of the views is committed, so sign-off's rebuilt check has nothing
+to compare.
 
 .. list-table::
    :header-rows: 1
@@ -650,12 +655,12 @@ the other project checks.
        model pair against flat timing at the same mode and corner, within tolerances derived in the script (0.01
        ps for checks and insertion, 0.05 ps for output tables). A flat arc that a model leaves out fails the check
 
-On run r10, the layout of record, every view check passed. The LEF check found all 251 pins in place. The SDC check
-found the same endpoints in all nine modes and corners (86,932 endpoint checks in n30 and n15, 72,907 in shift), and
-every endpoint's slack agreed to the 0.001 ps that the check prints, against a tolerance of 0.02 ps for OpenSTA's
-single-precision sums. Each of the six model pairs holds 335 input arcs, 298 late and 298 early output arcs and 6
-insertion arcs, and no flat arc is missing from any of them. They agreed with flat timing to 0.0001 ps on input
-arcs, 0.0005 ps on late and 0.0003 ps on early output arcs and 0.0009 ps on insertion.
+On run r10, the last layout with hand-off views, every view check passed. The LEF check found all 251 pins in place.
+The SDC check found the same endpoints in all nine modes and corners (86,932 endpoint checks in n30 and n15, 72,907
+in shift), and every endpoint's slack agreed to the 0.001 ps that the check prints, against a tolerance of 0.02 ps
+for OpenSTA's single-precision sums. Each of the six model pairs holds 335 input arcs, 298 late and 298 early output
+arcs and 6 insertion arcs, and no flat arc is missing from any of them. They agreed with flat timing to 0.0001 ps on
+input arcs, 0.0005 ps on late and 0.0003 ps on early output arcs and 0.0009 ps on insertion.
 
 The model check also runs on two bad copies of the n15 SS pair with the project checks (views_liberty_bad), and on
 run r10 it failed on both, as it must. With the late model given as the early one, all 298 early output arcs failed,

@@ -528,3 +528,15 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - every layout stage and the views unchanged by content hash; 25 of 26 project checks passed each time, the
        rate switch at 14 ps the one failure; both release runs SIGNOFF FAIL, 28 passed, only rtl with r10's
        signature; listed as a fault of the command (signoff_r11.rst)
+   * - r12
+     - 185b858 (the beam sequencer's captures two periods ahead), fd5ff50's flow, clean clone, empty build folder
+     - global route (detailed route under way)
+     - -28.6 (grt)
+     -
+     -
+     - 0
+     -
+     -
+     - ``make signoff`` unattended; 117,130 cells after synthesis, starting utilization 53.19%, densest window 75.5%
+       at global route; function checks on the RTL passed (coverage 96.6% / 95.2%, mutants 100% / 70.0%); not
+       signed off (signoff_r12.rst)
