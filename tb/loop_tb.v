@@ -1065,6 +1065,15 @@ module loop_tb;
     reg [31:0] start_control = 32'h41;    // CONTROL at the start: ENABLE and CORR_ENABLE
     integer    store_ratio = -1;
 
+    // HOLDOVER_FRAMES of false_alarm and fade from +holdover_frames=N
+    task read_fade_holdover;
+        begin
+            if ($value$plusargs("holdover_frames=%d", fade_holdover)) begin
+                $display("HOLDOVER_FRAMES %0d instead of 4", fade_holdover);
+            end
+        end
+    endtask
+
     task start;
         input integer holdover_frames;
         input [31:0] threshold;
@@ -1274,9 +1283,7 @@ module loop_tb;
             end
             weak_window = NOMINAL_LAST + 1;
             sweep_window = WEAK_LAST + 2;
-            if ($value$plusargs("holdover_frames=%d", fade_holdover)) begin
-                $display("HOLDOVER_FRAMES %0d instead of 4", fade_holdover);
-            end
+            read_fade_holdover;
             start(fade_holdover, threshold);
             origin = samples_sent - 2;
             ring_read(REG_STORE_RATIO, data);
@@ -1371,9 +1378,7 @@ module loop_tb;
             weak_window = FADE_FIRST;
             $display("fade: PEAK_THRESHOLD %0d, the donor at %0.1f dB and then %0.1f dB SNR", case_threshold / 10,
                      template_snr, template_snr - 10.0);
-            if ($value$plusargs("holdover_frames=%d", fade_holdover)) begin
-                $display("HOLDOVER_FRAMES %0d instead of 4", fade_holdover);
-            end
+            read_fade_holdover;
             start(fade_holdover, case_threshold / 10);
             origin = samples_sent - 2;
 
