@@ -57,7 +57,10 @@ Function checks on RTL 185b858
             note: control: 70.0% by the design's own bench alone, which is what binds at a release
 
 The survivors are the five equivalent ones under new numbers and 109, the guard's ``late_peak`` (tb/README.rst,
-section Surviving mutants). The same check on f6ef337 had failed coverage and mutants on loop_tb false_alarm.
+section Surviving mutants). The same check on f6ef337 had failed coverage and mutants on loop_tb false_alarm. Run
+again in a clean clone of 4192968, with loop_tb's straddle run among the extra benches, it passed every item again
+(bench 18 of 18 in 730 s, coverage 96.6% and 95.2% in 1,046 s, mutants 100.0% and 70.0% by the design's own bench
+in 3,631 s), and its survivors were the five equivalent ones: straddle catches 109.
 
 Layout
 ------
