@@ -530,12 +530,12 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        signature; listed as a fault of the command (signoff_r11.rst)
    * - r12
      - 185b858 (the beam sequencer's captures two periods ahead), fd5ff50's flow, clean clone, empty build folder
-     - global route (detailed route under way)
-     - -28.6 (grt)
+     - ECO (third extraction)
+     - +23.9 (ECO, third extraction)
      -
      -
      - 0
-     -
+     - 0
      -
      - ``make signoff`` unattended; 117,130 cells after synthesis, starting utilization 53.19%, densest window 75.5%
        at global route; function checks on the RTL passed (coverage 96.6% / 95.2%, mutants 100% / 70.0%); not

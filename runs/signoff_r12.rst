@@ -92,7 +92,16 @@ global route when their RTL changed.
      - 72, 27, 25, 32, 258, 256, 721, 3,179
      - 51, 22, 24, 31, 198, 204, 658, 2,830
 
-The n30 path that limits global route runs from the ring access's request register to ``u_register_file.ssb_period``
-(r10's ECO took -3.3 ps at the route stage's extraction to +20.3 ps). Detailed routing, the ECO, the final stage,
-the views and the release run of sign-off had not finished when this record was written, and r12 is not signed
-off.
+The n30 path that limits global route runs from the ring access's request register to ``u_register_file.ssb_period``.
+Detailed routing took 1,869 s and ended with no marker (r10: none). The ECO started from -19.6 ps in n30 at SS on
+the route stage's extraction (r10: -3.3 ps). Its first round swapped 323 cells to SLVT for 53 endpoints (+21.3 ps),
+buffered 60 hold endpoints and routed again; the second swapped 154 more (+22.3 ps) and buffered 2; the third
+extraction read +23.9 / +326.7 / +54.9 ps in n30 / n15 / shift at SS and needed no swap, and clk_core's skew read 62
+ps. The ECO's last hold round, the final stage, the views and the release run of sign-off had not finished when this
+record was written, so r12 is not signed off, and the run ends with this session.
+
+A ``make ci-flow`` started by mistake in another clone with the r12 build folder given as an absolute path found
+different input hashes (the hash covers the file names) and ran floorplan, scan and pdn again into that folder and
+began global placement; it was stopped at 15:09, before gpl.odb was written. The stages after it keep their
+files, but a later ``make`` in the clone will run floorplan to gpl again before it can find the later stages
+unchanged.
