@@ -19,7 +19,7 @@ TRACKER_HALF_SPAN = 64
 # every first-period start out of the span from 40 samples to this bound, where the two could differ.
 TABLE_READY = 104
 # The block takes a predicted peak of the same NID2 within this many cycles of the previous table's last capture two
-# periods ahead for the same SSB
+# periods ahead for the same SSB, and starts that beam's capture two periods ahead earlier or later by the difference
 GUARD_CYCLES = 8192
 TRACKER_EXCLUSION = 512
 TABLE_ENTRIES = 8
@@ -265,16 +265,24 @@ def schedule_captures(windows, times, spacings, config):
         plans = []
         for beam_number, entry in enumerate(beams):
             periods = 1
+            shift = 0
             if entry["time"] + config.ssb_period - CAPTURE_LEAD * entry["spacing"] < \
                     following["start"] + TABLE_READY * entry["spacing"]:
                 periods = 2
             if previous_guard is not None and previous_guard[0] == strongest and \
                     abs(entry["time"] + config.ssb_period - previous_guard[1]) < GUARD_CYCLES:
                 periods = 2
-            plans.append((periods, beam_number, entry))
-        for periods, beam_number, entry in sorted(plans, key=lambda plan: plan[0]):
+                shift = entry["time"] + config.ssb_period - previous_guard[1]
+            plans.append((periods, beam_number, entry, shift))
+        # predicted peak of the table's last capture one period ahead
+        last_first = None
+        for periods, beam_number, entry, shift in sorted(plans, key=lambda plan: plan[0]):
             predicted = entry["time"] + periods * config.ssb_period
-            cap_time = predicted - CAPTURE_LEAD * entry["spacing"]
+            cap_time = predicted + shift - CAPTURE_LEAD * entry["spacing"]
+            if periods == 2 and last_first is not None and \
+                    abs(predicted - last_first) < CAPTURE_SAMPLES * entry["spacing"]:
+                skipped.append((following["burst"] + 1, entry))
+                continue
             first = int(np.searchsorted(times, cap_time))
             if first + CAPTURE_SAMPLES > count:
                 continue
@@ -289,6 +297,8 @@ def schedule_captures(windows, times, spacings, config):
             last_end = end_time
             if periods == 2:
                 guard = (strongest, predicted)
+            else:
+                last_first = predicted
             captures.append({"burst": following["burst"] + periods - 1, "segment": following["segment"],
                              "nid2": strongest, "periods": periods, "measured_time": entry["time"],
                              "f_idx": entry["f_idx"], "peak_time": predicted, "cap_time": cap_time,

@@ -5,9 +5,11 @@
 // the previous window first, and the run step starts each capture on the pass
 // sample just ahead of its start time when a capture buffer is free. A beam
 // whose start one period ahead has passed before the table arrived is captured
-// two periods ahead, in a second run pass after the others. The next table
+// two periods ahead, in a second run pass after the others, unless it would
+// take the SSB of the table's last capture one period ahead. The next table
 // then takes the same beam two periods ahead too, so that no SSB is captured
-// twice and none is left out.
+// twice and none is left out, and starts that capture earlier or later by the
+// beam's move between the two tables.
 module beam_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -54,13 +56,15 @@ module beam_sequencer (
     localparam [1:0] PLAN_DRAIN     = 2'd2;
     localparam [1:0] PLAN_DECIDE    = 2'd3;
 
-    localparam [2:0] RUN_LOAD     = 3'd0;
-    localparam [2:0] RUN_SUM      = 3'd1;
-    localparam [2:0] RUN_SUM_HIGH = 3'd2;
-    localparam [2:0] RUN_WAIT     = 3'd3;
-    localparam [2:0] RUN_MARGIN   = 3'd4;
-    localparam [2:0] RUN_CHECK    = 3'd5;
-    localparam [2:0] RUN_ADVANCE  = 3'd6;
+    localparam [3:0] RUN_LOAD       = 4'd0;
+    localparam [3:0] RUN_SUM        = 4'd1;
+    localparam [3:0] RUN_SUM_HIGH   = 4'd2;
+    localparam [3:0] RUN_WAIT       = 4'd3;
+    localparam [3:0] RUN_MARGIN     = 4'd4;
+    localparam [3:0] RUN_CHECK      = 4'd5;
+    localparam [3:0] RUN_ADVANCE    = 4'd6;
+    localparam [3:0] RUN_SHIFT      = 4'd7;
+    localparam [3:0] RUN_SHIFT_HIGH = 4'd8;
 
     reg  [2:0]  state;
 
@@ -138,13 +142,15 @@ module beam_sequencer (
     wire        compare_overlap;
 
     // Run step
-    reg  [2:0]  run_phase;
+    reg  [3:0]  run_phase;
     reg  [3:0]  run_rank;
     reg         run_late;
     reg         run_advanced;
     reg  [31:0] run_repeat;
     reg         run_repeat_borrow;
     wire        run_repeat_near;
+    wire        run_repeat_overlap;
+    wire [31:0] run_repeat_base;
 
     // NID2 and predicted peak of the last capture two periods ahead, kept for the table after the one that
     // issued it
@@ -154,6 +160,14 @@ module beam_sequencer (
     reg         guard_valid;
     reg  [1:0]  guard_nid2;
     reg  [31:0] guard_peak;
+    // Predicted peak of the table's last capture one period ahead
+    reg         first_issued;
+    reg  [31:0] first_peak;
+    // Rank deferred by the guard and its move since the guarded capture, added to its capture start
+    reg         shift_valid;
+    reg  [2:0]  shift_rank;
+    reg  [15:0] shift_cycles;
+    reg         run_shift_carry;
     reg  [31:0] run_time;
     reg  [31:0] run_start;
     reg  [31:0] run_peak;
@@ -228,6 +242,17 @@ module beam_sequencer (
     // the 512 samples that keep two entries of one NID2 apart
     assign run_repeat_near = (guard_nid2 == beam_nid2) &&
                              ((run_repeat[31:13] == 19'h00000) || (run_repeat[31:13] == 19'h7FFFF));
+
+    // The first pass compares the predicted peak with the guarded capture, the second with the table's last capture
+    // one period ahead
+    assign run_repeat_base = run_late ? first_peak : guard_peak;
+
+    // A capture two periods ahead takes the SSB of the last capture one period ahead when their predicted peaks lie
+    // less than a capture span apart, the overlap of the plan step
+    assign run_repeat_overlap = first_issued &&
+                                ((run_repeat[31:16] == 16'h0000 && run_repeat[15:0] < capture_span) ||
+                                 (run_repeat[31:16] == 16'hFFFF && run_repeat[15:0] > capture_span_complement) ||
+                                 (run_repeat[31:16] == 16'h8000 && run_repeat[15:0] == 16'h0000));
 
     assign preferred_free = !buffer_busy[next_buffer];
     assign other_free     = !buffer_busy[!next_buffer];
@@ -379,6 +404,8 @@ module beam_sequencer (
             run_advanced  <= 1'b0;
             late_issued   <= 1'b0;
             guard_valid   <= 1'b0;
+            first_issued  <= 1'b0;
+            shift_valid   <= 1'b0;
             next_buffer   <= 1'b0;
             cap_start     <= 1'b0;
             cap_buffer    <= 1'b0;
@@ -403,6 +430,8 @@ module beam_sequencer (
                 guard_nid2  <= late_nid2;
                 guard_peak  <= late_peak;
                 late_issued <= 1'b0;
+                first_issued <= 1'b0;
+                shift_valid  <= 1'b0;
             end
 
             if (table_event && peak_last) begin
@@ -567,7 +596,24 @@ module beam_sequencer (
                                 run_start[31:16] <= run_time[31:16] + start_offset[31:16] +
                                                     {15'd0, run_start_carry};
                                 run_peak[31:16]  <= run_time[31:16] + period[31:16] + {15'd0, run_peak_carry};
-                                run_phase        <= (run_late && !run_advanced) ? RUN_ADVANCE : RUN_WAIT;
+                                if (run_late && !run_advanced) begin
+                                    run_phase <= RUN_ADVANCE;
+                                end else if (run_late && shift_valid && shift_rank == run_rank[2:0]) begin
+                                    run_phase <= RUN_SHIFT;
+                                end else begin
+                                    run_phase <= RUN_WAIT;
+                                end
+                            end
+                            // A rank deferred by the guard starts by its move since the guarded capture earlier or
+                            // later; its predicted peak stays one period after the entry time
+                            RUN_SHIFT: begin
+                                {run_shift_carry, run_start[15:0]} <= {1'b0, run_start[15:0]} + {1'b0, shift_cycles};
+                                run_phase <= RUN_SHIFT_HIGH;
+                            end
+                            RUN_SHIFT_HIGH: begin
+                                run_start[31:16] <= run_start[31:16] + {16{shift_cycles[15]}} +
+                                                    {15'd0, run_shift_carry};
+                                run_phase        <= RUN_WAIT;
                             end
                             // Second pass: the entry time moves one period ahead and the sums are formed again
                             RUN_ADVANCE: begin
@@ -584,21 +630,28 @@ module beam_sequencer (
                                     run_phase     <= RUN_MARGIN;
                                 end
                                 {run_repeat_borrow, run_repeat[15:0]} <= {1'b0, run_peak[15:0]} -
-                                                                         {1'b0, guard_peak[15:0]};
+                                                                         {1'b0, run_repeat_base[15:0]};
                             end
                             RUN_MARGIN: begin
                                 run_margin[31:16] <= run_start[31:16] - run_pass_high - {15'd0, run_margin_borrow};
-                                run_repeat[31:16] <= run_peak[31:16] - guard_peak[31:16] -
+                                run_repeat[31:16] <= run_peak[31:16] - run_repeat_base[31:16] -
                                                      {15'd0, run_repeat_borrow};
                                 run_phase         <= RUN_CHECK;
                             end
                             default: begin
                                 if (run_margin[31] || run_margin == 32'd0 ||
-                                    (!run_late && guard_valid && run_repeat_near)) begin
+                                    (!run_late && guard_valid && run_repeat_near) ||
+                                    (run_late && run_repeat_overlap)) begin
                                     // Start already passed, or the SSB captured already by the previous table two
-                                    // periods ahead: left to the second pass, or skipped in it
+                                    // periods ahead: left to the second pass. In the second pass, start passed or the
+                                    // SSB taken by the table's last capture one period ahead: skipped.
                                     if (!run_late) begin
                                         beam_late[run_rank[2:0]] <= 1'b1;
+                                        if (guard_valid && run_repeat_near) begin
+                                            shift_valid  <= 1'b1;
+                                            shift_rank   <= run_rank[2:0];
+                                            shift_cycles <= run_repeat[15:0];
+                                        end
                                     end
                                     run_rank  <= run_rank + 4'd1;
                                     run_phase <= RUN_LOAD;
@@ -619,6 +672,9 @@ module beam_sequencer (
                                             late_issued <= 1'b1;
                                             late_nid2   <= beam_nid2;
                                             late_peak   <= run_peak;
+                                        end else begin
+                                            first_issued <= 1'b1;
+                                            first_peak   <= run_peak;
                                         end
                                         beam_issued[run_rank[2:0]] <= 1'b1;
                                     end

@@ -179,7 +179,12 @@ module beam_sequencer_late_tb;
                 $display("ERROR: capture two periods ahead is %0d, expected %0d", cap_late, expected_late);
                 errors = errors + 1;
             end
-            if (cap_peak_time != peak || cap_time != peak - 135 * SPACING) begin
+            // A capture two periods ahead that follows one of the previous table starts earlier or later by the
+            // beam's move between the two tables, here 0 or the wobble
+            if (cap_peak_time != peak ||
+                (cap_time != peak - 135 * SPACING &&
+                 !(cap_late && (cap_time == peak - (135 + wobble) * SPACING ||
+                                cap_time == peak - (135 - wobble) * SPACING)))) begin
                 $display("ERROR: capture times %0d %0d, expected peak %0d", cap_time, cap_peak_time, peak);
                 errors = errors + 1;
             end

@@ -51,8 +51,8 @@ if ! sh scripts/cell_models.sh "$work/cells" > "$work/cells.log" 2>&1; then
     record cells 1
 fi
 
-for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb beam_sequencer_late_tb report_stream_tb clock_gen_tb \
-    timing_loop_tb; do
+for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb beam_sequencer_late_tb beam_sequencer_drift_tb \
+    report_stream_tb clock_gen_tb timing_loop_tb; do
     extra=()
     [ "$bench" = clock_gen_tb ] && extra=("$work"/cells/*.v)
     if ! build "$bench" "${extra[@]}" > "$work/$bench.build.log" 2>&1; then
@@ -61,6 +61,9 @@ for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb beam_sequen
         [ "$bench" = timing_loop_tb ] && record timing_loop_tb_period 1
         if [ "$bench" = beam_sequencer_late_tb ]; then
             for name in n15 straddle straddle_n15 one_period; do record "beam_sequencer_late_tb_$name" 1; done
+        fi
+        if [ "$bench" = beam_sequencer_drift_tb ]; then
+            for name in early early_later early_n15 long later; do record "beam_sequencer_drift_tb_$name" 1; done
         fi
         continue
     fi
@@ -82,6 +85,23 @@ for bench in toggle_handshake_tb sample_ingress_tb beam_sequencer_tb beam_sequen
         record beam_sequencer_late_tb_straddle_n15 $?
         run beam_sequencer_late_tb_one_period beam_sequencer_late_tb "$verdict" +offset=300
         record beam_sequencer_late_tb_one_period $?
+    fi
+
+    # A beam that crosses its window start moving earlier (the default run), beams about 110 samples into their
+    # windows moving 3.5 samples per period either way in both rates, one moving earlier from 60 samples across the
+    # window start over 30 windows, and one moving later across it
+    if [ "$bench" = beam_sequencer_drift_tb ]; then
+        run beam_sequencer_drift_tb_early beam_sequencer_drift_tb "$verdict" +offset=110 +move=-56 +windows=10
+        record beam_sequencer_drift_tb_early $?
+        run beam_sequencer_drift_tb_early_later beam_sequencer_drift_tb "$verdict" +offset=110 +move=56 +windows=10
+        record beam_sequencer_drift_tb_early_later $?
+        run beam_sequencer_drift_tb_early_n15 beam_sequencer_drift_tb "$verdict" +offset=110 +move=-112 +spacing=32 \
+            +windows=10
+        record beam_sequencer_drift_tb_early_n15 $?
+        run beam_sequencer_drift_tb_long beam_sequencer_drift_tb "$verdict" +offset=60 +move=-43 +windows=30
+        record beam_sequencer_drift_tb_long $?
+        run beam_sequencer_drift_tb_later beam_sequencer_drift_tb "$verdict" +offset=-30 +move=43
+        record beam_sequencer_drift_tb_later $?
     fi
 
     # Records that carry the predicted peak time, one SSB period of two frames after the measured one
