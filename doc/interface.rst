@@ -649,7 +649,9 @@ writes that do more.
      - a written 1 clears it
    * - FRAME_CYCLES
      - every write sends the value to the frame timer, even an unchanged one, and section Timing outputs gives when
-       the frame timer uses it. The loop reduces frame errors with the new value from the next record on.
+       the frame timer uses it. The loop reduces frame errors with the new value from the next record on; a write
+       that lands while a record is processed or fitted may give that record's frame error and fit any mix of the
+       old and new value.
    * - SSB_PERIOD
      - applies from the next window, to its length and to the beam predictions made at its start
    * - PEAK_THRESHOLD

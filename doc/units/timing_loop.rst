@@ -213,7 +213,7 @@ is discarded when window 15 begins. Released records are processed one at a time
 Record processing
 -----------------
 
-For a released record the loop forms, with F = FRAME_CYCLES and H = floor(F/2):
+For a released record the loop forms, with F = FRAME_CYCLES, read at each step, and H = floor(F/2):
 
 1. T = T0 - H if the half-frame is 1, else T = T0 (modulo 2^32).
 2. d = T - W as a signed 32-bit value, with W and m of the latest wrap at this moment.
