@@ -118,6 +118,8 @@ sequencer evaluates each pass sample with margin = ``cap_time`` - ``pass_time`` 
   skipped,
 - first pass, and the predicted peak lies within 2^13 cycles of the guarded peak below: the SSB has been captured
   already, and the beam is left to the second pass,
+- second pass, and the predicted peak lies less than L from that of the table's last capture one period ahead: that
+  capture holds the same SSB, and the beam is skipped,
 - 0 < margin <= 16 s: the capture starts now, if a buffer is free, otherwise the beam is skipped,
 - margin > 16 s: the sequencer waits for the next pass sample.
 
@@ -127,17 +129,32 @@ one period ahead. The table times lie within one window of P, so every start of 
 start of the first, and a capture two periods ahead is issued, 16 samples ahead of its start, at most about 55
 samples into its window, before the next table arrives and ends the run. The entry time of the second pass is moved
 by P through the same adders (one more step of three cycles), and ``cap_late`` goes with the capture to the timing
-loop, which takes the measured peak 2P before ``cap_peak_time`` for such a record.
+loop, which takes the measured peak 2P before ``cap_peak_time`` for such a record. Two rules below can still move
+the start of a beam in the second pass or skip it.
 
 The guarded peak is the predicted peak of the last capture two periods ahead that the previous table started. The
 capture two periods ahead of table k takes the same SSB as a capture one period ahead of table k + 1 would, so a
 beam near the boundary whose position moves by a sample from window to window would be captured twice, or, if the
 second capture were just dropped, be left out in the next window. With the guard the beam stays two periods ahead
 from table to table, once in every window, until ENABLE is cleared. 2^13 cycles is 512 samples at 7.68 Msps and 256
-at 3.84 Msps, less than the 512 samples that keep two entries of a table apart. The guard holds one peak, that of the
-latest beam in the window captured two periods ahead. A second beam near the boundary in the same table, beside a
-beam that stays two periods ahead from an earlier window, could still be captured twice; this takes two beams of
-the strongest NID2 within the first part of the window and is not tested.
+at 3.84 Msps, less than the 512 samples that keep two entries of a table apart. Accepted beams lie at least L apart
+and only the first ~240 samples of a window go to the second pass, so a table has at most one beam two periods
+ahead, and one guarded peak is enough.
+
+A beam held two periods ahead by the guard would lie off its SSB by twice its move per period, since its entry time
+is one period older than that of a capture one period ahead. The difference d between its predicted peak and the
+guarded peak is that move, as measured between the two tables, and the sequencer keeps d for the deferred rank.
+In the second pass it adds d to that rank's ``cap_time`` (two more steps of one cycle), so the capture lies on its
+SSB as closely as a capture one period ahead does. ``cap_peak_time`` stays the entry time plus 2P, which the guard
+of the next table and the timing loop use. Only a beam's first capture two periods ahead, with no guarded capture
+before it, still lies off by twice the move.
+
+A beam that moves earlier across its window start shows up twice in one table, a few samples after the window
+start and a few samples before its end. The first entry goes to the second pass and the last to the first pass,
+and both predict the same SSB. The second pass therefore compares its predicted peak with that of the table's last
+capture one period ahead, which is the latest one since every first-pass start lies before every second-pass start,
+and skips the beam when the two lie less than L apart, the overlap rule of the plan. The beam is then captured once
+in every window on either side of the crossing.
 
 The buffers alternate. The capture takes the buffer after the one used last (buffer 0 first after ENABLE)
 if that one is free, else the other one, and the next capture prefers the buffer after the one just used.

@@ -252,8 +252,9 @@ Ratios computed for a coherent correlation over the whole sequence are several t
 grouped metrics.
 
 The rule also bounds the oscillator error at which the loop acquires. The beam sequencer places each capture at the
-peak measured one SSB_PERIOD earlier (two for a beam in the first samples of its window), so a free-running
-oscillator error moves the SSB inside its capture by the error times SSB_PERIOD (or twice that). The FFT window then
+peak measured one SSB_PERIOD earlier, or two for a beam in the first samples of its window, moved by that beam's move
+between its two latest tables, so a free-running oscillator error moves the SSB inside its capture by the error
+times SSB_PERIOD. Only the first capture two periods ahead of a beam lies off by twice that. The FFT window then
 starts off the useful part, the linear phase over the 16 subcarriers of a DMRS group cancels part of each group sum,
 and the DMRS ratio falls below K. The reference model gives the share stored with K = 2 when the capture of a donor
 at 0 dB is moved by m samples, for the donor of the table above and two more cells at 7.68 Msps, the same three

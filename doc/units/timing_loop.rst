@@ -190,9 +190,9 @@ The peak offset in samples is O = 274 l + X + 145, with X = 4 ceil(l/14) when ``
 (7.68 Msps) and X = 2 ceil(l/7) when ``ssb_rate`` = 1 (3.84 Msps). The boundary for half-frame 0 is
 T0 = ``ssb_peak_time`` - 16 O (7.68 Msps) or - 32 O (3.84 Msps), modulo 2^32.
 
-The beam sequencer places each capture at the peak that the tracker measured plus SSB_PERIOD, or plus twice
+The beam sequencer predicts each peak at the peak that the tracker measured plus SSB_PERIOD, or plus twice
 SSB_PERIOD for a beam in the first samples of its window (``ssb_late`` = 1), and ``ssb_peak_time`` is that predicted
-time. The donor was therefore seen at t_m = ``ssb_peak_time`` - SSB_PERIOD, or - 2 SSB_PERIOD when ``ssb_late`` is 1
+time, also when the capture itself starts earlier or later by the beam's move between two tables. The donor was therefore seen at t_m = ``ssb_peak_time`` - SSB_PERIOD, or - 2 SSB_PERIOD when ``ssb_late`` is 1
 (modulo 2^32, with SSB_PERIOD as it is at the record's arrival), and everything that the loop's steering added to
 the timeline after t_m is bookkeeping of the prediction, not a property of the donor. At its arrival the record
 takes the newest log segment whose start s is at or before t_m (t_m - s as a signed 32-bit value is 0 or more, or
