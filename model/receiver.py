@@ -19,8 +19,10 @@ TRACKER_HALF_SPAN = 64
 # every first-period start out of the span from 40 samples to this bound, where the two could differ.
 TABLE_READY = 104
 # The block takes a predicted peak of the same NID2 within this many cycles of the previous table's last capture two
-# periods ahead for the same SSB, and starts that beam's capture two periods ahead earlier or later by the difference
+# periods ahead for the same SSB, and starts that beam's capture two periods ahead earlier or later by its move
 GUARD_CYCLES = 8192
+# A move over one period of less than this many samples either way is extrapolated when no move over two is known
+SMALL_MOVE_SAMPLES = 4
 TRACKER_EXCLUSION = 512
 TABLE_ENTRIES = 8
 SSS_GROUP = 8
@@ -269,14 +271,20 @@ def schedule_captures(windows, times, spacings, config):
             if entry["time"] + config.ssb_period - CAPTURE_LEAD * entry["spacing"] < \
                     following["start"] + TABLE_READY * entry["spacing"]:
                 periods = 2
+            move = None
             if previous_guard is not None and previous_guard[0] == strongest and \
                     abs(entry["time"] + config.ssb_period - previous_guard[1]) < GUARD_CYCLES:
                 periods = 2
-                shift = entry["time"] + config.ssb_period - previous_guard[1]
-            plans.append((periods, beam_number, entry, shift))
+                move = entry["time"] + config.ssb_period - previous_guard[1]
+                small = SMALL_MOVE_SAMPLES * entry["spacing"]
+                if previous_guard[2] is not None:
+                    shift = move + previous_guard[2]
+                elif -small <= move < small:
+                    shift = move
+            plans.append((periods, beam_number, entry, shift, move))
         # predicted peak of the table's last capture one period ahead
         last_first = None
-        for periods, beam_number, entry, shift in sorted(plans, key=lambda plan: plan[0]):
+        for periods, beam_number, entry, shift, move in sorted(plans, key=lambda plan: plan[0]):
             predicted = entry["time"] + periods * config.ssb_period
             cap_time = predicted + shift - CAPTURE_LEAD * entry["spacing"]
             if periods == 2 and last_first is not None and \
@@ -296,7 +304,7 @@ def schedule_captures(windows, times, spacings, config):
             buffer_free[free[0]] = release
             last_end = end_time
             if periods == 2:
-                guard = (strongest, predicted)
+                guard = (strongest, predicted, move)
             else:
                 last_first = predicted
             captures.append({"burst": following["burst"] + periods - 1, "segment": following["segment"],

@@ -9,7 +9,7 @@
 // take the SSB of the table's last capture one period ahead. The next table
 // then takes the same beam two periods ahead too, so that no SSB is captured
 // twice and none is left out, and starts that capture earlier or later by the
-// beam's move between the two tables.
+// beam's move over the two periods before it.
 module beam_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -163,11 +163,18 @@ module beam_sequencer (
     // Predicted peak of the table's last capture one period ahead
     reg         first_issued;
     reg  [31:0] first_peak;
-    // Rank deferred by the guard and its move since the guarded capture, added to its capture start
+    // Rank deferred by the guard, its move since the guarded capture and the shift of its capture start
     reg         shift_valid;
     reg  [2:0]  shift_rank;
+    reg  [15:0] shift_move;
     reg  [15:0] shift_cycles;
     reg         run_shift_carry;
+    wire        run_repeat_small;
+    // Move of the last capture two periods ahead, kept for the next table as the guard is
+    reg         late_moved;
+    reg  [15:0] late_move;
+    reg         guard_moved;
+    reg  [15:0] guard_move;
     reg  [31:0] run_time;
     reg  [31:0] run_start;
     reg  [31:0] run_peak;
@@ -253,6 +260,10 @@ module beam_sequencer (
                                 ((run_repeat[31:16] == 16'h0000 && run_repeat[15:0] < capture_span) ||
                                  (run_repeat[31:16] == 16'hFFFF && run_repeat[15:0] > capture_span_complement) ||
                                  (run_repeat[31:16] == 16'h8000 && run_repeat[15:0] == 16'h0000));
+
+    // A move of less than 4 samples, the range in which the loop acquires; a larger one is not extrapolated
+    assign run_repeat_small = table_slow ? (run_repeat[15:7] == 9'h000 || run_repeat[15:7] == 9'h1FF) :
+                                           (run_repeat[15:6] == 10'h000 || run_repeat[15:6] == 10'h3FF);
 
     assign preferred_free = !buffer_busy[next_buffer];
     assign other_free     = !buffer_busy[!next_buffer];
@@ -406,6 +417,8 @@ module beam_sequencer (
             guard_valid   <= 1'b0;
             first_issued  <= 1'b0;
             shift_valid   <= 1'b0;
+            late_moved    <= 1'b0;
+            guard_moved   <= 1'b0;
             next_buffer   <= 1'b0;
             cap_start     <= 1'b0;
             cap_buffer    <= 1'b0;
@@ -429,6 +442,8 @@ module beam_sequencer (
                 guard_valid <= late_issued;
                 guard_nid2  <= late_nid2;
                 guard_peak  <= late_peak;
+                guard_moved <= late_issued && late_moved;
+                guard_move  <= late_move;
                 late_issued <= 1'b0;
                 first_issued <= 1'b0;
                 shift_valid  <= 1'b0;
@@ -647,10 +662,20 @@ module beam_sequencer (
                                     // SSB taken by the table's last capture one period ahead: skipped.
                                     if (!run_late) begin
                                         beam_late[run_rank[2:0]] <= 1'b1;
+                                        // The shift is the move over two periods when the guarded capture had a
+                                        // move of its own, else the move over one period if small. Summing two
+                                        // periods cancels the wobble of a peak that alternates between windows.
                                         if (guard_valid && run_repeat_near) begin
-                                            shift_valid  <= 1'b1;
-                                            shift_rank   <= run_rank[2:0];
-                                            shift_cycles <= run_repeat[15:0];
+                                            shift_valid <= 1'b1;
+                                            shift_rank  <= run_rank[2:0];
+                                            shift_move  <= run_repeat[15:0];
+                                            if (guard_moved) begin
+                                                shift_cycles <= run_repeat[15:0] + guard_move;
+                                            end else if (run_repeat_small) begin
+                                                shift_cycles <= run_repeat[15:0];
+                                            end else begin
+                                                shift_cycles <= 16'd0;
+                                            end
                                         end
                                     end
                                     run_rank  <= run_rank + 4'd1;
@@ -672,6 +697,8 @@ module beam_sequencer (
                                             late_issued <= 1'b1;
                                             late_nid2   <= beam_nid2;
                                             late_peak   <= run_peak;
+                                            late_moved  <= shift_valid && shift_rank == run_rank[2:0];
+                                            late_move   <= shift_move;
                                         end else begin
                                             first_issued <= 1'b1;
                                             first_peak   <= run_peak;
