@@ -279,3 +279,16 @@ plusargs = ["+test=early_beam"]
 top = "loop_tb"
 files = ["tb/loop_tb.v"]
 plusargs = ["+test=straddle"]
+
+# A donor that moves earlier across its window start, each SSB captured once (WETZLAR-OTAS testbench, section loop_tb)
+[[extra_bench]]
+top = "loop_tb"
+files = ["tb/loop_tb.v"]
+plusargs = ["+test=crossing"]
+
+# A donor early in its window moving 3.5 samples per SSB period, acquired within ten periods (WETZLAR-OTAS testbench,
+# section loop_tb)
+[[extra_bench]]
+top = "loop_tb"
+files = ["tb/loop_tb.v"]
+plusargs = ["+test=early_drift"]

@@ -21,9 +21,9 @@ module loop_tb;
     localparam [7:0] REG_SSB_COUNT      = 8'h17;
     localparam [7:0] REG_LAST_CELL      = 8'h18;
 
-    // Frame layout: one SSB (index 0, case A) per frame at 7.68 Msps, one every second frame at 3.84 Msps
+    // Frame layout of the first four runs: one SSB (index 0, case A) per frame at 7.68 Msps, one every second frame
+    // at 3.84 Msps
     localparam integer FRAME       = 20736;
-    localparam integer HALF        = FRAME / 2;
     localparam integer PEAK_FAST   = 11152;     // 16 x (274 x 2 + 4 + 145)
     localparam integer PEAK_SLOW   = 22240;     // 32 x (274 x 2 + 2 + 145)
     localparam integer DEADBAND    = 8;
@@ -32,6 +32,10 @@ module loop_tb;
     localparam integer LEVELS = 4;
     localparam integer BURSTS_PER_LEVEL = 8;
     localparam integer CAPTURES_PER_LEVEL = 2;
+
+    // FRAME_CYCLES of the run and the half frame that the loop takes from it
+    integer    frame_cycles = FRAME;
+    integer    half_cycles = FRAME / 2;
 
     // Template: samples 150 before to 960 after the PSS peak cover every symbol that the FFT reads
     localparam integer TEMPLATE_BEFORE = 150;
@@ -515,8 +519,11 @@ module loop_tb;
         end
     endfunction
 
-    // Place the burst of a donor boundary that the stream has just passed. The donor sends at 7.68 Msps up to
-    // boundary fast_last, and at 3.84 Msps from slow_first to slow_last, every second boundary.
+    // Place the burst of a donor boundary that the stream has just passed. The donor sends at 7.68 Msps from
+    // boundary fast_first to fast_last, every fast_interval-th boundary, and at 3.84 Msps from slow_first to
+    // slow_last, every second boundary.
+    integer    fast_first = 0;
+    integer    fast_interval = 1;
     integer    fast_last = 1000000;
     integer    slow_first = 1000000;
     integer    slow_last = 1000000;
@@ -529,14 +536,16 @@ module loop_tb;
         real peak;
         begin
             rate = -1;
-            if (boundary <= fast_last) rate = 0;
+            if (boundary >= fast_first && boundary <= fast_last && (boundary - fast_first) % fast_interval == 0) begin
+                rate = 0;
+            end
             if (boundary >= slow_first && boundary <= slow_last && (boundary - slow_first) % 2 == 0) rate = 1;
             if (rate >= 0 && (spacing >= 24) != rate) begin
                 fail("a donor burst would straddle the rate switch");
             end
             if (rate >= 0) begin
                 // The SSB sits at its offset in donor time, which the steered oscillator scales
-                peak = position + ((rate ? PEAK_SLOW : PEAK_FAST) + template_half[rate] * HALF) *
+                peak = position + ((rate ? PEAK_SLOW : PEAK_FAST) + template_half[rate] * half_cycles) *
                                   (1.0 + (osc_error + osc_applied) * 1.0e-9);
                 peak_sample = samples_sent - 1 + $rtoi((peak - last_time) / spacing + 0.5);
                 burst_start[bursts_placed % MAX_BURSTS] = peak_sample - TEMPLATE_BEFORE;
@@ -601,7 +610,7 @@ module loop_tb;
                 fail("frame length differs from FRAME_CYCLES plus the applied correction");
             end
             frame_start_cycle = cycle;
-            frame_expected = streaming ? FRAME : 0;
+            frame_expected = streaming ? frame_cycles : 0;
             if (streaming && samples_sent > 0) begin
                 wrap_time[wraps % MAX_WRAPS] = 63 + cycle - first_cycle - WRAP_SKEW;
                 wrap_seen[wraps % MAX_WRAPS] = 1.0e30;
@@ -637,8 +646,8 @@ module loop_tb;
             // Donor time on the steered oscillator, and the boundaries that it passes
             local_rate = 1.0 + (osc_error + osc_applied) * 1.0e-9;
             while (samples_sent > 0 && donor_time + (time_now - last_time) / local_rate >=
-                   boundary_first + boundary_next * FRAME) begin
-                position = last_time + (boundary_first + boundary_next * FRAME - donor_time) * local_rate;
+                   boundary_first + boundary_next * frame_cycles) begin
+                position = last_time + (boundary_first + boundary_next * frame_cycles - donor_time) * local_rate;
                 boundary_local[boundary_next % MAX_WRAPS] = position;
                 place_burst(position + ((boundary_next % 2) ? straddle_cycles : 0), boundary_next);
                 boundary_next = boundary_next + 1;
@@ -692,6 +701,8 @@ module loop_tb;
     integer    corrections_seen = 0;
     reg        donor_report = 1'b0;       // the last report decoded to the donor
     integer    donor_burst = -1;          // burst of the last donor report
+    integer    donor_boundary = -1;       // donor boundary of the last donor report
+    reg        burst_names_ssb = 1'b1;    // no window holds two of the donor's SSBs
     integer    straddle_cycles = 0;       // odd frames' donor bursts this much later (straddle)
 
     // First symbol of SSB index i in case A, and its peak offset in cycles
@@ -739,7 +750,7 @@ module loop_tb;
             newest = history_position[(history - 1) % MAX_HISTORY];
             for (i = history - 1; i >= 0 && i >= history - MAX_HISTORY; i = i - 1) begin
                 u = history_frame[i % MAX_HISTORY] - history_frame[(history - 1) % MAX_HISTORY];
-                step = u * FRAME;
+                step = u * frame_cycles;
                 y = history_position[i % MAX_HISTORY] - newest - step;
                 history_used[i % MAX_HISTORY] = u >= -16'sd1023 && u <= 16'sd0 && y >= -32'sd8388608 && y < 32'sd8388608;
                 if (history_used[i % MAX_HISTORY]) begin
@@ -760,7 +771,7 @@ module loop_tb;
                 if (q1 > 128'h7_FFFF_FFFF) q1 = 128'h7_FFFF_FFFF;
                 s = (q1 + 1) >> 1;
                 if (s > 128'h3_FFFF_FFFF) s = 128'h3_FFFF_FFFF;
-                q2 = ((s * 1953125) >> 11) / FRAME;
+                q2 = ((s * 1953125) >> 11) / frame_cycles;
                 if (q2 > 128'h7_FFFF_FFFF) q2 = 128'h7_FFFF_FFFF;
                 magnitude = (q2 + 1) >> 1;
                 if (magnitude > 128'h7F_FFFF) magnitude = 128'h7F_FFFF;
@@ -776,7 +787,7 @@ module loop_tb;
                         bound = bound + (u > mean ? u - mean : mean - u) * (history_spacing[i % MAX_HISTORY] / 2 + 1);
                     end
                 end
-                bound = bound / spread * 1.0e9 / FRAME + 1.0;
+                bound = bound / spread * 1.0e9 / frame_cycles + 1.0;
             end
         end
     endtask
@@ -786,6 +797,7 @@ module loop_tb;
     integer    fitted = 0;
     real       bound = 0.0;
     integer    ssb_period = FRAME;
+    integer    window_first = 0;
     reg        fit_updated = 1'b0;
     integer    donor_records = 0;
     integer    weak_records = 0;
@@ -822,6 +834,8 @@ module loop_tb;
         integer frame_spec [0:1];
         integer wrap_spec [0:1];
         integer nearest;
+        integer measured;
+        reg late;
         integer updated;
         integer value;
         integer w;
@@ -833,7 +847,7 @@ module loop_tb;
             head = ssb_head[index % MAX_REPORTS];
             peak_time = ssb_tail[index % MAX_REPORTS][63:32];
             rate = head[29];
-            boundary = peak_time - offset_of(head[40:35], rate) - (head[34] ? HALF : 0);
+            boundary = peak_time - offset_of(head[40:35], rate) - (head[34] ? half_cycles : 0);
             donor_report = head[49:41] == donor_nid1 && head[51:50] == donor_nid2 && head[40:35] == 0 &&
                            head[33] && head[34] == template_half[rate];
 
@@ -869,12 +883,12 @@ module loop_tb;
                 if (wrap_seen[w % MAX_WRAPS] < ssb_time[index % MAX_REPORTS] + 1000.0) begin
                     d = boundary - wrap_time[w % MAX_WRAPS];
                     k = 0;
-                    for (i = 0; i < 8 && (d >= FRAME - HALF || d < -HALF); i = i + 1) begin
-                        if (d >= FRAME - HALF) begin
-                            d = d - FRAME;
+                    for (i = 0; i < 8 && (d >= frame_cycles - half_cycles || d < -half_cycles); i = i + 1) begin
+                        if (d >= frame_cycles - half_cycles) begin
+                            d = d - frame_cycles;
                             k = k + 1;
                         end else begin
-                            d = d + FRAME;
+                            d = d + frame_cycles;
                             k = k - 1;
                         end
                     end
@@ -899,12 +913,17 @@ module loop_tb;
                 history_frame[history % MAX_HISTORY] = frame_spec[best];
                 history_spacing[history % MAX_HISTORY] = rate ? 32 : 16;
 
-                // Steering phase at the measured peak, one SSB period before the predicted peak of the report
+                // Steering phase at the measured peak, one SSB period before the predicted peak of the report or two
+                // for a capture two periods ahead. The report does not tell them apart, so a peak predicted within
+                // the first 200 samples of its window is taken as two periods ahead. This misjudges a beam that the
+                // sequencer keeps two periods ahead further into its window, which matters only while it steers.
+                late = (peak_time - window_first) % ssb_period < 200 * (rate ? 32 : 16);
+                measured = peak_time - (late ? 2 : 1) * ssb_period;
                 i = samples_sent - 1;
-                while (i > samples_sent - RECENT && $signed(time_at[i % RECENT] - (peak_time - ssb_period)) > 0) begin
+                while (i > samples_sent - RECENT && $signed(time_at[i % RECENT] - measured) > 0) begin
                     i = i - 1;
                 end
-                if (time_at[i % RECENT] != peak_time - ssb_period) begin
+                if (time_at[i % RECENT] != measured) begin
                     fail("the measured peak of the record falls on no sample");
                 end
                 history_position[history % MAX_HISTORY] = boundary - whole_cycles(steering_at[i % RECENT]);
@@ -924,18 +943,18 @@ module loop_tb;
             end
 
             // The donor boundary nearest to the record, against the same wrap
+            nearest = 0;
+            for (i = 1; i < boundary_next; i = i + 1) begin
+                if ((boundary_local[i % MAX_WRAPS] - $signed(boundary)) ** 2 <
+                    (boundary_local[nearest % MAX_WRAPS] - $signed(boundary)) ** 2) begin
+                    nearest = i;
+                end
+            end
             truth_error = 0.0;
             if (choices > 0 && boundary_next > 0) begin
-                nearest = 0;
-                for (i = 1; i < boundary_next; i = i + 1) begin
-                    if ((boundary_local[i % MAX_WRAPS] - $signed(boundary)) ** 2 <
-                        (boundary_local[nearest % MAX_WRAPS] - $signed(boundary)) ** 2) begin
-                        nearest = i;
-                    end
-                end
                 truth_error = boundary_local[nearest % MAX_WRAPS] - $signed(wrap_time[wrap_spec[best] % MAX_WRAPS]);
-                while (truth_error >= HALF) truth_error = truth_error - FRAME;
-                while (truth_error < -HALF) truth_error = truth_error + FRAME;
+                while (truth_error >= half_cycles) truth_error = truth_error - frame_cycles;
+                while (truth_error < -half_cycles) truth_error = truth_error + frame_cycles;
             end
 
             $display("report %0d at %0t: burst %0d nid1 %0d index %0d hf %0d freq %0d rate %0d quality %0d power %0d %0s, RECORD_COUNT %0d LOOP %0d FRAME_ERROR %0d DRIFT %0d OSC_CORR %0d, true error %0.1f",
@@ -953,11 +972,19 @@ module loop_tb;
             if (!stored && donor_report && donor_expected) begin
                 fail("a capture of the donor was not stored");
             end
-            // One capture of the donor's SSB per window
-            if (donor_report && head[59:52] == donor_burst) begin
+            // One capture of each of the donor's SSBs. The burst number names the SSB only while each window holds
+            // one, so the SSB is also found from the donor boundary nearest to the report.
+            if (donor_report && burst_names_ssb && head[59:52] == donor_burst) begin
                 fail("the donor's SSB of one window was reported twice");
             end
-            if (donor_report) donor_burst = head[59:52];
+            if (donor_report && nearest == donor_boundary) begin
+                $display("  donor boundary %0d again", nearest);
+                fail("the donor's SSB of one frame was reported twice");
+            end
+            if (donor_report) begin
+                donor_burst = head[59:52];
+                donor_boundary = nearest;
+            end
             if (stored && donor_report) begin
                 donor_records = donor_records + 1;
                 if (head[59:52] >= weak_window) weak_records = weak_records + 1;
@@ -1090,8 +1117,8 @@ module loop_tb;
             #3.1;
             rst_core_n = 1'b1;
             repeat (6) @(posedge clk_ring);
-            ring_write(REG_FRAME_CYCLES, FRAME);
-            ring_write(REG_SSB_PERIOD, FRAME);
+            ring_write(REG_FRAME_CYCLES, frame_cycles);
+            ring_write(REG_SSB_PERIOD, ssb_period);
             ring_write(REG_PEAK_THRESHOLD, threshold);
             ring_write(REG_HOLDOVER, holdover_frames);
             ring_write(REG_DEADBAND, DEADBAND);
@@ -1107,6 +1134,9 @@ module loop_tb;
             wait_sample(20);
             control = start_control;
             ring_write(REG_CONTROL, control);
+
+            // The first window starts with the first sample after ENABLE rises, about three before the answer
+            window_first = time_at[(samples_sent - 3) % RECENT];
         end
     endtask
 
@@ -1198,8 +1228,8 @@ module loop_tb;
             ring_write(REG_PEAK_THRESHOLD, 32'hFFFF_FFFF);
             wait_sample(origin + SWITCH_WINDOW * 1296 + 300);
             slow_down;
-            ssb_period = 2 * FRAME;
-            ring_write(REG_SSB_PERIOD, 2 * FRAME);
+            ssb_period = 2 * frame_cycles;
+            ring_write(REG_SSB_PERIOD, 2 * frame_cycles);
             ring_write(REG_PEAK_THRESHOLD, case_threshold);
             wait (donor_records >= SWITCH_WINDOW - 1 && !checking);
             if (donor_records != SWITCH_WINDOW - 1) fail("a donor capture at 7.68 Msps was lost");
@@ -1235,7 +1265,7 @@ module loop_tb;
             ring_read(REG_RECORD_COUNT, data);
             if (data != donor_records) fail("RECORD_COUNT changed in holdover");
             $display("holdover: OSC_CORR %0d held, timing_osc_corr %0d applied, %0d records, the donor moves by %0.2f cycles per frame",
-                     count, osc_applied, data, (osc_error + osc_applied) * 1.0e-9 * FRAME);
+                     count, osc_applied, data, (osc_error + osc_applied) * 1.0e-9 * frame_cycles);
             check_applied;
             check_counts;
         end
@@ -1437,6 +1467,100 @@ module loop_tb;
         end
     endtask
 
+    // Crossing: the donor starts about 16 samples into window 1 and moves 43 cycles earlier per SSB period, so its
+    // SSB crosses the start of window 7, whose table then holds it near both ends. The entry near the start is too
+    // late for a capture one period ahead, and two periods ahead it would take the SSB that the entry near the end
+    // captures one period ahead. Frames of 23,908 cycles with a burst in every second one.
+    localparam integer CROSSING_FRAME = 23908;
+    localparam integer CROSSING_WINDOWS = 12;
+    localparam integer CROSSING_RECORDS = 10;
+
+    task run_crossing;
+        integer origin;
+        begin
+            load_templates;
+            frame_cycles = CROSSING_FRAME;
+            half_cycles = CROSSING_FRAME / 2;
+            ssb_period = 2 * CROSSING_FRAME;
+            osc_error = -900000;
+            background = template_noise;
+            donor_gain = 1.0;
+            donor_noise = 0.0;
+            store_ratio = 1;
+
+            // Window 0 holds no burst. -4,352 cycles would put the first peak 402 samples into window 1, and the
+            // oscillator error takes 53 cycles off by then.
+            fast_first = 2;
+            fast_interval = 2;
+            boundary_first = -4352.0 - (402 - 15) * 16 + 53;
+
+            // Window 6's table captures the SSB that moves to the end of window 7 two periods ahead, under burst 8,
+            // and window 7's table the next one under burst 8 again
+            burst_names_ssb = 1'b0;
+            start_control = 32'h01;
+            start(8, case_threshold);
+            origin = samples_sent - 2;
+            wait_sample(origin + CROSSING_WINDOWS * ssb_period / 16 + 2000);
+            wait (!checking);
+
+            // Window 1's table reaches window 3 two periods ahead. Windows 3 to 11 hold ten SSBs, two of them in
+            // window 7, and each must give one stored record.
+            $display("%0d donor records in %0d windows, the last of burst %0d", donor_records, CROSSING_WINDOWS,
+                     donor_burst);
+            if (donor_records < CROSSING_RECORDS) begin
+                fail("the donor was not captured in every window from window 3 on");
+            end
+            check_applied;
+            check_counts;
+        end
+    endtask
+
+    // Early drift: the donor lies 111 samples into its window and moves 3.5 samples earlier per SSB period, so every
+    // capture is two periods ahead and has to follow the move between two tables. Frames of 21,660 cycles with a
+    // burst in every second one, and corrections on.
+    localparam integer EARLY_FRAME = 21660;
+    localparam integer EARLY_PERIODS = 10;
+
+    task run_early_drift;
+        integer origin;
+        reg [31:0] data;
+        begin
+            load_templates;
+            frame_cycles = EARLY_FRAME;
+            half_cycles = EARLY_FRAME / 2;
+            ssb_period = 2 * EARLY_FRAME;
+            osc_error = -1292705;
+            background = template_noise;
+            donor_gain = 1.0;
+            donor_noise = 0.0;
+            judge_overshoot = 1'b1;
+            store_ratio = 1;
+            fast_first = 2;
+            fast_interval = 2;
+            boundary_first = -4352.0 - (402 - 110) * 16 + 70;
+
+            // The first capture of the beam two periods ahead still lies twice the move (seven samples) off its SSB
+            // and fails the storage rule. Every later one must be stored.
+            donor_expected = 1'b0;
+            start(8, case_threshold);
+            origin = samples_sent - 2;
+            wait_sample(origin + 4 * ssb_period / 16);
+            wait (!checking);
+            donor_expected = 1'b1;
+
+            wait_sample(origin + EARLY_PERIODS * ssb_period / 16 + 700);
+            wait (!checking);
+            ring_read(REG_RECORD_COUNT, data);
+            $display("%0d donor records in %0d periods, RECORD_COUNT %0d", donor_records, EARLY_PERIODS, data);
+            if (data == 0 || !fit_updated) begin
+                fail("the loop did not lock on the drifting donor");
+            end
+            expect_state(1);
+            check_applied;
+            check_counts;
+        end
+    endtask
+
     initial begin
         $timeformat(-9, 3, " ns", 12);
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1448,6 +1572,8 @@ module loop_tb;
             "false_alarm": run_false_alarm;
             "fade": run_fade;
             "straddle": run_straddle;
+            "crossing": run_crossing;
+            "early_drift": run_early_drift;
             default: begin
                 $display("BENCH FAIL unknown test %0s", test_name);
                 $finish;
