@@ -187,9 +187,10 @@ about 200 samples into its window that start has passed before the table that sc
 predicted at time + 2 x SSB_PERIOD instead and served after the table's other beams, so a beam kept in a window's
 table is captured wherever it lies in the window. The next table takes the same beam two periods ahead too, since
 its SSB one period ahead is the one already captured, so a beam whose position moves by a sample around the boundary
-is captured once in every window. That capture starts earlier or later by the beam's move between the two tables,
-so it lies on its SSB as closely as a capture one period ahead, and only the first capture two periods ahead of a
-beam lies off by twice the move. A capture two periods ahead is skipped when it would take the SSB of the table's
+is captured once in every window. From the beam's second capture two periods ahead on, that capture starts earlier
+or later by the beam's move measured between the latest tables, over two periods once three tables have held it, so
+it lies on its SSB as closely as a capture one period ahead, and only the first capture two periods ahead of a beam
+lies off by twice the move. A capture two periods ahead is skipped when it would take the SSB of the table's
 last capture one period ahead, as happens when a beam moves earlier across its window start and appears at both
 ends of one window. A capture holds 1,280 samples. The two buffers alternate. A beam is skipped in a
 window when no buffer is free at its start or when it overlaps the previous capture, and skipped beams are served

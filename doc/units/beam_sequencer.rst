@@ -143,11 +143,17 @@ ahead, and one guarded peak is enough.
 
 A beam held two periods ahead by the guard would lie off its SSB by twice its move per period, since its entry time
 is one period older than that of a capture one period ahead. The difference d between its predicted peak and the
-guarded peak is that move, as measured between the two tables, and the sequencer keeps d for the deferred rank.
-In the second pass it adds d to that rank's ``cap_time`` (two more steps of one cycle), so the capture lies on its
-SSB as closely as a capture one period ahead does. ``cap_peak_time`` stays the entry time plus 2P, which the guard
-of the next table and the timing loop use. Only a beam's first capture two periods ahead, with no guarded capture
-before it, still lies off by twice the move.
+guarded peak is the beam's move over one period, as measured between the two tables. The sequencer keeps d with
+the capture, and the next table receives it with the guarded peak. The shift of the deferred rank is then d plus
+the guarded capture's own d, which is the move over the two periods that the prediction spans. It is exact for a
+steady drift and 0 for a peak that alternates between two positions from window to window, as the rounding of an
+SSB_PERIOD that is not a whole number of samples can make it. When the guarded capture has no d of its own (the
+beam's second capture two periods ahead), the shift is d if d lies within 4 samples (-64 to +63 cycles at 7.68
+Msps, -128 to +127 at 3.84 Msps), the range in which the loop acquires, and 0 otherwise. In the second pass the
+sequencer adds the shift to that rank's ``cap_time`` (two more steps of one cycle). ``cap_peak_time`` stays the
+entry time plus 2P, which the guard of the next table and the timing loop use. A beam's first capture two periods
+ahead lies off its SSB by twice the move, its second by at most one period's move, and the later ones by the change
+of the move.
 
 A beam that moves earlier across its window start shows up twice in one table, a few samples after the window
 start and a few samples before its end. The first entry goes to the second pass and the last to the first pass,

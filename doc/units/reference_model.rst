@@ -71,11 +71,12 @@ samples from 135 samples before each predicted peak. A beam whose capture would 
 into its window, before the window's tables reach the sequencer, is predicted two SSB_PERIODs later instead, with
 the burst number of the window that it is captured in, and is scheduled after the window's other beams. So is a beam
 whose prediction one period ahead lies within 8,192 cycles of the previous table's last capture two periods ahead,
-as in the block, and its capture then starts by the difference earlier or later. A capture two periods ahead whose
-predicted peak lies less than 1,280 samples from that of the window's last capture one period ahead is skipped.
-Every capture of the window carries the power of that NID2's strongest entry, which is the power word of its SSB
-report. A buffer counts as busy until 400 samples after its capture ends, and the generator stops with an error if
-the model ever skips a beam, so no case depends on the skip rule.
+as in the block, and its capture then starts earlier or later by the block's shift (the beam's move over two
+periods, or over one when that lies within 4 samples and no earlier move is known). A capture two periods ahead
+whose predicted peak lies less than 1,280 samples from that of the window's last capture one period ahead is
+skipped. Every capture of the window carries the power of that NID2's strongest entry, which is the power word of
+its SSB report. A buffer counts as busy until 400 samples after its capture ends, and the generator stops with an
+error if the model ever skips a beam, so no case depends on the skip rule.
 
 Each capture is derotated by its offset at the capture's rate, and its four symbols are transformed from window
 samples 8 + 274s. The SSS metric (groups of 8 bins) picks NID1 and the DMRS metric (groups of 4 resource elements)

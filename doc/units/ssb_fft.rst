@@ -253,7 +253,7 @@ grouped metrics.
 
 The rule also bounds the oscillator error at which the loop acquires. The beam sequencer places each capture at the
 peak measured one SSB_PERIOD earlier, or two for a beam in the first samples of its window, moved by that beam's move
-between its two latest tables, so a free-running oscillator error moves the SSB inside its capture by the error
+over its latest tables, so a free-running oscillator error moves the SSB inside its capture by at most the error
 times SSB_PERIOD. Only the first capture two periods ahead of a beam lies off by twice that. The FFT window then
 starts off the useful part, the linear phase over the 16 subcarriers of a DMRS group cancels part of each group sum,
 and the DMRS ratio falls below K. The reference model gives the share stored with K = 2 when the capture of a donor

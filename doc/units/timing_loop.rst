@@ -192,15 +192,15 @@ T0 = ``ssb_peak_time`` - 16 O (7.68 Msps) or - 32 O (3.84 Msps), modulo 2^32.
 
 The beam sequencer predicts each peak at the peak that the tracker measured plus SSB_PERIOD, or plus twice
 SSB_PERIOD for a beam in the first samples of its window (``ssb_late`` = 1), and ``ssb_peak_time`` is that predicted
-time, also when the capture itself starts earlier or later by the beam's move between two tables. The donor was therefore seen at t_m = ``ssb_peak_time`` - SSB_PERIOD, or - 2 SSB_PERIOD when ``ssb_late`` is 1
-(modulo 2^32, with SSB_PERIOD as it is at the record's arrival), and everything that the loop's steering added to
-the timeline after t_m is bookkeeping of the prediction, not a property of the donor. At its arrival the record
-takes the newest log segment whose start s is at or before t_m (t_m - s as a signed 32-bit value is 0 or more, or
-the segment has no start). It keeps that segment's c, P_r and R_r, and t_m - t_r. A record for which no segment
-qualifies is ignored like one with an SSB index of 8 or more. That takes four corrections applied between t_m and
-the record's arrival, which is about one SSB period (two for a late record). SSB_PERIOD must not be written between
-a window and the record of a capture that the window predicts, because the record would then be placed with the new
-value.
+time, also when the capture itself starts earlier or later by the beam's move. The donor was therefore seen at t_m =
+``ssb_peak_time`` - SSB_PERIOD, or - 2 SSB_PERIOD when ``ssb_late`` is 1 (modulo 2^32, with SSB_PERIOD as it is at
+the record's arrival), and everything that the loop's steering added to the timeline after t_m is bookkeeping of the
+prediction, not a property of the donor. At its arrival the record takes the newest log segment whose start s is at
+or before t_m (t_m - s as a signed 32-bit value is 0 or more, or the segment has no start). It keeps that segment's
+c, P_r and R_r, and t_m - t_r. A record for which no segment qualifies is ignored like one with an SSB index of 8 or
+more. That takes four corrections applied between t_m and the record's arrival, which is about one SSB period (two
+for a late record). SSB_PERIOD must not be written between a window and the record of a capture that the window
+predicts, because the record would then be placed with the new value.
 
 Records wait in eight slots. A record with ``ssb_hf_known`` = 1 is released at once with its
 ``ssb_half_frame``. A record with ``ssb_hf_known`` = 0 (Lmax 8) waits until a HALF_FRAME write carries its
