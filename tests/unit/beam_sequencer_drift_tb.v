@@ -6,7 +6,8 @@
 // - each SSB is captured at most once;
 // - every SSB from window 3 on is captured;
 // - every capture starts 135 samples before its SSB within the move of one period (and a sample of rounding),
-//   except the first capture two periods ahead of the beam, which may lie off by twice the move;
+//   except the first capture two periods ahead of the beam, which may lie off by twice the move, and from the third
+//   capture two periods ahead in a row on within a sample;
 // - the reported peak is the table's entry time plus one period, or two for a capture two periods ahead.
 `timescale 1ns/1ps
 module beam_sequencer_drift_tb;
@@ -63,6 +64,7 @@ module beam_sequencer_drift_tb;
     integer errors = 0;
     integer captures = 0;
     integer wide_late = 0;
+    integer late_run = 0;
     integer n;
     integer ssb;
     integer nearest;
@@ -181,10 +183,10 @@ module beam_sequencer_drift_tb;
             end
         end
         if (wide_late > 1) begin
-            $display("ERROR: %0d captures lie off their SSB by more than one period's move", wide_late);
+            $display("ERROR: %0d captures lie off their SSB by more than their bound", wide_late);
             errors = errors + 1;
         end
-        $display("%0d captures, %0d off by more than one period's move", captures, wide_late);
+        $display("%0d captures, %0d off by more than their bound", captures, wide_late);
         if (errors == 0) begin
             $display("PASS beam_sequencer_drift");
         end else begin
@@ -213,7 +215,9 @@ module beam_sequencer_drift_tb;
                 $display("ERROR: SSB %0d is captured a second time", ssb);
                 errors = errors + 1;
             end
-            bound = magnitude(move) + SPACING;
+            // Captures two periods ahead in a row: from the third on the shift spans the move over two periods
+            late_run = cap_late ? late_run + 1 : 0;
+            bound = (late_run >= 3) ? SPACING : magnitude(move) + SPACING;
             if (magnitude(error_cycles) > bound) begin
                 if (cap_late && magnitude(error_cycles) <= 2 * magnitude(move) + SPACING) begin
                     wide_late = wide_late + 1;
