@@ -12,7 +12,7 @@ Register-level behaviour is in the WETZLAR-OTAS interface specification, and the
 provide around the block.
 
 Every figure of these notes is read from run r10, the layout of RTL 24fb7b7. The RTL has changed since (the beam
-sequencer's captures two periods ahead), and its layout, run r12, keeps the floorplan, outline and pins but has not
+sequencer's captures two periods ahead), and its layout, run r13, keeps the floorplan, outline and pins but has not
 reached its hand-off views, so its timing, clock and power figures are not yet known.
 
 Pins

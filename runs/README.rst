@@ -538,5 +538,19 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - 0
      -
      - ``make signoff`` unattended; 117,130 cells after synthesis, starting utilization 53.19%, densest window 75.5%
-       at global route; function checks on the RTL passed (coverage 96.6% / 95.2%, mutants 100% / 70.0%); not
-       signed off (signoff_r12.rst)
+       at global route; function checks on the RTL passed (coverage 96.6% / 95.2%, mutants 100% / 70.0%); stopped
+       in the ECO's last hold round when its session ended, and its build folder went with the machine; never
+       signed off (signoff_r12.rst, signoff_r13.rst)
+   * - r13
+     - 88ae6cd (captures two periods ahead skip a taken SSB and start by the beam's move), fd5ff50's flow, clean
+       clone, empty build folder
+     - ECO (second hold round)
+     - +21.4 (ECO, second extraction)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``make signoff`` unattended; 117,830 cells after synthesis, starting utilization 53.40%, densest window 78.6%
+       and -37.8 ps in n30 at global route; ``make ci`` on the RTL passed (coverage 95.9% / 94.7%, mutants 100% /
+       75.0%); not finished when its session ended, not signed off (signoff_r13.rst)
