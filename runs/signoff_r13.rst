@@ -124,6 +124,9 @@ whole ``make ci`` ran beside the flow's first six stages, and global routing's t
 one thread, took 4,592 s. The clock-tree stage read +7.2 ps setup and +7.9 ps hold. The flow's own figure after
 repair at global route was -11.9 ps (global-route parasitics) from -116.1 ps before it.
 
+runs/layout_routed_r13.jpg shows the route stage's database, before the ECO (``scripts/layout_picture.tcl``, M3
+and M4 shown, supply straps hidden).
+
 The ECO's first round swapped 355 cells to SLVT for 39 endpoints in n30 (-17.2 to +20.2 ps), sized up three slew
 drivers and buffered 20 hold endpoints within 10 ps, and routed again. That detailed route rerouted the whole block
 (35,593 violations after its first pass) and took about an hour. The second extraction read +16.1 ps in n30, 34 more
