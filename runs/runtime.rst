@@ -549,3 +549,14 @@ took 10,204 s (2.8 hours) to the views, 594 s less than r8, of which 673 s in th
 session of its own each round. The release run of sign-off at 10 jobs beside the project checks at 4 then took
 4,015 s to its last check (rtl), so the whole command ran about 14,300 s (4.0 hours) from 23:25 to 03:22 UTC. Global
 route is the longest stage before the ECO stage and ran at about 1.3 cores for most of its 2,554 s.
+
+Run r13, 14 threads, beside the function checks
+-----------------------------------------------
+
+r13 ran the same command in a clean clone of 88ae6cd with an empty build folder (runs/signoff_r13.rst). Stage times
+in seconds, from the make log: synth 118, floorplan 55, scan 54, pdn 60, gpl 514, place 396, cts 1,408, grt 4,592,
+route 3,146. The unit benches, the loop_tb runs, a function check at 3 jobs and a whole ``make ci`` at nice 19 ran
+beside the stages up to global route, and every stage took 1.8 to 2.7 times r9's. The ECO's first round routed the
+whole block again (35,593 violations after the first pass) and took about an hour, against 4,506 s for r9's whole
+ECO stage. From its start at 22:45 the run reached the ECO's second routing round after about 4.4 hours, so a layout
+and its release run of sign-off no longer fit into one working session with other work beside them.

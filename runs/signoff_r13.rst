@@ -119,8 +119,8 @@ changed the RTL.
      - 118, 55, 54, 60, 514, 396, 1,408, 4,592, 3,146
      - 72, 27, 25, 32, 258, 256, 721, 3,179, 1,869
 
-The stages ran 1.3 to 2.1 times longer than r12's. The function checks, the unit benches, the loop_tb runs and a
-whole ``make ci`` ran beside the flow's first six stages, and global routing's timing repair, which runs mostly on
+The stages ran 1.4 to 2.2 times longer than r12's. The function checks, the unit benches, the loop_tb runs and a
+whole ``make ci`` ran beside the stages up to global route, and global routing's timing repair, which runs mostly on
 one thread, took 4,592 s. The clock-tree stage read +7.2 ps setup and +7.9 ps hold. The flow's own figure after
 repair at global route was -11.9 ps (global-route parasitics) from -116.1 ps before it.
 
