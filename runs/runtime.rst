@@ -558,5 +558,5 @@ in seconds, from the make log: synth 118, floorplan 55, scan 54, pdn 60, gpl 514
 route 3,146. The unit benches, the loop_tb runs, a function check at 3 jobs and a whole ``make ci`` at nice 19 ran
 beside the stages up to global route, and every stage took 1.8 to 2.7 times r9's. The ECO's first round routed the
 whole block again (35,593 violations after the first pass) and took about an hour, against 4,506 s for r9's whole
-ECO stage. From its start at 22:45 the run reached the ECO's second routing round after about 4.4 hours, so a layout
+ECO stage. From its start at 22:45 the run reached the ECO's second routing round after about 4.3 hours, so a layout
 and its release run of sign-off no longer fit into one working session with other work beside them.
