@@ -91,7 +91,7 @@
       "+test=backpressure",
       "+test=ring_errors,frame_limit",
       "+test=holdover",
-      "+test=lmax8,peak_table",
+      "+test=lmax8,peak_table,nid2_choice",
       "+test=freq_offsets,metric_tie",
       "+test=wrap_phase,interferer",
       "+test=rate_switch"

@@ -118,6 +118,13 @@ CASES = [
          spacing=16, pattern=2, lmax=4, nid1=123, nid2=1, beams=[(0, 0.0, 0.0)], half_samples=1296, period="half",
          windows=3, first_peak=240, snr_db=14.0, interferer=dict(nid1=200, window=2, power_db=-2.0, seed=31),
          seed=21),
+    # A cell of NID2 2, 2.5 dB below a NID2 0 donor, in window 1 only: the table of window 1 holds both NID2, and
+    # the capture that it schedules must follow the stronger one, although the weaker one is checked later and
+    # lies above half the stronger one's power
+    dict(name="nid2_choice", title="a weaker second cell of a higher NID2 in one window's tables, 7.68 Msps",
+         spacing=16, pattern=2, lmax=4, nid1=150, nid2=0, beams=[(0, 0.0, 0.0)], half_samples=1296, period="half",
+         windows=3, first_peak=240, snr_db=14.0,
+         second_cell=dict(nid1=300, nid2=2, window=1, power_db=-2.5, seed=32), seed=23),
 ]
 
 
@@ -441,14 +448,15 @@ def fit_tolerance(case, loop, frame_cycles, spacing):
     return worst + OSC_TOLERANCE
 
 
-def add_interferer(case, plan, spacings, iq):
-    """Add a second cell with the donor's NID2 and frame timing, heard in one window only. Its SSS competes with the
-    donor's, while its DMRS, another cell's sequence, is only noise to the donor's hypotheses.
+def add_interferer(case, plan, spacings, iq, other):
+    """Add a second cell with the donor's frame timing, heard in one window only. other gives its NID1, its NID2
+    (the donor's unless named), its power against the donor, its window and its seed. With the donor's NID2 its SSS
+    competes with the donor's, while its DMRS, another cell's sequence, is only noise to the donor's hypotheses.
 
     The cell is generated almost free of noise, scaled to its power against the donor and added before the sum is
     clipped to 8 bits again."""
-    other = case["interferer"]
-    cell = dict(case, nid1=other["nid1"], snr_db=60.0, seed=other["seed"], beams=[(0, 0.0, case["beams"][0][2])])
+    cell = dict(case, nid1=other["nid1"], nid2=other.get("nid2", case["nid2"]), snr_db=60.0, seed=other["seed"],
+                beams=[(0, 0.0, case["beams"][0][2])])
     interference, truth, _ = dn.generate(make_donor(cell, plan["frame_cycles"], plan["frame_offset"]), spacings)
     bursts = peaks_in_window(truth, plan, other["window"])
     if len(bursts) != 1:
@@ -476,6 +484,28 @@ def check_interfered(case, outcome, exacts, writes):
     raise ValueError(f"{case['name']}: no capture in the interferer's window {window}")
 
 
+def check_choice(case, outcome):
+    """In the second cell's window the donor's NID2 must hold the strongest peak, and the second cell's NID2, checked
+    after it, a peak between 0.55 and 0.9 of it, so that the choice rests on every bit of both powers. The capture
+    that the window schedules must follow the donor's NID2."""
+    other = case["second_cell"]
+    if other["nid2"] <= case["nid2"]:
+        raise ValueError(f"{case['name']}: the second cell's NID2 must be checked after the donor's")
+    windows = [w for w in outcome["windows"] if w["burst"] == other["window"]]
+    if len(windows) != 1:
+        raise ValueError(f"{case['name']}: {len(windows)} windows of burst {other['window']}")
+    tables = windows[0]["tables"]
+    donor = max([entry["power"] for entry in tables[case["nid2"]]], default=0)
+    second = max([entry["power"] for entry in tables[other["nid2"]]], default=0)
+    if not 0.55 * donor <= second <= 0.9 * donor:
+        raise ValueError(f"{case['name']}: NID2 {other['nid2']} peak {second} against NID2 {case['nid2']} peak "
+                         f"{donor} in window {other['window']}")
+    for capture in outcome["captures"]:
+        if capture["nid2"] != case["nid2"]:
+            raise ValueError(f"{case['name']}: capture of burst {capture['burst']} follows NID2 {capture['nid2']}")
+    return donor, second
+
+
 def exact_window(iq, capture, config):
     """The FFT unit's integer result for one capture: quality, and the PBCH words for Lmax 8."""
     first = capture["first_sample"]
@@ -499,7 +529,9 @@ def build_case(case, replica, replica_source, acc_shift):
     donor = make_donor(case, plan["frame_cycles"], plan["frame_offset"], plan["fades"])
     iq, truth, _ = dn.generate(donor, spacings)
     if "interferer" in case:
-        iq = add_interferer(case, plan, spacings, iq)
+        iq = add_interferer(case, plan, spacings, iq, case["interferer"])
+    if "second_cell" in case:
+        iq = add_interferer(case, plan, spacings, iq, case["second_cell"])
     words = dn.pack_words(iq)
     if not np.array_equal(dn.unpack_words(words), iq):
         raise AssertionError("sample packing does not round-trip")
@@ -535,6 +567,8 @@ def build_case(case, replica, replica_source, acc_shift):
         capture["stored"] = fx.meets_storage_rule(exact, shift)
     if "interferer" in case:
         check_interfered(case, outcome, exacts, ratio_writes)
+    if "second_cell" in case:
+        check_choice(case, outcome)
 
     first_wrap = rx.TIMELINE_FIRST_SPACING - plan["start_phase"]
     loop = rx.run_loop(outcome, config, first_wrap, int(times[-1]))
@@ -710,6 +744,13 @@ def write_meta(path, built):
         other = case["interferer"]
         lines.append(f"# interferer: NID1 {other['nid1']}, NID2 {case['nid2']}, {other['power_db']:+.1f} dB against "
                      f"the donor, same frame timing, in window {other['window']} only, seed {other['seed']}")
+    if "second_cell" in case:
+        other = case["second_cell"]
+        donor, second = check_choice(case, built["outcome"])
+        lines.append(f"# second cell: NID1 {other['nid1']}, NID2 {other['nid2']}, {other['power_db']:+.1f} dB "
+                     f"against the donor, same frame timing, in window {other['window']} only, seed {other['seed']}")
+        lines.append(f"# strongest peaks of window {other['window']}: NID2 {case['nid2']} {donor}, NID2 "
+                     f"{other['nid2']} {second} ({second / donor:.3f} of it)")
     lines.append("# captures (burst, beam, first sample, f_idx) and decoded results:")
     for entry in built["ssb"]:
         capture = entry["capture"]
@@ -767,6 +808,10 @@ def case_notes(case):
     if case["name"] == "interferer":
         return ["The interferer's SSS gives the second best SSS metric, so the SSB of window 2 fails the storage rule",
                 "on its SSS ratio alone while its DMRS ratio meets it, and it is reported with the stored bit clear."]
+    if case["name"] == "nid2_choice":
+        return ["The table of window 1 holds the donor's NID2 0 peak and the weaker NID2 2 peak of the second cell,",
+                "so the capture of burst 2 and its report must follow NID2 0. The second cell also lies in the",
+                "capture of burst 1, whose NID2 0 hypotheses see it only as noise."]
     if case["name"] == "rate_switch":
         return ["PEAK_THRESHOLD is raised to its maximum for the windows around the switch back, so that no capture",
                 "is scheduled from peak times measured at the old rate."]

@@ -1891,7 +1891,7 @@ module wetzlar_otas_tb;
                 "workload_n30", "workload_n15", "backpressure", "reset_core", "reset_dfe", "reset_ring",
                 "ring_errors", "holdover", "lmax8", "freq_offsets", "wrap_phase", "rate_switch", "hf_timeout",
                 "peak_table", "metric_tie", "reset_record", "frame_limit", "reset_release", "interferer",
-                "reset_frame_start", "early_beam": known_case = 1'b1;
+                "reset_frame_start", "early_beam", "nid2_choice": known_case = 1'b1;
                 default: known_case = 1'b0;
             endcase
         end
@@ -1921,6 +1921,7 @@ module wetzlar_otas_tb;
                 "reset_release": run_reset_release;
                 "interferer":   run_whole_case("interferer", 0);
                 "early_beam":   run_whole_case("early_beam", 0);
+                "nid2_choice":  run_whole_case("nid2_choice", 0);
                 "reset_frame_start": run_reset_frame_start;
                 default: fail("unknown case in the run list");
             endcase
