@@ -80,6 +80,27 @@ benches; the list of points that the twelve runs alone miss was not read. Over a
 sequencer left uncovered are the two else arms of the buffer choice (``rtl/beam_sequencer.v``, lines 686 and 687).
 The survivors are the five equivalent ones of tb/README.rst.
 
+With nid2_choice
+----------------
+
+``make ci`` in a clean clone of d447d14 (the same RTL 88ae6cd, with the bench case nid2_choice in the run
+``lmax8,peak_table,nid2_choice``), alone on the machine, ended ``ci: 6 passed, 0 failed`` in 31 min 47 s. Its
+function checks::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        18 of 18 items passed, 360 s
+            note: the runs took 72 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 404 s
+            note: lines: 96.0% by the design's own bench alone, which is what binds at a release
+            note: branches: 94.8% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 1905 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+Over all runs the check counted 98.1% of lines and 97.0% of branches. The mutant survivors are the five equivalent
+ones of the run above (95, 98, 105, 109 and 110).
+
 Layout
 ------
 
