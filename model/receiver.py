@@ -250,12 +250,16 @@ def schedule_captures(windows, times, spacings, config):
     count = len(times)
     # NID2 and predicted peak of the last capture two periods ahead of the previous table
     guard = None
+    # Ranks of the previous table that were not served, served first in the next one
+    starved = set()
     for position, window in enumerate(windows[:-1]):
         following = windows[position + 1]
         if following["segment"] != window["segment"] or not window["closed"]:
             guard = None
+            starved = set()
             continue
         previous_guard, guard = guard, None
+        previous_starved, starved = starved, set()
         tables = window["tables"]
         strongest = max(range(3), key=lambda nid2: max([e["power"] for e in tables[nid2]], default=-1))
         beams = sorted(tables[strongest], key=lambda entry: entry["time"])
@@ -284,20 +288,37 @@ def schedule_captures(windows, times, spacings, config):
             plans.append((periods, beam_number, entry, shift, move))
         # predicted peak of the table's last capture one period ahead
         last_first = None
+        # Peak one period ahead of the table's first starved beam that waits for the second pass. A beam captured
+        # one period ahead that would overlap its capture two periods ahead is left for it, unless starved itself.
+        pending = None
+        served = set()
+        for periods, beam_number, entry, shift, move in plans:
+            if periods == 2 and beam_number in previous_starved and pending is None:
+                pending = (beam_number, entry["time"] + config.ssb_period)
         for periods, beam_number, entry, shift, move in sorted(plans, key=lambda plan: plan[0]):
             predicted = entry["time"] + periods * config.ssb_period
             cap_time = predicted + shift - CAPTURE_LEAD * entry["spacing"]
-            if periods == 2 and last_first is not None and \
-                    abs(predicted - last_first) < CAPTURE_SAMPLES * entry["spacing"]:
-                skipped.append((following["burst"] + 1, entry))
+            span = CAPTURE_SAMPLES * entry["spacing"]
+            if periods == 1 and pending is not None and beam_number > pending[0] and \
+                    beam_number not in previous_starved and abs(entry["time"] - pending[1]) < span:
+                skipped.append((following["burst"], entry))
+                continue
+            if periods == 2 and last_first is not None and abs(predicted - last_first) < span:
+                # the same SSB as the capture one period ahead counts as served, another one as skipped
+                if abs(predicted - last_first) < GUARD_CYCLES:
+                    served.add(beam_number)
+                else:
+                    skipped.append((following["burst"] + 1, entry))
                 continue
             first = int(np.searchsorted(times, cap_time))
             if first + CAPTURE_SAMPLES > count:
+                served.add(beam_number)
                 continue
             free = [b for b in (0, 1) if buffer_free[b] <= cap_time]
             if not free or cap_time < last_end:
                 skipped.append((following["burst"], entry))
                 continue
+            served.add(beam_number)
             end_time = int(times[first + CAPTURE_SAMPLES - 1])
             release = end_time + config.process_samples * entry["spacing"]
             record_time = end_time + config.record_samples * entry["spacing"]
@@ -312,6 +333,7 @@ def schedule_captures(windows, times, spacings, config):
                              "f_idx": entry["f_idx"], "peak_time": predicted, "cap_time": cap_time,
                              "first_sample": first, "end_time": end_time, "record_time": record_time,
                              "beam": beam_number, "spacing": int(spacings[first]), "power": window_power})
+        starved = set(range(len(beams))) - served
     return captures, skipped
 
 
@@ -394,8 +416,10 @@ def correction_report_word(state, osc_corr, frame_corr):
 # Timing loop
 
 def frame_boundary(capture, result, config):
+    """Every record is placed one SSB_PERIOD after its measured peak, also a capture two periods ahead."""
     offset = nr.peak_offset_samples(config.pattern, result["ssb_index"], capture["spacing"]) * capture["spacing"]
-    return capture["peak_time"] - offset - result["half_frame"] * (config.frame_cycles // 2)
+    placed = capture["peak_time"] - (capture["periods"] - 1) * config.ssb_period
+    return placed - offset - result["half_frame"] * (config.frame_cycles // 2)
 
 
 def wrap_error(value, frame_cycles):

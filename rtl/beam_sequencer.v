@@ -9,7 +9,9 @@
 // take the SSB of the table's last capture one period ahead. The next table
 // then takes the same beam two periods ahead too, so that no SSB is captured
 // twice and none is left out, and starts that capture earlier or later by the
-// beam's move over the two periods before it.
+// beam's move over the two periods before it. Where a starved beam's capture
+// two periods ahead overlaps another beam's capture one period ahead, the
+// starved beam is served and the other one waits for the next table.
 module beam_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -150,6 +152,7 @@ module beam_sequencer (
     reg         run_repeat_borrow;
     wire        run_repeat_near;
     wire        run_repeat_overlap;
+    wire        run_repeat_same;
     wire [31:0] run_repeat_base;
 
     // NID2 and predicted peak of the last capture two periods ahead, kept for the table after the one that
@@ -163,6 +166,13 @@ module beam_sequencer (
     // Predicted peak of the table's last capture one period ahead
     reg         first_issued;
     reg  [31:0] first_peak;
+    // Peak one period ahead of the table's first starved beam that waits for the second pass, and the distance of
+    // the entry under test from it
+    reg         pending_valid;
+    reg  [31:0] pending_peak;
+    reg  [31:0] run_pending;
+    reg         run_pending_borrow;
+    wire        run_pending_overlap;
     // Rank deferred by the guard, its move since the guarded capture and the shift of its capture start
     reg         shift_valid;
     reg  [2:0]  shift_rank;
@@ -260,6 +270,16 @@ module beam_sequencer (
                                 ((run_repeat[31:16] == 16'h0000 && run_repeat[15:0] < capture_span) ||
                                  (run_repeat[31:16] == 16'hFFFF && run_repeat[15:0] > capture_span_complement) ||
                                  (run_repeat[31:16] == 16'h8000 && run_repeat[15:0] == 16'h0000));
+
+    // The same SSB as the table's last capture one period ahead, as in run_repeat_near
+    assign run_repeat_same = (run_repeat[31:13] == 19'h00000) || (run_repeat[31:13] == 19'h7FFFF);
+
+    // A capture one period ahead overlaps the pending capture two periods ahead when the entry lies less than a
+    // capture span from the pending beam's peak one period ahead
+    assign run_pending_overlap = pending_valid &&
+                                 ((run_pending[31:16] == 16'h0000 && run_pending[15:0] < capture_span) ||
+                                  (run_pending[31:16] == 16'hFFFF && run_pending[15:0] > capture_span_complement) ||
+                                  (run_pending[31:16] == 16'h8000 && run_pending[15:0] == 16'h0000));
 
     // A move of less than 4 samples, the range in which the loop acquires; a larger one is not extrapolated
     assign run_repeat_small = table_slow ? (run_repeat[15:7] == 9'h000 || run_repeat[15:7] == 9'h1FF) :
@@ -416,6 +436,7 @@ module beam_sequencer (
             late_issued   <= 1'b0;
             guard_valid   <= 1'b0;
             first_issued  <= 1'b0;
+            pending_valid <= 1'b0;
             shift_valid   <= 1'b0;
             late_moved    <= 1'b0;
             guard_moved   <= 1'b0;
@@ -446,6 +467,7 @@ module beam_sequencer (
                 guard_move  <= late_move;
                 late_issued <= 1'b0;
                 first_issued <= 1'b0;
+                pending_valid <= 1'b0;
                 shift_valid  <= 1'b0;
             end
 
@@ -646,11 +668,15 @@ module beam_sequencer (
                                 end
                                 {run_repeat_borrow, run_repeat[15:0]} <= {1'b0, run_peak[15:0]} -
                                                                          {1'b0, run_repeat_base[15:0]};
+                                {run_pending_borrow, run_pending[15:0]} <= {1'b0, run_time[15:0]} -
+                                                                           {1'b0, pending_peak[15:0]};
                             end
                             RUN_MARGIN: begin
                                 run_margin[31:16] <= run_start[31:16] - run_pass_high - {15'd0, run_margin_borrow};
                                 run_repeat[31:16] <= run_peak[31:16] - run_repeat_base[31:16] -
                                                      {15'd0, run_repeat_borrow};
+                                run_pending[31:16] <= run_time[31:16] - pending_peak[31:16] -
+                                                      {15'd0, run_pending_borrow};
                                 run_phase         <= RUN_CHECK;
                             end
                             default: begin
@@ -662,6 +688,10 @@ module beam_sequencer (
                                     // SSB taken by the table's last capture one period ahead: skipped.
                                     if (!run_late) begin
                                         beam_late[run_rank[2:0]] <= 1'b1;
+                                        if (beam_starved[run_rank[2:0]] && !pending_valid) begin
+                                            pending_valid <= 1'b1;
+                                            pending_peak  <= run_peak;
+                                        end
                                         // The shift is the move over two periods when the guarded capture had a
                                         // move of its own, else the move over one period if small. Summing two
                                         // periods cancels the wobble of a peak that alternates between windows.
@@ -677,7 +707,15 @@ module beam_sequencer (
                                                 shift_cycles <= 16'd0;
                                             end
                                         end
+                                    end else if (run_repeat_overlap && run_repeat_same) begin
+                                        // Its SSB is captured already, so the beam counts as served
+                                        beam_issued[run_rank[2:0]] <= 1'b1;
                                     end
+                                    run_rank  <= run_rank + 4'd1;
+                                    run_phase <= RUN_LOAD;
+                                end else if (!run_late && run_pending_overlap && !beam_starved[run_rank[2:0]]) begin
+                                    // Left for a starved beam whose capture two periods ahead it would overlap, and
+                                    // served first in the next table
                                     run_rank  <= run_rank + 4'd1;
                                     run_phase <= RUN_LOAD;
                                 end else if (run_margin <= issue_lead) begin

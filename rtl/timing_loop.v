@@ -182,6 +182,9 @@ module timing_loop (
     reg  [31:0] intake_peak;
     reg         intake_late;
     wire [31:0] intake_back;
+    wire [31:0] intake_ahead;
+    reg  [31:0] intake_placed;
+    reg         intake_placed_borrow;
     reg  [2:0]  intake_index;
     reg         intake_accepted;
     reg         intake_half_frame;
@@ -531,6 +534,7 @@ module timing_loop (
 
     assign intake_offset = intake_rate ? {intake_span, 5'd0} : {1'b0, intake_span, 4'd0};
     assign intake_back   = intake_late ? {period_length[30:0], 1'b0} : period_length;
+    assign intake_ahead  = intake_late ? period_length : 32'd0;
 
     always @(posedge clk) begin
         if (ssb_valid) begin
@@ -554,6 +558,15 @@ module timing_loop (
         if (intake_valid[1]) begin
             intake_measured[31:16] <= intake_peak[31:16] - intake_back[31:16] -
                                       {15'd0, intake_measured_borrow};
+        end
+
+        // Every record is placed one SSB period after its measured peak, also a capture two periods ahead, so that
+        // the history holds all records on one scale
+        if (intake_valid[0]) begin
+            {intake_placed_borrow, intake_placed[15:0]} <= {1'b0, intake_peak[15:0]} - {1'b0, intake_ahead[15:0]};
+        end
+        if (intake_valid[1]) begin
+            intake_placed[31:16] <= intake_peak[31:16] - intake_ahead[31:16] - {15'd0, intake_placed_borrow};
         end
 
         // First symbol of the SSB
@@ -628,10 +641,11 @@ module timing_loop (
 
         // Donor frame boundary for half-frame 0, in two halves
         if (intake_valid[3]) begin
-            {intake_borrow, intake_boundary[15:0]} <= {1'b0, intake_peak[15:0]} - {1'b0, intake_offset[15:0]};
+            {intake_borrow, intake_boundary[15:0]} <= {1'b0, intake_placed[15:0]} - {1'b0, intake_offset[15:0]};
         end
         if (intake_valid[4]) begin
-            intake_boundary[31:16] <= intake_peak[31:16] - {12'd0, intake_offset[19:16]} - {15'd0, intake_borrow};
+            intake_boundary[31:16] <= intake_placed[31:16] - {12'd0, intake_offset[19:16]} -
+                                      {15'd0, intake_borrow};
         end
     end
 

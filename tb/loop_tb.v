@@ -448,6 +448,9 @@ module loop_tb;
     real       burst_gain [0:MAX_BURSTS-1];
     real       burst_noise [0:MAX_BURSTS-1];
     integer    bursts_placed = 0;
+    // Timeline position of each placed PSS peak, kept longer than the bursts to tell a record's measured peak
+    localparam integer MAX_PEAKS = 64;
+    real       burst_peak [0:MAX_PEAKS-1];
     integer    bursts_played = 0;
 
     // Noise bursts, repeated every period from a first sample
@@ -549,6 +552,7 @@ module loop_tb;
                                   (1.0 + (osc_error + osc_applied) * 1.0e-9);
                 peak_sample = samples_sent - 1 + $rtoi((peak - last_time) / spacing + 0.5);
                 burst_start[bursts_placed % MAX_BURSTS] = peak_sample - TEMPLATE_BEFORE;
+                burst_peak[bursts_placed % MAX_PEAKS] = peak;
                 burst_rate[bursts_placed % MAX_BURSTS] = rate;
                 burst_gain[bursts_placed % MAX_BURSTS] = donor_gain;
                 burst_noise[bursts_placed % MAX_BURSTS] = donor_noise;
@@ -835,6 +839,11 @@ module loop_tb;
         integer wrap_spec [0:1];
         integer nearest;
         integer measured;
+        reg [31:0] predicted_boundary;
+        real       predicted_real;
+        real       distance;
+        real       distance_one;
+        real       distance_two;
         reg late;
         integer updated;
         integer value;
@@ -847,7 +856,29 @@ module loop_tb;
             head = ssb_head[index % MAX_REPORTS];
             peak_time = ssb_tail[index % MAX_REPORTS][63:32];
             rate = head[29];
-            boundary = peak_time - offset_of(head[40:35], rate) - (head[34] ? half_cycles : 0);
+
+            // The measured peak lies one SSB period before the predicted peak of the report, or two for a capture
+            // two periods ahead, and the report does not tell them apart. The bench takes the one nearer to a peak
+            // that it placed, and on a tie a peak predicted within the first 200 samples of its window for two
+            // periods ahead. A tie needs a donor that does not move between the two, and misjudging it then moves
+            // the record by one period along the fit without changing its residual.
+            late = (peak_time - window_first) % ssb_period < 200 * (rate ? 32 : 16);
+            predicted_real = peak_time;
+            distance_one = 1.0e12;
+            distance_two = 1.0e12;
+            for (i = (bursts_placed > MAX_PEAKS ? bursts_placed - MAX_PEAKS : 0); i < bursts_placed; i = i + 1) begin
+                distance = burst_peak[i % MAX_PEAKS] - (predicted_real - ssb_period);
+                if (distance < 0.0) distance = -distance;
+                if (distance < distance_one) distance_one = distance;
+                distance = burst_peak[i % MAX_PEAKS] - (predicted_real - 2.0 * ssb_period);
+                if (distance < 0.0) distance = -distance;
+                if (distance < distance_two) distance_two = distance;
+            end
+            if (distance_one < distance_two - 4.0) late = 1'b0;
+            if (distance_two < distance_one - 4.0) late = 1'b1;
+            measured = peak_time - (late ? 2 : 1) * ssb_period;
+            predicted_boundary = peak_time - offset_of(head[40:35], rate) - (head[34] ? half_cycles : 0);
+            boundary = predicted_boundary - (late ? ssb_period : 0);
             donor_report = head[49:41] == donor_nid1 && head[51:50] == donor_nid2 && head[40:35] == 0 &&
                            head[33] && head[34] == template_half[rate];
 
@@ -913,12 +944,7 @@ module loop_tb;
                 history_frame[history % MAX_HISTORY] = frame_spec[best];
                 history_spacing[history % MAX_HISTORY] = rate ? 32 : 16;
 
-                // Steering phase at the measured peak, one SSB period before the predicted peak of the report or two
-                // for a capture two periods ahead. The report does not tell them apart, so a peak predicted within
-                // the first 200 samples of its window is taken as two periods ahead. This misjudges a beam that the
-                // sequencer keeps two periods ahead further into its window, which matters only while it steers.
-                late = (peak_time - window_first) % ssb_period < 200 * (rate ? 32 : 16);
-                measured = peak_time - (late ? 2 : 1) * ssb_period;
+                // Steering phase at the measured peak
                 i = samples_sent - 1;
                 while (i > samples_sent - RECENT && $signed(time_at[i % RECENT] - measured) > 0) begin
                     i = i - 1;
@@ -945,8 +971,8 @@ module loop_tb;
             // The donor boundary nearest to the record, against the same wrap
             nearest = 0;
             for (i = 1; i < boundary_next; i = i + 1) begin
-                if ((boundary_local[i % MAX_WRAPS] - $signed(boundary)) ** 2 <
-                    (boundary_local[nearest % MAX_WRAPS] - $signed(boundary)) ** 2) begin
+                if ((boundary_local[i % MAX_WRAPS] - $signed(predicted_boundary)) ** 2 <
+                    (boundary_local[nearest % MAX_WRAPS] - $signed(predicted_boundary)) ** 2) begin
                     nearest = i;
                 end
             end
@@ -1486,6 +1512,7 @@ module loop_tb;
             background = template_noise;
             donor_gain = 1.0;
             donor_noise = 0.0;
+            judge_overshoot = 1'b1;
             store_ratio = 1;
 
             // Window 0 holds no burst. -4,352 cycles would put the first peak 402 samples into window 1, and the
