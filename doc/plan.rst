@@ -195,7 +195,10 @@ last capture one period ahead, as happens when a beam moves earlier across its w
 ends of one window. A capture holds 1,280 samples. The two buffers alternate. A beam is skipped in a
 window when no buffer is free at its start or when it overlaps the previous capture, and skipped beams are served
 first in later windows. Overlap does occur, for example in case B, where the SSBs of index 0 and 1 start 4 symbols
-(1,096 samples) apart, closer than one capture.
+(1,096 samples) apart, closer than one capture. It also occurs between a beam captured two periods ahead and a
+later beam of the same table captured one period ahead, when the first lies early in its window and the second at
+the end, as index 1 and the next burst's index 0 do when index 0 lies about 2,700 samples into a window of 3,780.
+There the starved one of the two is served, so the two take turns as a fresh table's pair does.
 
 The capture unit writes sample j of a window (0 to 1,279) into macro j/256 at address j mod 256. It starts with the
 first broadcast sample whose time is at or after the capture time, and a buffer stays busy until the FFT releases it.
@@ -324,17 +327,19 @@ no frame corrections, and leaves holdover with the next record.
 
 Four rules keep the history consistent. Each of them answers a failing case of the design review (DR-14 to DR-17).
 
-* The fit removes the loop's own oscillator steering. The oscillator that the loop steers also clocks clk_dfe, so the
-  timeline runs at the steered rate. phi is the phase that our steering has added, taken with the opposite sign (the
-  integral of -osc_corr x 10^-9 over the timeline, each correction counted from the wrap at which it takes effect).
-  Each record takes phi at the time its peak was measured, which is its report's peak time minus SSB_PERIOD (minus
-  two for a capture two periods ahead, which the beam sequencer marks and the capture carries), so that
-  x is on the free-running oscillator's time. Steering added after that time only moves the capture that the beam
-  sequencer predicted, not the donor, and a phase taken later, at the record's arrival or its last wrap, steps with
-  every change of osc_corr and is read as drift. For example, -100 ppb held for one frame of 1,228,800 cycles adds
-  +0.123 cycles to phi. Without phi the fit sees the steered rate, finds almost no drift once the steering works, and
-  the absolute correction withdraws the steering. Frame corrections are not subtracted from positions, because they
-  move only the frame timer and never the timeline.
+* The fit removes the loop's own oscillator steering. The oscillator that the loop steers also clocks clk_dfe, so
+  the timeline runs at the steered rate. phi is the phase that our steering has added, taken with the opposite sign
+  (the integral of -osc_corr x 10^-9 over the timeline, each correction counted from the wrap at which it takes
+  effect). Each record takes phi at the time its peak was measured, which is its report's peak time minus SSB_PERIOD
+  (minus two for a capture two periods ahead, which the beam sequencer marks and the capture carries), so that x is
+  on the free-running oscillator's time. The record itself is placed one SSB_PERIOD after that time for every
+  capture, so the records of a beam whose captures change between one and two periods ahead stay on one scale.
+  Steering added after that time only moves the capture that the beam sequencer predicted, not the donor, and a
+  phase taken later, at the record's arrival or its last wrap, steps with every change of osc_corr and is read as
+  drift. For example, -100 ppb held for one frame of 1,228,800 cycles adds +0.123 cycles to phi. Without phi the fit
+  sees the steered rate, finds almost no drift once the steering works, and the absolute correction withdraws the
+  steering. Frame corrections are not subtracted from positions, because they move only the frame timer and never
+  the timeline.
 * The SSB pattern is configured, not detected. CONTROL.PATTERN (case A, B or C) is read wherever an SSB index is
   turned into a symbol position, in the timing loop and in the reference model. The beam sequencer needs no pattern,
   because it predicts each beam from that beam's own peak one or two SSB periods earlier. At 30 kHz the PSS, SSS and

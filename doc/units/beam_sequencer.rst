@@ -118,8 +118,11 @@ sequencer evaluates each pass sample with margin = ``cap_time`` - ``pass_time`` 
   skipped,
 - first pass, and the predicted peak lies within 2^13 cycles of the guarded peak below: the SSB has been captured
   already, and the beam is left to the second pass,
-- second pass, and the predicted peak lies less than L from that of the table's last capture one period ahead: that
-  capture holds the same SSB, and the beam is skipped,
+- first pass, the beam is not starved, and its entry time lies less than L from the pending peak below: its capture
+  would overlap the pending beam's capture two periods ahead, and the beam is skipped,
+- second pass, and the predicted peak lies less than L from that of the table's last capture one period ahead: the
+  beam is skipped. Within 2^13 cycles that capture holds the same SSB and the beam counts as served, otherwise it
+  counts as starved,
 - 0 < margin <= 16 s: the capture starts now, if a buffer is free, otherwise the beam is skipped,
 - margin > 16 s: the sequencer waits for the next pass sample.
 
@@ -161,6 +164,17 @@ and both predict the same SSB. The second pass therefore compares its predicted 
 capture one period ahead, which is the latest one since every first-pass start lies before every second-pass start,
 and skips the beam when the two lie less than L apart, the overlap rule of the plan. The beam is then captured once
 in every window on either side of the crossing.
+
+The plan compares entry times, so it cannot see that a capture two periods ahead overlaps the capture one period
+ahead of a later beam in the same table. A case B pair shows it. With index 0 about 2,745 samples into a window of
+3,780 samples, index 1 lies 1,096 samples later, about 60 samples into the next window. From window 1 on every table
+holds index 1 early and the next burst's index 0 at its end, 2,684 samples apart, so the plan accepts both, and
+index 1's capture two periods ahead would start 1,096 samples after index 0's capture one period ahead. The first
+starved beam that the first pass leaves to the second pass therefore becomes pending, and its predicted peak one
+period ahead is the pending peak. A later beam that is not starved itself and lies less than L from the pending
+peak is skipped. It is starved in the next table and captured one period ahead there, while the early beam, now
+served and not pending, is skipped in the second pass. The two beams take turns, each captured in about every
+other window, as a fresh table's pair does, and no SSB is captured twice.
 
 The buffers alternate. The capture takes the buffer after the one used last (buffer 0 first after ENABLE)
 if that one is free, else the other one, and the next capture prefers the buffer after the one just used.

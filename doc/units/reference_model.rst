@@ -74,9 +74,12 @@ whose prediction one period ahead lies within 8,192 cycles of the previous table
 as in the block, and its capture then starts earlier or later by the block's shift (the beam's move over two
 periods, or over one when that lies within 4 samples and no earlier move is known). A capture two periods ahead
 whose predicted peak lies less than 1,280 samples from that of the window's last capture one period ahead is
-skipped. Every capture of the window carries the power of that NID2's strongest entry, which is the power word of
-its SSB report. A buffer counts as busy until 400 samples after its capture ends, and the generator stops with an
-error if the model ever skips a beam, so no case depends on the skip rule.
+skipped, and counts as served when the two lie within 8,192 cycles. The model keeps the block's starved ranks, the
+ranks of the previous table that were not served, and as in the block a beam captured one period ahead that is not
+starved is skipped when its entry lies less than 1,280 samples from the peak one period ahead of the table's first
+starved beam captured two periods ahead. Every capture of the window carries the power of that NID2's strongest
+entry, which is the power word of its SSB report. A buffer counts as busy until 400 samples after its capture ends,
+and the generator stops with an error if the model ever skips a beam, so no case depends on the skip rule.
 
 Each capture is derotated by its offset at the capture's rate, and its four symbols are transformed from window
 samples 8 + 274s. The SSS metric (groups of 8 bins) picks NID1 and the DMRS metric (groups of 4 resource elements)
@@ -88,12 +91,13 @@ of them into the frame boundary T and measures the error against the local wraps
 in which the counter reads 0. Sample 0 is on sample_data in the cycle in which the counter reads the case's start
 phase (``lead``), so the first wrap lies that many cycles before sample 0. The loop keeps the records with the
 steering phase at the measured peak, the capture's predicted peak time minus SSB_PERIOD (two for a capture two
-periods ahead), as the block does. It fits the drift over at least four records and requests a correction when the
-error exceeds CORR_DEADBAND. It applies a requested correction at the next local wrap and ignores the error until
-the wrap after that. The loop counts as locked once the fit has run, and a locked loop enters holdover at the
-HOLDOVER_FRAMES-th local wrap after the last record. The loop sees a wrap only through the first sample at or after
-it, so wraps after the last sample of a case do not count. The model places a record 400 samples after its capture
-ends (600 for Lmax 8, where the PBCH report and the HALF_FRAME write come first).
+periods ahead), and places every record one SSB_PERIOD after that measured peak, as the block does. It fits the
+drift over at least four records and requests a correction when the error exceeds CORR_DEADBAND. It applies a
+requested correction at the next local wrap and ignores the error until the wrap after that. The loop counts as
+locked once the fit has run, and a locked loop enters holdover at the HOLDOVER_FRAMES-th local wrap after the last
+record. The loop sees a wrap only through the first sample at or after it, so wraps after the last sample of a case
+do not count. The model places a record 400 samples after its capture ends (600 for Lmax 8, where the PBCH report
+and the HALF_FRAME write come first).
 
 Making a case
 =============

@@ -186,21 +186,29 @@ a correction. For the others the first symbol l of the SSB is taken from ``ssb_i
      - 44
      - 48
 
-The peak offset in samples is O = 274 l + X + 145, with X = 4 ceil(l/14) when ``ssb_rate`` = 0
-(7.68 Msps) and X = 2 ceil(l/7) when ``ssb_rate`` = 1 (3.84 Msps). The boundary for half-frame 0 is
-T0 = ``ssb_peak_time`` - 16 O (7.68 Msps) or - 32 O (3.84 Msps), modulo 2^32.
-
 The beam sequencer predicts each peak at the peak that the tracker measured plus SSB_PERIOD, or plus twice
 SSB_PERIOD for a beam in the first samples of its window (``ssb_late`` = 1), and ``ssb_peak_time`` is that predicted
 time, also when the capture itself starts earlier or later by the beam's move. The donor was therefore seen at t_m =
 ``ssb_peak_time`` - SSB_PERIOD, or - 2 SSB_PERIOD when ``ssb_late`` is 1 (modulo 2^32, with SSB_PERIOD as it is at
 the record's arrival), and everything that the loop's steering added to the timeline after t_m is bookkeeping of the
-prediction, not a property of the donor. At its arrival the record takes the newest log segment whose start s is at
-or before t_m (t_m - s as a signed 32-bit value is 0 or more, or the segment has no start). It keeps that segment's
-c, P_r and R_r, and t_m - t_r. A record for which no segment qualifies is ignored like one with an SSB index of 8 or
-more. That takes four corrections applied between t_m and the record's arrival, which is about one SSB period (two
-for a late record). SSB_PERIOD must not be written between a window and the record of a capture that the window
-predicts, because the record would then be placed with the new value.
+prediction, not a property of the donor.
+
+The peak offset in samples is O = 274 l + X + 145, with X = 4 ceil(l/14) when ``ssb_rate`` = 0
+(7.68 Msps) and X = 2 ceil(l/7) when ``ssb_rate`` = 1 (3.84 Msps). Every record is placed one SSB_PERIOD after its
+measured peak, so the boundary for half-frame 0 is T0 = t_m + SSB_PERIOD - 16 O (7.68 Msps) or - 32 O (3.84 Msps),
+modulo 2^32. For a capture one period ahead this is ``ssb_peak_time`` - 16 O, for one two periods ahead it lies one
+SSB_PERIOD before its predicted peak. A record placed at its predicted peak would put the records of a beam that
+changes from captures two periods ahead to captures one period ahead, as a beam that moves across its window start
+does, one period apart in frame number but two periods apart in measurement, and the fit would read the beam's move
+over the extra period as drift. When SSB_PERIOD is a whole number of frames, the frame error e below does not depend
+on the period that T0 is placed after.
+
+At its arrival the record takes the newest log segment whose start s is at or before t_m (t_m - s as a signed 32-bit
+value is 0 or more, or the segment has no start). It keeps that segment's c, P_r and R_r, and t_m - t_r. A record
+for which no segment qualifies is ignored like one with an SSB index of 8 or more. That takes four corrections
+applied between t_m and the record's arrival, which is about one SSB period (two for a late record). SSB_PERIOD must
+not be written between a window and the record of a capture that the window predicts, because the record would then
+be placed with the new value.
 
 Records wait in eight slots. A record with ``ssb_hf_known`` = 1 is released at once with its
 ``ssb_half_frame``. A record with ``ssb_hf_known`` = 0 (Lmax 8) waits until a HALF_FRAME write carries its
@@ -218,7 +226,8 @@ For a released record the loop forms, with F = FRAME_CYCLES, read at each step, 
 1. T = T0 - H if the half-frame is 1, else T = T0 (modulo 2^32).
 2. d = T - W as a signed 32-bit value, with W and m of the latest wrap at this moment.
 3. While d >= F - H, d = d - F and k = k + 1. While d < -H, d = d + F and k = k - 1 (k starts at 0). After
-   eight such steps a record still out of range is dropped.
+   eight such steps a record still out of range is dropped. A record of a capture two periods ahead arrives about
+   one SSB_PERIOD after T, so with an SSB_PERIOD of more than about seven frames it is dropped here.
 4. The frame error is e = d, the frame number is n = (m + k) mod 2^16 and the steering-corrected position is
    x = T - Φ(t_m), modulo 2^32, with the segment that the record took at its arrival.
 
