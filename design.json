@@ -90,8 +90,8 @@
       "+test=reset_ring",
       "+test=backpressure",
       "+test=ring_errors,frame_limit",
-      "+test=holdover",
-      "+test=lmax8,peak_table,nid2_choice",
+      "+test=holdover,drift_crossing",
+      "+test=lmax8,peak_table,nid2_choice,beam_pair",
       "+test=freq_offsets,metric_tie",
       "+test=wrap_phase,interferer",
       "+test=rate_switch"

@@ -61,6 +61,8 @@ CAPTURE_MARGIN = 40
 SWITCH_DOWN_SAMPLE = 64
 RECORD_MARGIN = 100
 WINDOW_MARGIN = 140
+# The bench reads DRIFT some 60 us after RECORD_COUNT reaches the record of a drift target
+DRIFT_READ_CYCLES = 16384
 FADE_DB = -10.0
 ENABLE_LATENCY = 4
 # Frame errors and corrections are exact integers in the block and here
@@ -75,6 +77,12 @@ THRESHOLD_RATIO = 2.5
 # frame_error, the error (donor boundary minus local wrap, clk_dfe cycles) before any correction, or by first_peak,
 # the sample of the first PSS peak, from which the frame error follows. A half frame of 1,296 samples is just long
 # enough for one capture per window, so an SSB may run past the end of its half frame.
+#
+# Every peak keeps WINDOW_MARGIN samples from a window edge and the sequencer skips no beam, unless the case allows
+# otherwise. window_margin lowers the margin for a case whose windows start at sample 0 in block and model alike,
+# pair_skips allows the skips of two beams that take turns (check_pair), and drift_target=(record, distance) asks for
+# DRIFT after that stored record within distance ppb of the oscillator error, which the bench reads over the ring.
+# peak_anchor anchors the drift at the first peak, so that first_peak places that peak exactly.
 
 CASES = [
     dict(name="workload_n30", title="sustained case C donor, 7.68 Msps", spacing=16, pattern=2, lmax=4,
@@ -125,6 +133,20 @@ CASES = [
          spacing=16, pattern=2, lmax=4, nid1=150, nid2=0, beams=[(0, 0.0, 0.0)], half_samples=1296, period="half",
          windows=3, first_peak=240, snr_db=14.0,
          second_cell=dict(nid1=300, nid2=2, window=1, power_db=-2.5, seed=32), seed=23),
+    # SSB 0 lies 2,745 samples into every window and SSB 1 1,096 samples after it, 61 samples into the next window.
+    # SSB 1's capture two periods ahead overlaps SSB 0's capture one period ahead of the same table, so the two
+    # take turns. The tail covers the capture of burst 8, which the table of window 6 schedules.
+    dict(name="beam_pair", title="two SSB of one cell 1,096 samples apart across a window edge, 7.68 Msps",
+         spacing=16, pattern=1, lmax=4, nid1=117, nid2=2, beams=[(0, 0.0, 0.0), (1, 0.0, 0.0)], half_cycles=15120,
+         period="frame", half_frames="first", frame_period=2, windows=8, first_peak=2745, tail_samples=1150,
+         snr_db=20.0, window_margin=50, pair_skips=True, seed=24),
+    # The donor runs 998.671 ppm fast, so its SSB comes 2.63 samples earlier every period and crosses the start of
+    # window 9, which holds it half a sample after its start and again two samples before its end. Captures change
+    # there from two periods ahead to one period ahead. Corrections stay off, so that the loop never steers.
+    dict(name="drift_crossing", title="a drifting beam that crosses a window start, 7.68 Msps", spacing=16,
+         pattern=1, lmax=4, nid1=246, nid2=1, beams=[(2, 0.0, 0.0)], half_cycles=10534, period="frame",
+         half_frames="second", frame_period=2, windows=14, first_peak=2655, snr_db=20.0, drift_ppm=998.671,
+         peak_anchor=True, corr_enable=False, window_margin=0, drift_target=(11, 5000), seed=25),
 ]
 
 
@@ -173,7 +195,8 @@ def make_donor(case, frame_cycles, frame_offset, fades=()):
                     frame_cycles=frame_cycles, frame_offset=frame_offset,
                     half_frames=case.get("half_frames", "both"), frame_period=case.get("frame_period", 1),
                     drift_ppm=case.get("drift_ppm", 0.0),
-                    drift_anchor=0, fades=list(fades), two_tap=case.get("two_tap", False),
+                    drift_anchor=case["first_peak"] * case["spacing"] if case.get("peak_anchor") else 0,
+                    fades=list(fades), two_tap=case.get("two_tap", False),
                     snr_db=case["snr_db"], seed=case["seed"])
 
 
@@ -208,6 +231,11 @@ def layout(case):
     if start_phase > MAX_WRAP_PHASE:
         raise ValueError(f"{case['name']}: start phase {start_phase} does not fit the wrap phase")
     frame_offset = frame_error - start_phase
+    # With a burst in every second frame the frame error alone leaves the burst frame open, so the donor's frames
+    # are counted from the one that holds the first peak
+    if "first_peak" in case:
+        frames = (boundary - frame_offset) // frame_cycles
+        frame_offset += frames % case.get("frame_period", 1) * frame_cycles
     plan = {"spacing": spacing, "half_cycles": half_cycles, "frame_cycles": frame_cycles,
             "ssb_period": ssb_period, "frame_offset": frame_offset, "start_phase": start_phase,
             "frame_error": frame_error, "segments": [(0, spacing)], "enable": [(0, None)], "writes": [],
@@ -321,8 +349,17 @@ def choose_threshold(best_power, truth, nid2, plan, count):
                        "noise_floor": int(noise_floor)}
 
 
-def check_window_margins(case, truth, windows, times, count):
-    """Every peak must sit well inside its search window, so that a few samples of ring latency change nothing."""
+def check_window_margins(case, plan, truth, windows, times, count):
+    """Every peak must sit well inside its search window, so that a few samples of ring latency change nothing.
+
+    A case may lower the margin only when ENABLE is set before sample 0 and never written again, so that window 0
+    starts at sample 0's time in the block and in the model and every window edge is exact."""
+    margin_allowed = case.get("window_margin", WINDOW_MARGIN)
+    if margin_allowed < WINDOW_MARGIN:
+        if plan["enable"] != [(0, count)] or any(address == REG_CONTROL for _, address, _ in plan["writes"]):
+            raise ValueError(f"{case['name']}: a lower window margin needs ENABLE set from sample 0 on")
+        if windows[0]["start"] != int(times[0]):
+            raise ValueError(f"{case['name']}: window 0 does not start at sample 0")
     for entry in truth:
         if entry["peak_sample"] >= count:
             continue
@@ -330,7 +367,7 @@ def check_window_margins(case, truth, windows, times, count):
         for window in windows:
             if window["start"] <= time < window["end"]:
                 margin = min(time - window["start"], window["end"] - time) // entry["spacing"]
-                if margin < WINDOW_MARGIN:
+                if margin < margin_allowed:
                     raise ValueError(f"{case['name']}: peak at sample {entry['peak_sample']} only {margin} samples "
                                      f"from a window edge")
 
@@ -338,10 +375,13 @@ def check_window_margins(case, truth, windows, times, count):
 def check_capture_margins(case, outcome, config):
     """The tracker confirms a peak 64 samples after it, so a window's tables come out some 65 samples after the
     window end. A capture one period ahead must start well after that, and a beam captured two periods ahead must
-    have its first-period start well before it, so that the block and the model agree on the period."""
+    have its first-period start well before it, so that the block and the model agree on the period. The margin is
+    taken from the start of the window after the tables, so a first-period start before it is negative."""
     for capture in outcome["captures"]:
         first_period = capture["cap_time"] - (capture["periods"] - 1) * config.ssb_period
-        window = next(w for w in outcome["windows"] if w["start"] <= first_period < w["end"])
+        following = capture["burst"] - capture["periods"] + 1
+        window = next(w for w in outcome["windows"]
+                      if w["segment"] == capture["segment"] and w["burst"] == following)
         margin = (first_period - window["start"]) // capture["spacing"]
         if capture["periods"] == 1 and margin < rx.TABLE_READY:
             raise ValueError(f"{case['name']}: capture of burst {capture['burst']} starts only {margin} samples "
@@ -506,6 +546,80 @@ def check_choice(case, outcome):
     return donor, second
 
 
+def check_pair(case, outcome, truth, times, config):
+    """Two beams whose captures overlap must take turns. Every skip must be one of the two that the sequencer makes
+    for them: a capture one period ahead left for a starved beam's capture two periods ahead in the same table, or
+    a capture two periods ahead that overlaps the table's capture one period ahead of another SSB. Each beam must be
+    captured in at least three windows, and no SSB twice. Returns the bursts captured per SSB index."""
+    captures = outcome["captures"]
+    span = rx.CAPTURE_SAMPLES * case["spacing"]
+    for burst, entry in outcome["skipped"]:
+        table = rx.find_window(outcome["windows"], entry["time"])["burst"]
+        same_table = [c for c in captures if c["burst"] - c["periods"] == table]
+        if burst == table + 1:
+            expected = any(c["periods"] == 2 and abs(c["peak_time"] - config.ssb_period - entry["time"]) < span
+                           for c in same_table)
+        elif burst == table + 2:
+            predicted = entry["time"] + 2 * config.ssb_period
+            expected = any(c["periods"] == 1 and rx.GUARD_CYCLES <= abs(c["peak_time"] - predicted) < span
+                           for c in same_table)
+        else:
+            expected = False
+        if not expected:
+            raise ValueError(f"{case['name']}: skip of the peak at sample {entry['sample']} for burst {burst} is "
+                             f"not a turn of the pair")
+    bursts = {}
+    taken = set()
+    for capture in captures:
+        sample = int(np.searchsorted(times, capture["peak_time"]))
+        match = min(truth, key=lambda t: abs(t["peak_sample"] - sample))
+        if match["peak_sample"] in taken:
+            raise ValueError(f"{case['name']}: the SSB at sample {match['peak_sample']} is captured twice")
+        taken.add(match["peak_sample"])
+        bursts.setdefault(match["ssb_index"], []).append(capture["burst"])
+    for index, _, _ in case["beams"]:
+        if len(bursts.get(index, [])) < 3:
+            raise ValueError(f"{case['name']}: SSB {index} captured in bursts {bursts.get(index, [])} only")
+    return bursts
+
+
+def oscillator_error(case):
+    """DRIFT that the loop should give for the donor's drift, in ppb."""
+    return -round(case.get("drift_ppm", 0.0) * 1000)
+
+
+def drift_after(loop, record, frame_cycles):
+    """DRIFT after the given stored record: the last fit up to it that updated."""
+    drift = 0
+    for count in range(4, record + 1):
+        fitted = rx.fit_drift(loop.records[:count], frame_cycles)
+        if fitted is not None:
+            drift = fitted
+    return drift
+
+
+def check_drift_target(case, outcome, loop, frame_cycles):
+    """DRIFT after the target record must lie within the given distance of the oscillator error, and the next
+    record must come late enough for the bench to read it. The records up to the target must come from captures
+    two periods ahead and then one period ahead, or the target shows nothing of how records are placed. Returns
+    the model's DRIFT there."""
+    record, distance = case["drift_target"]
+    if len(loop.records) < record:
+        raise ValueError(f"{case['name']}: {len(loop.records)} records, no DRIFT after record {record}")
+    stored = sorted((c for c in outcome["captures"] if c["stored"]), key=lambda c: c["record_time"])
+    periods = [c["periods"] for c in stored[:record]]
+    if 2 not in periods or 1 not in periods or periods != sorted(periods, reverse=True):
+        raise ValueError(f"{case['name']}: records up to {record} come from captures {periods} periods ahead")
+    drift = drift_after(loop, record, frame_cycles)
+    if abs(drift - oscillator_error(case)) > distance:
+        raise ValueError(f"{case['name']}: DRIFT {drift} ppb after record {record}, more than {distance} ppb from "
+                         f"{oscillator_error(case)}")
+    if len(loop.records) > record and \
+            loop.records[record]["time"] - loop.records[record - 1]["time"] < DRIFT_READ_CYCLES:
+        raise ValueError(f"{case['name']}: record {record + 1} follows record {record} too soon for a DRIFT read")
+    return drift
+
+
 def exact_window(iq, capture, config):
     """The FFT unit's integer result for one capture: quality, and the PBCH words for Lmax 8."""
     first = capture["first_sample"]
@@ -551,10 +665,12 @@ def build_case(case, replica, replica_source, acc_shift):
     config.threshold_times = [(index, threshold if value is None else value)
                               for index, value in plan.get("threshold_times", [])]
     outcome = rx.run(iq, spacings, cycles, config, replica)
-    if outcome["skipped"]:
+    if case.get("pair_skips"):
+        check_pair(case, outcome, truth, times, config)
+    elif outcome["skipped"]:
         raise ValueError(f"{case['name']}: the sequencer skipped {len(outcome['skipped'])} beams")
 
-    check_window_margins(case, truth, outcome["windows"], times, count)
+    check_window_margins(case, plan, truth, outcome["windows"], times, count)
     check_capture_margins(case, outcome, config)
     if case.get("corr_from_window") is not None:
         enable_corrections(case, plan, config, outcome, times)
@@ -575,6 +691,8 @@ def build_case(case, replica, replica_source, acc_shift):
     check_record_margins(case, outcome, loop)
     add_unstored_checks(plan, outcome, loop, times)
     check_states(case, plan, loop, times)
+    if "drift_target" in case:
+        check_drift_target(case, outcome, loop, plan["frame_cycles"])
 
     ssb_records = []
     for capture, result, exact in zip(outcome["captures"], outcome["results"], exacts):
@@ -588,8 +706,13 @@ def build_case(case, replica, replica_source, acc_shift):
         if (exact["nid1"], exact["i_bar"]) != (result["nid1"], result["i_bar"]):
             raise ValueError(f"{case['name']}: fixed-point model decoded NID1 {exact['nid1']} i_bar "
                              f"{exact['i_bar']}, floating point {result['nid1']} i_bar {result['i_bar']}")
+        # The report gives the peak predicted from the measured one. Where the donor drifts by more than a sample
+        # in between, the record lists that prediction instead of the true peak.
+        peak_time = int(times[match["peak_sample"]])
+        if abs(capture["peak_time"] - peak_time) > capture["spacing"]:
+            peak_time = capture["peak_time"]
         ssb_records.append({"capture": capture, "result": result, "truth": match, "freq": (low, high),
-                            "peak_time": int(times[match["peak_sample"]]), "exact": exact})
+                            "peak_time": peak_time, "exact": exact})
 
     # A drift counts only when it can move a peak by a sample within the run.
     displacement = abs(case.get("drift_ppm", 0.0)) * 1e-6 * int(cycles[-1])
@@ -710,6 +833,9 @@ def write_meta(path, built):
         lines.append(f"fast_from {plan['switch'][1]}")
     if case["lmax"] == 8:
         lines.append(f"half_frame_bit {config.half_frame_bit}")
+    if "drift_target" in case:
+        record, distance = case["drift_target"]
+        lines.append(f"drift_target {record} {oscillator_error(case)} {distance}")
     lines.append("")
 
     pattern = "ABC"[case["pattern"]]
@@ -751,6 +877,13 @@ def write_meta(path, built):
                      f"against the donor, same frame timing, in window {other['window']} only, seed {other['seed']}")
         lines.append(f"# strongest peaks of window {other['window']}: NID2 {case['nid2']} {donor}, NID2 "
                      f"{other['nid2']} {second} ({second / donor:.3f} of it)")
+    if case.get("pair_skips"):
+        bursts = check_pair(case, built["outcome"], built["truth"], built["times"], config)
+        for index, _, _ in case["beams"]:
+            lines.append(f"# SSB {index} captured in bursts {', '.join(str(b) for b in bursts[index])}")
+        for burst, entry in built["outcome"]["skipped"]:
+            index = min(built["truth"], key=lambda t: abs(t["peak_sample"] - entry["sample"]))["ssb_index"]
+            lines.append(f"# skipped for burst {burst}: SSB {index} measured at sample {entry['sample']}")
     lines.append("# captures (burst, beam, first sample, f_idx) and decoded results:")
     for entry in built["ssb"]:
         capture = entry["capture"]
@@ -783,6 +916,10 @@ def write_meta(path, built):
         lines.append(f"# loop {state} at time {time}")
     lines.append(f"# final: {len(loop.records)} records, drift {loop.drift:+d} ppb, frame error "
                  f"{loop.frame_error:+d} cycles")
+    if "drift_target" in case:
+        record, distance = case["drift_target"]
+        lines.append(f"# drift after record {record}: {drift_after(loop, record, plan['frame_cycles']):+d} ppb, "
+                     f"target {oscillator_error(case):+d} +- {distance} ppb")
     for note in case_notes(case):
         lines.append(f"# {note}")
     with open(path, "w") as handle:
@@ -812,6 +949,16 @@ def case_notes(case):
         return ["The table of window 1 holds the donor's NID2 0 peak and the weaker NID2 2 peak of the second cell,",
                 "so the capture of burst 2 and its report must follow NID2 0. The second cell also lies in the",
                 "capture of burst 1, whose NID2 0 hypotheses see it only as noise."]
+    if case["name"] == "beam_pair":
+        return ["SSB 1 lies 61 samples into every window, so each table takes it two periods ahead, where its capture",
+                "would overlap SSB 0's capture one period ahead. A table that could not serve SSB 1 serves it in the",
+                "next table and leaves SSB 0 out, and the table after that serves SSB 0 and skips SSB 1. The two",
+                "take turns, and no SSB is captured twice."]
+    if case["name"] == "drift_crossing":
+        return ["The records up to the table of window 8 come from captures two periods ahead, the later ones from",
+                "captures one period ahead. Every record is placed one SSB period after its measured peak, so the",
+                "fit sees no step where the captures change. Corrections stay off, because the bench cannot steer",
+                "the sample clock."]
     if case["name"] == "rate_switch":
         return ["PEAK_THRESHOLD is raised to its maximum for the windows around the switch back, so that no capture",
                 "is scheduled from peak times measured at the old rate."]

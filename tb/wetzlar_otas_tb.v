@@ -954,6 +954,11 @@ module wetzlar_otas_tb;
     integer case_slow_from = -1;
     integer case_fast_from = -1;
 
+    // DRIFT after a given record (meta.txt line "drift_target record ppb distance"), -1 none
+    integer drift_record = -1;
+    integer drift_target = 0;
+    integer drift_distance = 0;
+
     task open_or_fail;
         input [8*160-1:0] path;
         output integer fd;
@@ -973,6 +978,9 @@ module wetzlar_otas_tb;
         string line;
         string key;
         integer value;
+        integer record_number;
+        integer target;
+        integer distance;
         integer fd;
         integer count;
         integer fields;
@@ -989,6 +997,7 @@ module wetzlar_otas_tb;
             answer_half_frame = -1;
             case_slow_from = -1;
             case_fast_from = -1;
+            drift_record = -1;
 
             $sformat(path, "tests/cases/%0s/meta.txt", name);
             open_or_fail(path, fd);
@@ -1004,6 +1013,12 @@ module wetzlar_otas_tb;
                     if (key == "lead") case_lead = value;
                     if (key == "slow_from") case_slow_from = value;
                     if (key == "fast_from") case_fast_from = value;
+                end
+                if ($sscanf(line, "%s %d %d %d", key, record_number, target, distance) == 4 &&
+                    key == "drift_target") begin
+                    drift_record = record_number;
+                    drift_target = target;
+                    drift_distance = distance;
                 end
             end
             $fclose(fd);
@@ -1863,14 +1878,79 @@ module wetzlar_otas_tb;
         end
     endtask
 
+    // DRIFT after one record of a whole case. RECORD_COUNT is polled while the case plays, and once it reaches the
+    // record, DRIFT is read after the fit has had ample time and before the next record can arrive. RECORD_COUNT is
+    // read again afterwards, so that a DRIFT of a later record is never taken for it.
+    localparam real DRIFT_POLL_NS = 10000.0;
+    localparam real FIT_SETTLE_NS = 50000.0;
+    reg drift_watching = 1'b0;
+    reg drift_busy = 1'b0;
+    reg drift_judged = 1'b0;
+
+    task watch_drift;
+        reg [31:0] count;
+        reg [31:0] again;
+        reg [31:0] drift;
+        begin
+            drift_busy = 1'b1;
+            count = 32'd0;
+            while (drift_watching && count < drift_record) begin
+                #(DRIFT_POLL_NS);
+                ring_read(REG_RECORD_COUNT, count);
+            end
+            if (count == drift_record) begin
+                #(FIT_SETTLE_NS);
+                ring_read(REG_DRIFT, drift);
+                ring_read(REG_RECORD_COUNT, again);
+                $display("DRIFT after record %0d at %0t: %0d ppb, target %0d +- %0d (RECORD_COUNT %0d)", drift_record,
+                         $time, $signed(drift), drift_target, drift_distance, again);
+                if (again != count) begin
+                    fail("a later record was stored before DRIFT was read");
+                end else begin
+                    drift_judged = 1'b1;
+                    if (!close_to(drift, drift_target, drift_distance)) begin
+                        fail("DRIFT after the given record is off its target");
+                    end
+                end
+            end else if (count > drift_record) begin
+                $display("  RECORD_COUNT read %0d, the DRIFT check waits for record %0d", count, drift_record);
+                fail("RECORD_COUNT passed the record of the DRIFT check between two reads");
+            end
+            drift_watching = 1'b0;
+            drift_busy = 1'b0;
+        end
+    endtask
+
+    task check_drift_target;
+        begin
+            if (drift_record >= 0) begin
+                drift_watching = 1'b0;
+                wait (!drift_busy);
+                if (!drift_judged) begin
+                    $display("  meta.txt asks for DRIFT after record %0d", drift_record);
+                    fail("DRIFT check not made, the record was never reached");
+                end
+            end
+        end
+    endtask
+
     task run_whole_case;
         input [8*64-1:0] name;
         input integer mode;
         begin
             ready_mode = mode;
             start_case(name);
+            drift_judged = 1'b0;
+            if (drift_record >= 0) begin
+                drift_watching = 1'b1;
+                fork
+                    watch_drift;
+                join_none
+                #0;
+            end
             play_samples(0, sample_total);
             finish_case;
+            check_drift_target;
         end
     endtask
 
@@ -1891,7 +1971,8 @@ module wetzlar_otas_tb;
                 "workload_n30", "workload_n15", "backpressure", "reset_core", "reset_dfe", "reset_ring",
                 "ring_errors", "holdover", "lmax8", "freq_offsets", "wrap_phase", "rate_switch", "hf_timeout",
                 "peak_table", "metric_tie", "reset_record", "frame_limit", "reset_release", "interferer",
-                "reset_frame_start", "early_beam", "nid2_choice": known_case = 1'b1;
+                "reset_frame_start", "early_beam", "nid2_choice", "beam_pair",
+                "drift_crossing": known_case = 1'b1;
                 default: known_case = 1'b0;
             endcase
         end
@@ -1922,6 +2003,8 @@ module wetzlar_otas_tb;
                 "interferer":   run_whole_case("interferer", 0);
                 "early_beam":   run_whole_case("early_beam", 0);
                 "nid2_choice":  run_whole_case("nid2_choice", 0);
+                "beam_pair":    run_whole_case("beam_pair", 0);
+                "drift_crossing": run_whole_case("drift_crossing", 0);
                 "reset_frame_start": run_reset_frame_start;
                 default: fail("unknown case in the run list");
             endcase
@@ -2035,6 +2118,9 @@ module wetzlar_otas_tb;
             case_spacing = 16;
             case_lead = 2;
             case_threshold = 32'h0001_0000;
+            drift_record = -1;
+            drift_watching = 1'b0;
+            drift_judged = 1'b0;
             release_failures = 0;
             ring_frames_passed = 0;
             ring_frames_answered = 0;
