@@ -79,7 +79,8 @@ ranks of the previous table that were not served, and as in the block a beam cap
 starved is skipped when its entry lies less than 1,280 samples from the peak one period ahead of the table's first
 starved beam captured two periods ahead. Every capture of the window carries the power of that NID2's strongest
 entry, which is the power word of its SSB report. A buffer counts as busy until 400 samples after its capture ends,
-and the generator stops with an error if the model ever skips a beam, so no case depends on the skip rule.
+and the generator stops with an error if the model skips a beam in any case but beam_pair, whose two SSBs take
+turns under the rule above.
 
 Each capture is derotated by its offset at the capture's rate, and its four symbols are transformed from window
 samples 8 + 274s. The SSS metric (groups of 8 bins) picks NID1 and the DMRS metric (groups of 4 resource elements)
@@ -109,7 +110,9 @@ timed register writes), generates the samples, and then checks its own result be
   PEAK_THRESHOLD is their geometric mean,
 * a faded burst's peak must stay below half the threshold,
 * every peak must lie at least 140 samples inside its search window, so that a few samples of ring latency at
-  ENABLE or at a timed write change nothing,
+  ENABLE or at a timed write change nothing. A case may set a lower margin (beam_pair 50, drift_crossing 0) only
+  when ENABLE is set before sample 0 and never written again, so that window 0 starts at sample 0 in the block and
+  in the model and every window edge is exact,
 * every capture one period ahead must start at least 104 samples into its window, because the tracker confirms a
   peak 64 samples after it and a window's tables come out about 65 samples after the window end, and a beam
   captured two periods ahead must have its start one period ahead less than 40 samples into that window, so that
@@ -118,7 +121,10 @@ timed register writes), generates the samples, and then checks its own result be
 * every capture must decode to the true NID1, SSB index and half frame, with an offset index in the accepted range
   (the nearest grid point, or both neighbours for a beam 0.4 of a step or more from every grid point),
 * the integer model must decode every capture to the same NID1 and i_bar as the floating-point detectors,
-* the beam sequencer must not skip a beam,
+* the beam sequencer must not skip a beam, except in beam_pair, where every skip must be a turn of the pair, each
+  of its two SSBs must be captured at least three times and no SSB twice,
+* in drift_crossing, DRIFT after the eleventh record must lie within 5,000 ppb of the oscillator error, and the
+  records up to it must change from captures two periods ahead to captures one period ahead,
 * the loop must be in holdover at the sample where the case reads STATUS for it,
 * a timed STORE_RATIO write must lie at least 100 samples from the record before it and from the end of the capture
   that it is meant for,
