@@ -505,10 +505,12 @@ Two edges of the notch carry pins, and the decimator has to leave room to reach 
   window derived under Clocks, so its driver belongs close by in the notch, with a short route whose transition
   stays within 8 to 14 ps and no aggressor running alongside it.
 
-Inside the L, the clock generator sits at the inner corner, and on run r10 a row of six SRAM macros runs along the
-notch's horizontal edge from x 209.8 to 334.1, with their lower edge at y 105.3. The block keeps its own cells 1.08
-um inside its edges. The project specifies no keep-out width in the notch, so the clearances in front of the pins are
-for the integrator to set with the SoC's routing rules.
+Inside the L, the clock generator sits at the inner corner, and a row of six SRAM macros runs along the notch's
+horizontal edge, with their lower edge at y 105.3. On run r14, the layout of record, the row runs from x 209.8 to
+334.1 and the block keeps its own cells 1.08 um inside its edges. The floorplan after it moves the core's outer
+edges out by 0.27 um, so the row runs from x 210.1 to 334.4 and the cells stay 1.08 um inside the notch's edges and
+0.81 um inside the outer edges. The edges and pins are the same in both. The project specifies no keep-out width in
+the notch, so the clearances in front of the pins are for the integrator to set with the SoC's routing rules.
 
 Estimates
 =========

@@ -650,6 +650,14 @@ after placement on r7). The floorplan script now removes them before it counts t
 the logic alone and placement's repair buffers each net for the load it sees. The same L then starts at 53.01%
 after the scan swap, within the 53% target.
 
+The beam sequencer's and timing loop's mends after that (pending beams, records placed one period after their
+measured peak) took the same L to 53.56% after the scan swap, over the half point that the target allows. The
+die, the notch and the pins stay where they are, and the core's outer edges moved out instead. The core margin is
+0.81 um on the four outer edges, one row and five sites closer to the die edge than before, while the notch's edges
+and every pin stay pin_margin (1.08 um) from the core's inner corner and the frozen core edges, as drawn at the
+freeze. Each half of the core is then 166.806 x 104.49 um, the L holds 52,288 um2 of core, and the same netlist
+starts at 53.33%. The macros move with the core's edges by 0.27 um.
+
 .. list-table:: Regions (die coordinates, area placed in r1 with tap cells)
    :header-rows: 1
    :widths: 16 20 42 12 10
@@ -696,23 +704,23 @@ root stays near the middle of its sinks.
      - Position (um)
    * - capture window 1, five 256x64
      - MY, R0, MY, R0, MY
-     - a row at the bottom of the SW arm, x 1.08 to 100.7, y 1.08
+     - a row at the bottom of the SW arm, x 0.81 to 100.4, y 0.816
    * - capture window 0 and the history, six 256x64
      - MY, R0, MY, R0, MY, R0
-     - a row on the notch's horizontal edge in the NE arm, x 209.8 to 334.1, y 105.3, flush right
+     - a row on the notch's horizontal edge in the NE arm, x 210.1 to 334.4, y 105.3, flush right
    * - FFT store and bins store, two 256x128
      - MY, MY
-     - upright at the left edge of the elbow, x 1.08 and 25.8, y 115.29
+     - upright at the left edge of the elbow, x 0.81 and 25.5, y 115.58
    * - delay line, 128x64
      - R0
-     - (75.98, 63.45) in the SW arm, between the window 1 row and the elbow
+     - (75.87, 63.22) in the SW arm, between the window 1 row and the elbow
 
 Every macro has its signal and clock pins on M4 on its west edge, which MY turns to the east. In the rows the
 neighbours pair up mirrored, MY then R0, so that the pins of both face one 8 um channel that leads to the logic, and
 the backs of the pairs abut.
 The two stores are both MY, each with its own 8 um channel on the east side. Macros carry a 2 um hard halo, and the
 pin channels are soft blockages. The window 1 row is 99.6 um long and leaves the rest of the SW arm to the lanes and
-the ingress. The NE row starts at x 209.8, which keeps the inner corner clear for the clock generator and its two
+the ingress. The NE row starts at x 210.1, which keeps the inner corner clear for the clock generator and its two
 pins. The stores are 84 um tall in a 104.2 um elbow, and the ring pins sit below them on the left edge. Capture read
 data is registered at each window before it crosses to the FFT. At the clock-tree stage the macro clock pins are to
 be left off the tree builder's nets and joined afterwards to the nearest leaf buffer of the register tree, so that

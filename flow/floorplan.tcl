@@ -78,8 +78,11 @@ set core_height [expr {2 * $half_height}]
 set core_polygon [list $m $m [expr {$m + $half_width}] $m [expr {$m + $half_width}] [expr {$m + $half_height}] \
     [expr {$m + $core_width}] [expr {$m + $half_height}] [expr {$m + $core_width}] [expr {$m + $core_height}] \
     $m [expr {$m + $core_height}]]
-set die_polygon [list 0 0 [expr {$half_width + 2 * $m}] 0 [expr {$half_width + 2 * $m}] $half_height \
-    $die_width $half_height $die_width $die_height 0 $die_height]
+
+# The notch and the pins stay where the frozen outline put them, pin_margin from the core's inner corner and edges
+set notch_x [expr {$m + $half_width + $pin_margin}]
+set notch_y [expr {$m + $half_height - $pin_margin}]
+set die_polygon [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site_name
 
 source $platform/openRoad/make_tracks.tcl
@@ -236,7 +239,7 @@ proc on_track {value} {
 }
 
 proc place_edge_pins {ports edge from to} {
-    global die_width die_height half_width half_height core_margin
+    global die_width die_height notch_x notch_y
     set count [llength $ports]
     if {$count == 0} {
         return
@@ -256,7 +259,7 @@ proc place_edge_pins {ports edge from to} {
             }
             notch_vertical {
                 set layer M4; set size {0.096 0.024}
-                set x [expr {$half_width + 2 * $core_margin - $inset}]; set y [on_track $position]
+                set x [expr {$notch_x - $inset}]; set y [on_track $position]
             }
             top {
                 set layer M5; set size {0.024 0.096}
@@ -264,7 +267,7 @@ proc place_edge_pins {ports edge from to} {
             }
             notch_horizontal {
                 set layer M5; set size {0.024 0.096}
-                set x [on_track $position]; set y [expr {$half_height + $inset}]
+                set x [on_track $position]; set y [expr {$notch_y + $inset}]
             }
             bottom {
                 set layer M5; set size {0.024 0.096}
@@ -291,22 +294,25 @@ proc port_names {patterns} {
 set sample_pins [port_names {sample_data* sample_valid}]
 set middle [expr {[llength $sample_pins] / 2}]
 set sample_pins [linsert $sample_pins $middle clk_dfe]
-place_edge_pins $sample_pins notch_vertical [expr {$core_margin + 1.0}] [expr {$half_height - 1.0}]
+place_edge_pins $sample_pins notch_vertical [expr {$pin_margin + 1.0}] [expr {$notch_y - 1.0}]
 
 # Report stream and forwarded clock over the NE arm, timing outputs over the elbow, on the top edge
 set report_pins [port_names {report_*}]
 set middle [expr {[llength $report_pins] / 2}]
 set report_pins [linsert $report_pins $middle clk_core_out]
-place_edge_pins $report_pins top [expr {$inner_x + 2.0}] [expr {$core_right - 2.0}]
-place_edge_pins [port_names {timing_*}] top [expr {$core_left + $store_width * 2 + 2 * $pin_channel}] [expr {$inner_x - 2.0}]
+place_edge_pins $report_pins top [expr {$inner_x + 2.0}] [expr {$die_width - $pin_margin - 2.0}]
+place_edge_pins [port_names {timing_*}] top [expr {$pin_margin + $store_width * 2 + 2 * $pin_channel}] [expr {$inner_x - 2.0}]
 
 # clk_pll and clk_scan on the notch's horizontal edge beside the inner corner
-place_edge_pins {clk_pll clk_scan} notch_horizontal [expr {$inner_x + $core_margin}] [expr {min($inner_x + 10.0, $ne_start - $macro_halo)}]
+place_edge_pins {clk_pll clk_scan} notch_horizontal $notch_x [expr {min($inner_x + 10.0, $ne_start - $macro_halo)}]
 
 # Ring, resets, clk_ring and scan on the left edge, between the window 1 row and the stores
 set left_pins [concat [port_names {ring_in*}] clk_ring [port_names {ring_out* rst_*}] \
     [port_names {scan_mode scan_en scan_in* scan_out*}]]
-place_edge_pins $left_pins left [expr {$window_top + $macro_halo}] [expr {$store_y - $macro_halo}]
+set pin_low [expr {$pin_margin + $window_top - $core_bottom + $macro_halo}]
+set pin_high [expr {[snap [expr {min($die_height - $pin_margin - $store_height, \
+    0.75 * ($die_height - 2 * $pin_margin) + $pin_margin - $store_height / 2)}] $row_height] - $macro_halo}]
+place_edge_pins $left_pins left $pin_low $pin_high
 
 # Taps and end caps; the halo keeps rows off the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -32,7 +32,9 @@ foreach master $macro_masters {
 set aspect_ratio 1.6
 set die_size_x 335.232
 set die_size_y 210.600
-set core_margin 1.08
+# The core's outer edges sit 0.81 um inside the die; the notch and the pins keep the frozen outline's 1.08 um
+set core_margin 0.81
+set pin_margin 1.08
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270

@@ -206,8 +206,8 @@ if {$intruders > 0} {
 }
 
 # Pins: edge and layer by interface
-set die_notch_x [expr {$mid_x + $core_margin}]
-set die_notch_y [expr {$mid_y - $core_margin}]
+set die_notch_x [expr {$mid_x + $pin_margin}]
+set die_notch_y [expr {$mid_y - $pin_margin}]
 proc pin_edge {x1 y1 x2 y2} {
     global die_x1 die_y1 die_x2 die_y2 die_notch_x die_notch_y
     if {abs($x1 - $die_x1) < 0.001} { return left }
