@@ -554,3 +554,29 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
      - ``make signoff`` unattended; 117,830 cells after synthesis, starting utilization 53.40%, densest window 78.6%
        and -37.8 ps in n30 at global route; ``make ci`` on the RTL passed (coverage 95.9% / 94.7%, mutants 100% /
        75.0%); not finished when its session ended, not signed off (signoff_r13.rst)
+   * - r14
+     - 11a9530 (turns of overlapping beams, records placed one period after the measured peak), 7a73202's flow,
+       clean clone, empty build folder
+     - hand-off views
+     - +10.8 (final report)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 (router)
+     - 19,301.6
+     - ``make views`` at 12 threads, then sign-off's slack, electrical, clocks, routing and ir checks alone; 118,622
+       cells after synthesis,
+       starting utilization 53.56% (over the target's half point), densest window 79.2% and -38.6 ps in n30 at
+       global route; function checks on 7a73202 passed (coverage 97.5% / 96.2%, mutants 100% / 75.0%);
+       slack 63 of 63 and electrical 19 of 19 passed; no release run, not signed off (signoff_r14.rst)
+   * - fp1
+     - 11a9530, f0d40d4's floorplan (core's outer edges 0.81 um from the die)
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make ci-flow`` and ``signoff --early`` passed; starting utilization 53.33%, die and pins equal to r14's
+       (signoff_r14.rst)

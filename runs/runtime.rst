@@ -560,3 +560,14 @@ beside the stages up to global route, and every stage took 1.8 to 2.7 times r9's
 whole block again (35,593 violations after the first pass) and took about an hour, against 4,506 s for r9's whole
 ECO stage. From its start at 22:45 the run reached the ECO's second routing round after about 4.3 hours, so a layout
 and its release run of sign-off no longer fit into one working session with other work beside them.
+
+Run r14, 12 threads, beside the function checks
+-----------------------------------------------
+
+r14 ran ``make views feed-points THREADS=12`` in a clean clone of 11a9530 with an empty build folder
+(runs/signoff_r14.rst), from 08:04 to 13:14 UTC. Stage times in seconds, from the make log: synth 81, floorplan 35,
+scan 27, pdn 33, gpl 296, place 280, cts 804, grt 3,934, route 2,300, eco 9,549, final 350, gds 200, views 707.
+Two testbench builds of about 66 minutes each, a sign-off function check at 3 jobs and a CI flow branch ran beside
+the stages up to the ECO. All three ECO rounds routed the whole block again (r9: two of three), which with the
+load made the ECO stage more than twice r9's. The layout took 18,596 s (5.2 hours) to the views, so with a release
+run of sign-off after it the command no longer fits into one working session with other work beside it.
