@@ -151,10 +151,11 @@ slack,clocks,electrical,routing,ir --out build/signoff/r14_timing -j 14`` ran in
 
     PASS  electrical   19 of 19 items passed, 699 s
     PASS  slack        63 of 63 items passed, 702 s
+    PASS  clocks       33 of 33 items passed, 1322 s
 
 Its slack tables read setup +10.8 / +325.8 / +54.0 ps in n30 / n15 / shift at SS and hold +17.1 ps at SS and +2.8 ps
-at FF in every mode, the final stage's figures. The clocks, routing and ir checks had not ended when this was
-written. The project checks (``scripts/project_checks.sh``) did not run, so the rate switch, the clock figures of
+at FF in every mode, the final stage's figures. The routing and ir checks had not ended when this was written. The
+project checks (``scripts/project_checks.sh``) did not run, so the rate switch, the clock figures of
 ``scripts/check_clock.py`` and the views checks have no r14 figure, and ``scripts/check_layout.tcl`` would fail on
 its starting utilization of 53.56%. The rows of ``signoff/pending`` are unchanged, since no release run could
 confirm or clear them, and the rtl check's 'tool:' row was not tried again.
