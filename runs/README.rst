@@ -568,7 +568,8 @@ figures rest on the SRAMs' typical-only Liberty and are estimates.
        cells after synthesis,
        starting utilization 53.56% (over the target's half point), densest window 79.2% and -38.6 ps in n30 at
        global route; function checks on 7a73202 passed (coverage 97.5% / 96.2%, mutants 100% / 75.0%);
-       slack 63 of 63, electrical 19 of 19 and clocks 33 of 33 passed; no release run, not signed off (signoff_r14.rst)
+       slack 63 of 63, electrical 19 of 19 and clocks 33 of 33 passed; no release run, not signed off
+       (signoff_r14.rst)
    * - fp1
      - 11a9530, f0d40d4's floorplan (core's outer edges 0.81 um from the die)
      - global placement
